@@ -58,8 +58,8 @@ set_output_delay {*}$tx -min 0 $mac_outputs
 
 # scan ports: each chain's ports against the clock of the domain that it holds, 40% of that clock's period
 # (the top's 30% and the wire across the top).
-# Chains 0 to 16 hold core_clk flops, 17 and 18 fc_rx_clk flops and 19 the fc_tx_clk flops.
-foreach {clock first last} {core_clk 0 16 fc_rx_clk 17 18 fc_tx_clk 19 19} {
+# Chains 0 to 17 hold core_clk flops, 18 and 19 fc_rx_clk flops and 20 the fc_tx_clk flops.
+foreach {clock first last} {core_clk 0 17 fc_rx_clk 18 19 fc_tx_clk 20 20} {
   set scan_inputs {}
   set scan_outputs {}
   for {set chain $first} {$chain <= $last} {incr chain} {

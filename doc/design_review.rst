@@ -280,3 +280,13 @@ only after their EOF and a good CRC. Rows T1 to T12 are that review's findings.
      - minor
      - The interface gives the latency in edges.
      - ``scripts/reset_xprop.sh``, ``+test=resets``
+   * - T13
+     - With the FC clocks at the core period, a payload word that just misses
+       its bank slot keeps the pin register busy for 5 cycles while the next
+       word arrives in 4, so a quarter of the frames with payload were lost.
+       Holding both words needs 64 more core flops, and the core domain then
+       holds about 4,307 flops against 4,250 in 17 chains.
+     - serious
+     - A fourth lane register in ``rx_pack``, and 21 chains in each partition
+       (18 of ``core_clk``). The top's scan ports grow from 208 to 216.
+     - ``+test=overdrive``, chain check of ``scripts/check_floorplan.tcl``

@@ -62,9 +62,9 @@ Pins and supplies
        ``s_axis1_*`` under ports 4 to 7, ``core_clk`` and ``core_rst_n`` at
        the southwest corner
    * - west
-     - ``scan_in[207:0]``, ``scan_clk``, ``scan_en``, ``test_mode``
+     - ``scan_in[215:0]``, ``scan_clk``, ``scan_en``, ``test_mode``
    * - east
-     - ``scan_out[207:0]``
+     - ``scan_out[215:0]``
 
 The block is routed on M1 to M7. Its supplies are carried on M8 and M9, and
 its supply pins are the M9 straps. The block's static IR drop stays within 3%

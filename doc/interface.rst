@@ -144,16 +144,16 @@ port number modulo 4.
      - both 1 in shift mode and both 0 in functional mode
    * - ``scan_in``
      - in
-     - 208
+     - 216
      - ``scan_clk``
      - chain inputs
    * - ``scan_out``
      - out
-     - 208
+     - 216
      - ``scan_clk``
      - chain outputs, 0 in functional mode
 
-Scan bits ``20N+19`` to ``20N`` belong to ``u_portN``, and bits 207 to 160 are
+Scan bits ``21N+20`` to ``21N`` belong to ``u_portN``, and bits 215 to 168 are
 the 48 chains of the top's own flops.
 
 
@@ -376,7 +376,8 @@ these rules to each half:
   are skipped and the frame goes on.
 - IDLE is ignored between frames. Inside a frame, IDLE or any other ordered set
   not named above ends the frame with a frame error.
-- An ordered set that is not in the table is ignored and counted in OTHER.
+- An ordered set that is not in the table is counted in OTHER wherever it
+  appears. Between frames it has no other effect.
 - A data word (flag 0) is a frame word while a frame is open and is otherwise
   ignored.
 
@@ -886,11 +887,16 @@ one port in the same cycle come out on successive cycles and are never merged.
 CFG packets use no credit and are taken whatever their ``tdest``. No credit
 returns between a core reset and the RESTART_ACK that ends the restart window.
 
-``s_axisC_tready`` is 0 during a core reset and the sweep after it, for up to 5
-cycles after each header beat while its tag is looked up, and while the
-configuration decoder is busy with an earlier CFG packet. A port that is
-stalled or in reset never holds its channel, because its beats wait in its own
-holding entries or are discarded.
+``s_axisC_tready`` is driven by a flop. It is 0 during a core reset and the
+sweep after it. After a beat with ``tuser`` 1 is taken, it is 0 until that beat
+leaves the input register. A header leaves in the cycle in which its tag lookup
+returns (at most 5 cycles), and ``s_axisC_tready`` is 1 in that cycle. A CFG
+beat, or a header in the restart window, leaves once it is handled, and
+``s_axisC_tready`` is 1 in the cycle after. A CFG beat waits while the
+configuration decoder is busy with an earlier CFG packet. Payload beats never
+hold ``s_axisC_tready`` at 0. A port that is stalled or in reset never holds
+its channel, because its beats wait in its own holding entries or are
+discarded.
 
 Inbound packet outcomes
 -----------------------
@@ -1013,11 +1019,13 @@ Buffer-to-buffer credit
 The port grants the peer a BB credit of 8, one per receive slot. Owed R_RDYs
 are sent between frames, ahead of the next frame.
 
-The transmit credit starts at CONTROL.tx_credit after a core or transmit reset.
-It drops by one for each frame sent and grows by one for each R_RDY received,
-and it never exceeds CONTROL.tx_credit, so an R_RDY beyond that is ignored. A
-frame starts only while the credit is above 0. A write to CONTROL.tx_credit
-takes effect at the next core or transmit reset.
+CONTROL.tx_credit holds the BB_Credit that the peer granted at login. A core or
+transmit reset loads the transmit credit from it, and the value loaded is also
+the credit's limit. The credit drops by one for each frame sent and grows by
+one for each R_RDY received, and it never rises above the limit, so an R_RDY
+that would take it higher is ignored. A frame starts only while the credit is
+above 0. A write to CONTROL.tx_credit changes neither the credit nor its limit
+until the next core or transmit reset.
 
 With CONTROL.bb_sc_n = N above 0, the port sends BB_SCs right behind every
 2\ :sup:`N`-th frame it sends, and BB_SCr right behind every 2\ :sup:`N`-th
@@ -1026,11 +1034,11 @@ sent when they enter the transmit FIFO. On a received BB_SCs, the frames lost
 are (2\ :sup:`N` minus the frames received since the last BB_SCs) modulo
 2\ :sup:`N`, and the port sends that many extra R_RDYs. On a received BB_SCr,
 the R_RDYs lost are (2\ :sup:`N` minus the R_RDYs received since the last
-BB_SCr) modulo 2\ :sup:`N`, and that many are added to the transmit credit.
-Each BB_SCs or BB_SCr that recovers at least one credit counts once in BBSC_RX
-or BBSC_TX. A frame cut by a receive reset is not counted as received, so the
-next BB_SCs returns its credit. A write that changes bb_sc_n restarts all four
-counts at 0. N = 0 disables the recovery.
+BB_SCr) modulo 2\ :sup:`N`, and that many are added to the transmit credit, up
+to its limit. Each BB_SCs or BB_SCr that recovers at least one credit counts
+once in BBSC_RX or BBSC_TX. A frame cut by a receive reset is not counted as
+received, so the next BB_SCs returns its credit. A write that changes bb_sc_n
+restarts all four counts at 0. N = 0 disables the recovery.
 
 Between two frames the port sends, in order, a BB_SCs that is due, the owed
 R_RDYs each followed by a BB_SCr when one is due, and IDLE up to the gap of

@@ -137,6 +137,13 @@ its credit of 8 allows 64 core cycles from a frame's start to its R_RDY. The
 loop above without the payload read-out and the transmit wait is about 36
 cycles, which fits while transmit carries no long frames.
 
+Payload at 64 bits a cycle fills a bank word every four cycles, the rate of the
+bank's receive-write slot. A word presented just after its slot's decision holds
+the partition's pin register for five cycles, so ``rx_pack`` can keep a whole
+word in its packing lanes besides the pin register, and the next word waits
+there for one cycle. That wait puts the following words in step with the slot,
+so no payload is lost at any phase of the bank.
+
 
 Units
 =====
@@ -199,8 +206,11 @@ Port partition
 The units were planned at about 22,600 cells at ``FIFO_DEPTH`` 8. The first
 synthesis gave 28,632 cells at depth 8, 27,934 at 6 and 30,262 at 10, so every
 depth lies above the estimate and the smallest, 6, is the one nearest 22,000
-cells. Depth 6 is also the only depth at which the partition's flops fit its 20
-scan chains. Throughput does not depend on the depth.
+cells. Throughput does not depend on the depth. At depth 6 the partition's flops
+first filled its 20 scan chains to within 16 flops of the core domain's 17 chains.
+The fourth lane register of ``rx_pack``, which holds payload at 64 bits a cycle
+when a word misses its bank slot, added 64 core flops, so the core domain was
+given an eighteenth chain.
 FIFO pointers count through a cyclic Gray code of 2 x ``FIFO_DEPTH`` states (the
 reflected code with its middle states removed), so that every step, the wrap
 included, changes one bit.
@@ -381,7 +391,10 @@ Bank read data arrives 218 ps after the SRAM clock, and it is registered beside
 each bank before it fans out to the port and to the outbound channel. The
 outbound channel's rotation reads the receive read register of the port whose
 slot came up two cycles before. Every core-side pin of the partition is
-registered inside the partition.
+registered inside the partition. The pin registers of ``txb_rdata`` and
+``txd_data`` take their pins in every cycle in which they are free, and
+``txb_rvalid`` and ``txd_valid`` each drive a single flop beside them, so that
+these pins, with 35% of the period inside, reach no wide enable.
 
 The top passes a transmit descriptor only after the packet's last beat is in
 the ring, so a frame never starts before all its words are stored. The ring is
@@ -491,7 +504,7 @@ functional mode. Scan outputs are gated by ``test_mode`` and stay 0 in
 functional mode. The shift-mode constraints define ``scan_clk`` alone. The RTL
 declares the chains and ties their outputs to 0, and the flow stitches them.
 
-Every partition has 20 chains. The receive FIFO's storage is written straight
+Every partition has 21 chains. The receive FIFO's storage is written straight
 from the ``mac_rx`` pins in the ``fc_rx_clk`` domain, and the transmit FIFO's
 storage is on ``core_clk``.
 
@@ -512,9 +525,9 @@ storage is on ``core_clk``.
      - 1
      - 1
    * - core
-     - everything else, at most 4,250 at depth 6 and 4,000 at depth 8
+     - everything else, at most 4,500 at depth 6 and 4,250 at depth 8
+     - 18
      - 17
-     - 16
 
 The top has 48 chains of its own, so its own flops must stay at or below
 12,000. The first synthesis gave 11,193.
@@ -728,6 +741,8 @@ ps that the top has to reach the partition pin. ``m_axisC_tready`` drives the
 output register's hold and the take signals of four banks' receive read
 registers about 230 um away, with about 620 ps left after its input delay. It
 is the tightest stream path and is routed on the upper layers.
+``s_axisC_tready`` and ``s_axisC_credit`` come straight from flops, so their
+paths hold only the wire to the south edge.
 
 
 Verification

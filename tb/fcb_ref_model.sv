@@ -954,6 +954,21 @@ package fcb_ref_model;
       return 1;
     endfunction
 
+    // A packet that a transmit reset cut in the middle of its beats is discarded whole: its frames never
+    // reach the link. Returns the number of frames that were predicted for it.
+    static function int tx_reset_drop_packet(int port, int unsigned serial);
+      int n;
+      n = 0;
+      for (int i = exp_fc[port].size() - 1; i >= 0; i--) begin
+        if (exp_fc[port][i].pkt == serial) begin
+          exp_fc[port].delete(i);
+          cnt_max[port][CNT_FRAMES_TX]--;
+          n++;
+        end
+      end
+      return n;
+    endfunction
+
     static function void tx_reset_release(int port);
       tx_reset[port] = 0;
     endfunction

@@ -50,8 +50,8 @@ module scupper_fcb_tb;
   // scan held off
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [207:0] scan_in = '0;
-  logic [207:0] scan_out;
+  logic [fcb_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [fcb_pkg::SCAN_CHAINS-1:0] scan_out;
 
   scupper_fcb dut (
     .core_clk(core_clk),
@@ -189,10 +189,12 @@ module scupper_fcb_tb;
       fc_tx_rst_n[p] = 1'b0;
     end
 
-    // each FC clock starts at its own phase
+    // Every receive clock has one phase and every transmit clock another. A port still meets each phase
+    // of core_clk because the periods differ, and the simulator has far fewer time steps, which halves
+    // the run time.
     initial begin
       wait (clocks_on);
-      #(0.173 + 0.271 * p);
+      #0.173;
       forever begin
         #(rx_period[p] / 2.0);
         fc_rx_clk[p] = ~fc_rx_clk[p];
@@ -201,7 +203,7 @@ module scupper_fcb_tb;
 
     initial begin
       wait (clocks_on);
-      #(0.389 + 0.197 * p);
+      #0.389;
       forever begin
         #(tx_period[p] / 2.0);
         fc_tx_clk[p] = ~fc_tx_clk[p];
@@ -279,10 +281,9 @@ module scupper_fcb_tb;
     end
   end
 
-  // run control; +strict adds the checks of behaviour that the RTL does not meet yet
+  // run control
   string test;
   int unsigned seed = 0;
-  bit strict = 0;
 
   // A process that resumes from a delay on a core_clk edge and waits for an edge of core_clk in the same
   // time step makes Verilator 5.046 drop that edge for every other process, so the wait starts one
@@ -664,14 +665,12 @@ module scupper_fcb_tb;
     $display("FIGURE frame_cycles %0.2f", worst);
 
     // payload at 64 bits a core cycle, which every port accepts
-    if (strict) begin
-      for (int p = 0; p < 8; p++) begin
-        for (int k = 0; k < 24; k++) begin
-          agent::send_frame(p, agent::make_data(p, 0, bx[xi[p]].ox_id, bx[xi[p]].rx_id, frames + k, 64 * k, 64, 0));
-        end
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 24; k++) begin
+        agent::send_frame(p, agent::make_data(p, 0, bx[xi[p]].ox_id, bx[xi[p]].rx_id, frames + k, 64 * k, 64, 0));
       end
-      settle(20000);
     end
+    settle(20000);
     for (int p = 0; p < 8; p++) begin
       manual_rsp(xi[p]);
     end
@@ -693,12 +692,10 @@ module scupper_fcb_tb;
     f.cut_at = 10;
     f.eof_after_cut = 0;
     agent::send_frame(p, f);
-    if (strict) begin
-      f = agent::make_data(p, 0, bx[w].ox_id, bx[w].rx_id, 1, 64, 64, 0);
-      f.os_at = 12;
-      f.os_word = OS_IDLE;
-      agent::send_frame(p, f);
-    end
+    f = agent::make_data(p, 0, bx[w].ox_id, bx[w].rx_id, 1, 64, 64, 0);
+    f.os_at = 12;
+    f.os_word = OS_IDLE;
+    agent::send_frame(p, f);
 
     // an owed R_RDY inside a frame is taken and the frame goes on
     f = agent::make_data(p, 0, bx[w].ox_id, bx[w].rx_id, 1, 64, 64, 0);
@@ -932,7 +929,7 @@ module scupper_fcb_tb;
     if (v[7:0] != 8) begin
       bench::fail($sformatf("port 0 STATUS credit %0d after a tx_credit write without reset (expected 8)", v[7:0]));
     end
-    tx_reset_port(0, 40, -1);
+    tx_reset_port(0, 40, -1, -1);
     cfg_rd(0, 0, REG_STATUS, v);
     if (v[7:0] != 3) begin
       bench::fail($sformatf("port 0 STATUS credit %0d after the transmit reset (expected 3)", v[7:0]));
@@ -1004,12 +1001,10 @@ module scupper_fcb_tb;
     drain(30000);
 
     // an R_RDY that no frame is owed leaves the transmit credit at CONTROL.tx_credit
-    if (strict) begin
-      for (int p = 0; p < 8; p++) begin
-        rx_os_queue[p].push_back(OS_R_RDY);
-      end
-      cycles(100);
+    for (int p = 0; p < 8; p++) begin
+      rx_os_queue[p].push_back(OS_R_RDY);
     end
+    cycles(100);
     check_counters();
   endtask
 
@@ -1512,22 +1507,51 @@ module scupper_fcb_tb;
     meas_on = 0;
   endtask
 
-  // a transmit reset of one port: its inbound packets pause around the falling edge, so that no packet
-  // straddles the start of the clear, and go on during the reset, where they are discarded
-  task automatic tx_reset_port(int p, int length, int first_packet);
+  // A transmit reset of one port. Its inbound packets pause around the falling edge, so that no packet
+  // straddles the start of the clear, and go on during the reset, where they are discarded. With
+  // cut_exchange, a 2,048-byte packet of that exchange is instead eight beats into the channel when the
+  // reset comes. The top closes it with discard set and discards its later beats, so none of its frames
+  // may reach the link.
+  task automatic tx_reset_port(int p, int length, int first_packet, int cut_exchange);
     int n;
+    in_pkt_t cut;
     in_pause[p] = 1;
     n = 0;
     while (in_open[p] && n < 2000) begin
       cycles(1);
       n++;
     end
-    cycles(2);
+    if (cut_exchange >= 0) begin
+      int unsigned sent;
+      cut = agent::make_packet(p, IN_DATA, bx[cut_exchange].rx_id, 2048, 0, 0, 0);
+      in_queue[p].push_front(cut);
+      in_pause[p] = 0;
+      while (!in_open[p] && n < 2000) begin
+        cycles(1);
+        n++;
+      end
+      in_pause[p] = 1;
+      sent = in_beats_sent[p];
+      while (in_beats_sent[p] < sent + 8 && n < 2000) begin
+        cycles(1);
+        n++;
+      end
+      if (!in_open[p] || in_beats_sent[p] < sent + 8) begin
+        bench::fail($sformatf("bench: port %0d packet to be cut not in the channel (%0d beats sent)", p, in_beats_sent[p] - sent));
+      end
+    end else begin
+      cycles(2);
+    end
     @(posedge fc_tx_clk[p]);
     #0.5;
     fc_tx_rst_n[p] = 1'b0;
     tx_pin[p] = 1'b0;
     model::tx_reset_assert(p);
+    if (cut_exchange >= 0) begin
+      if (model::tx_reset_drop_packet(p, cut.serial) == 0) begin
+        bench::fail($sformatf("bench: port %0d packet to be cut has no frames predicted", p));
+      end
+    end
     rrdy_owed[p] = 0;
     tx_outstanding[p] = 0;
     in_queue[p].delete();
@@ -1679,6 +1703,7 @@ module scupper_fcb_tb;
 
   task automatic test_stall();
     real baseline [16];
+    int cut;
     power_up();
     configure_all(1, 2, 0, 8);
     for (int p = 0; p < 8; p++) begin
@@ -1719,14 +1744,15 @@ module scupper_fcb_tb;
       cycles(400);
     end
 
-    // a transmit reset on port 1 while ports 0, 2 and 3 keep their traffic
+    // a transmit reset on port 1 in the middle of an inbound packet while ports 0, 2 and 3 keep their traffic
     agent::stop_keep(1);
     wait_port_idle(1, 20000);
+    open_manual(1, 0, 0, cut);
     for (int k = 0; k < 2; k++) begin
       void'(agent::start_exchange(1, 0, 0, 16384, 0, 512, 2048, 512, 0));
     end
     cycles(1200);
-    tx_reset_port(1, 150, -1);
+    tx_reset_port(1, 150, -1, cut);
     close_tainted(1);
     for (int k = 0; k < 2; k++) begin
       void'(agent::start_exchange(1, 0, 0, 4096, 0, 512, 2048, 512, 0));
@@ -2116,16 +2142,22 @@ module scupper_fcb_tb;
       bench::fail("no RESTART after the core reset");
     end
 
-    // inside the window: stale packets are discarded without credit, configuration is served,
-    // and commands are held
+    // inside the window: stale packets, of one beat or with a payload beat, are discarded without
+    // credit, configuration is served, and commands are held
     cycles(20);
     for (int p = 0; p < 8; p++) begin
-      agent::send_packet(agent::make_packet(p, IN_XFER, 0, 0, 0, 512, 0));
+      if (p % 2 == 0) begin
+        agent::send_packet(agent::make_packet(p, IN_XFER, 0, 0, 0, 512, 0));
+      end else begin
+        agent::send_packet(agent::make_packet(p, IN_DATA, 0, 32, 0, 0, 0));
+      end
     end
     cycles(200);
     for (int p = 0; p < 8; p++) begin
-      if (in_credit[p] != STREAM_CREDIT - 1) begin
-        bench::fail($sformatf("port %0d: stream credit %0d after one beat in the restart window (expected %0d)", p, in_credit[p], STREAM_CREDIT - 1));
+      int beats;
+      beats = 1 + p % 2;
+      if (in_credit[p] != STREAM_CREDIT - beats) begin
+        bench::fail($sformatf("port %0d: stream credit %0d after %0d beats in the restart window (expected %0d)", p, in_credit[p], beats, STREAM_CREDIT - beats));
       end
       in_credit[p] = STREAM_CREDIT;
     end
@@ -2254,7 +2286,7 @@ module scupper_fcb_tb;
       tx_ready_hold[p] = 1;
       rx_queue[p].push_front(agent::make_abts(p, 0, 16'h5C00 + 16'(p), 16'd300));
       cycles(300);
-      tx_reset_port(p, 150, r);
+      tx_reset_port(p, 150, r, -1);
       tx_ready_hold[p] = 0;
       close_tainted(p);
       start_read_traffic(p);
@@ -2349,7 +2381,6 @@ module scupper_fcb_tb;
       core_period = 1.25;
     end
     keep_going = $test$plusargs("keep_going");
-    strict = $test$plusargs("strict");
     void'($value$plusargs("trace_rx=%d", trace_rx));
     void'($value$plusargs("trace_tx=%d", trace_tx));
     void'($value$plusargs("trace_in=%d", trace_in));

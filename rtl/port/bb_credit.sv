@@ -127,16 +127,22 @@ module bb_credit (
 
   assign cnt_bbsc_tx = extra_credit != 8'd0;
 
-  // transmit credit, reloaded from CONTROL.tx_credit while the transmit side is in reset
+  // Transmit credit, reloaded from CONTROL.tx_credit while the transmit side is in reset. The
+  // limit keeps the value of that reload, because a later write to tx_credit applies only from the
+  // next reset. Surplus R_RDYs and recovered credit stop at the limit.
+  logic [7:0] credit_limit;
   logic [9:0] credit_sum;
 
   assign credit_sum = {2'd0, credit_count} + {2'd0, extra_credit} + {8'd0, r_rdy_count} - {9'd0, frame_sent};
 
   always_ff @(posedge clk) begin
     if (rst || tx_rst) begin
+      credit_limit <= ctrl_tx_credit;
       credit_count <= ctrl_tx_credit;
+    end else if (credit_sum > {2'd0, credit_limit}) begin
+      credit_count <= credit_limit;
     end else begin
-      credit_count <= credit_sum[7:0] | {8{|credit_sum[9:8]}};
+      credit_count <= credit_sum[7:0];
     end
   end
 

@@ -12,8 +12,8 @@ module fcb_port
   input  logic                  fc_tx_rst_n,
   input  logic                  test_mode,
   input  logic                  scan_en,
-  input  logic [19:0]           scan_in,
-  output logic [19:0]           scan_out,
+  input  logic [PORT_SCAN_CHAINS-1:0] scan_in,
+  output logic [PORT_SCAN_CHAINS-1:0] scan_out,
 
   input  logic [63:0]           mac_rx_data,
   input  logic [1:0]            mac_rx_ctl,

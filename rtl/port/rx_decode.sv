@@ -70,6 +70,7 @@ module rx_decode
   logic [1:0]  half_bb_scs;
   logic [1:0]  half_bb_scr;
   logic [1:0]  half_other;
+  logic [1:0]  half_break;
   logic [1:0]  eof_kind [2];
 
   beat_t       slot_a;
@@ -95,6 +96,7 @@ module rx_decode
       half_bb_scs[h] = os & (code == OS_CLASS_BB_SCS);
       half_bb_scr[h] = os & (code == OS_CLASS_BB_SCR);
       half_other[h] = os & (code == OS_CLASS_OTHER);
+      half_break[h] = os & (code == OS_CLASS_IDLE || code == OS_CLASS_OTHER);
       if (code == OS_CLASS_EOFA) begin
         eof_kind[h] = EOF_KIND_A;
       end else if (code == OS_CLASS_EOFT) begin
@@ -165,6 +167,10 @@ module rx_decode
         first = 1'b1;
       end else if (half_eof[h] && frame) begin
         emit = last_beat(count, word0, word1, first, eof_kind[h], 1'b0);
+        frame = 1'b0;
+        count = 2'd0;
+      end else if (half_break[h] && frame) begin
+        emit = last_beat(count, word0, word1, first, EOF_KIND_A, 1'b1);
         frame = 1'b0;
         count = 2'd0;
       end

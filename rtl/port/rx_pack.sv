@@ -72,8 +72,10 @@ module rx_pack
   logic [2:0] slot;
   logic [1:0] lane;
   logic [3:0] word;
-  logic [2:0][63:0] lanes;
+  logic [3:0][63:0] lanes;
 
+  logic lanes_free;
+  logic pin_free;
   logic lane_in;
   logic lane_blocked;
   logic load_frame;
@@ -82,8 +84,8 @@ module rx_pack
   logic overrun_now;
   logic flush_pending;
   logic [6:0] flush_address;
-  logic [1:0] flush_lanes;
-  logic [1:0] assemble_lanes;
+  logic [2:0] flush_lanes;
+  logic [2:0] assemble_lanes;
   logic assemble_incoming;
   logic ending_new;
   logic ending_old;
@@ -151,30 +153,30 @@ module rx_pack
 
   assign any_free_slot = !(&slot_busy);
 
-  // lane packing
-  assign lane_in = pw_valid && open && has_slot && !overrun && !pw_frame_start && !flush_pending;
-  assign lane_blocked = pw_valid && open && has_slot && !overrun && !pw_frame_start && flush_pending;
-  assign word_out = open && has_slot && !overrun && !pw_frame_start && !flush_pending
-      && ((lane_in && (lane == 2'd3)) || (pw_last && (pw_valid || (lane != 2'd0))));
+  // Lane packing. A word that finds the pin register busy waits in the lanes, and the next
+  // word's first lane enters in the cycle it leaves. At 64 bits a cycle the wait is one cycle,
+  // because the bank's write slot comes once in four cycles at a fixed phase.
   assign word_space = !rxb_wvalid || rxb_wack_q;
-  assign load_frame = word_out && word_space;
   assign load_flush = flush_pending && word_space;
+  assign lanes_free = !flush_pending || load_flush;
+  assign pin_free = word_space && !flush_pending;
+  assign lane_in = pw_valid && open && has_slot && !overrun && !pw_frame_start && lanes_free;
+  assign lane_blocked = pw_valid && open && has_slot && !overrun && !pw_frame_start && !lanes_free;
+  assign word_out = open && has_slot && !overrun && !pw_frame_start && lanes_free
+      && ((lane_in && (lane == 2'd3)) || (pw_last && (pw_valid || (lane != 2'd0))));
+  assign load_frame = word_out && pin_free;
+  assign defer = word_out && !pin_free;
+  assign overrun_now = lane_blocked;
   assign pw_lane = {pw_two ? pw_data[63:32] : 32'b0, pw_data[31:0]};
-
-  // The last partial word of a frame waits in the lanes when the pin register
-  // is still busy, because the word before it may have been loaded one cycle
-  // earlier. The next frame's header beats give it time to leave.
-  assign defer = word_out && !word_space && pw_last && !(lane_in && (lane == 2'd3));
-  assign overrun_now = (word_out && !word_space && !defer) || lane_blocked;
-  assign assemble_lanes = flush_pending ? flush_lanes : lane;
+  assign assemble_lanes = flush_pending ? flush_lanes : {1'b0, lane};
   assign assemble_incoming = lane_in && !flush_pending;
 
   // bytes past the end of the frame's last word are written as zero
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (j < 3 && 2'(j) < assemble_lanes) begin
+      if (3'(j) < assemble_lanes) begin
         word_data[64 * j +: 64] = lanes[j];
-      end else if (2'(j) == assemble_lanes && assemble_incoming) begin
+      end else if (2'(j) == lane && assemble_incoming) begin
         word_data[64 * j +: 64] = pw_lane;
       end else begin
         word_data[64 * j +: 64] = '0;
@@ -219,7 +221,7 @@ module rx_pack
     end
   end
 
-  // a pending flush belongs to a finished frame, so a receive reset keeps it
+  // a receive reset keeps a waiting word, which is written like the last word of a finished frame
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_pending <= 1'b0;
@@ -234,12 +236,12 @@ module rx_pack
     if (pw_frame_start) begin
       slot <= lowest_free_slot;
     end
-    if (lane_in && (lane != 2'd3)) begin
+    if (lane_in) begin
       lanes[lane] <= pw_lane;
     end
     if (defer) begin
       flush_address <= {slot, word};
-      flush_lanes <= lane + 2'(lane_in);
+      flush_lanes <= {1'b0, lane} + 3'(lane_in);
     end
   end
 

@@ -33,14 +33,19 @@ module tx_unpack
   logic        head_valid;
   logic [96:0] head_desc;
   logic        head_load;
+  logic        pin_free;
   logic        pin_reset;
   logic        head_reset;
 
+  // The pin register takes txd_data in every cycle in which it is free, so the txd_valid pin drives
+  // only pin_valid and not the enables of the wide register. A descriptor credit guarantees that
+  // the register is free in the txd_valid cycle.
   assign head_load = pin_valid && (!head_valid || td_pop);
+  assign pin_free = !pin_valid || head_load;
 
   // a descriptor held here while the transmit side is in reset is dropped, even after the reset ends
   always_ff @(posedge clk) begin
-    if (txd_valid) begin
+    if (pin_free) begin
       pin_reset <= tx_rst;
     end else if (tx_rst) begin
       pin_reset <= 1'b1;
@@ -75,7 +80,7 @@ module tx_unpack
   end
 
   always_ff @(posedge clk) begin
-    if (txd_valid) begin
+    if (pin_free) begin
       pin_desc <= {txd_data[103:51], txd_data[43:0]};
     end
     if (head_load) begin
@@ -86,7 +91,9 @@ module tx_unpack
   assign td_valid = head_valid;
   assign td_data = {head_desc[96:44], 7'd0, head_desc[43:0]};
 
-  // ring word pin register, unpacked into 64-bit lanes
+  // Ring word pin register, unpacked into 64-bit lanes. Like the descriptor, the word is taken in
+  // every cycle in which the register is free, and txb_rvalid only sets word_valid beside it. A word
+  // is asked for only when the register will be free in its txb_rvalid cycle.
   logic         word_valid;
   logic [BANK_WIDTH-1:0] word;
   logic [1:0]   lane;
@@ -99,11 +106,7 @@ module tx_unpack
       word_valid <= 1'b0;
       lane <= 2'd0;
     end else begin
-      if (txb_rvalid) begin
-        word_valid <= 1'b1;
-      end else if (word_done) begin
-        word_valid <= 1'b0;
-      end
+      word_valid <= txb_rvalid || (word_valid && !word_done);
       if (word_done) begin
         lane <= 2'd0;
       end else if (lane_take) begin
@@ -113,7 +116,7 @@ module tx_unpack
   end
 
   always_ff @(posedge clk) begin
-    if (txb_rvalid) begin
+    if (!word_valid || word_done) begin
       word <= txb_rdata;
     end
   end
@@ -131,8 +134,8 @@ module tx_unpack
   logic       request;
 
   assign ring_next = ring_words + {7'd0, wdone_q} - {7'd0, word_done};
-  assign word_valid_next = txb_rvalid || (word_valid && !word_done);
-  assign outstanding_next = outstanding && !txb_rvalid;
+  assign word_valid_next = word_valid && !word_done;
+  assign outstanding_next = outstanding && !word_valid;
   assign request = !outstanding_next && !word_valid_next && (ring_next != 8'd0);
 
   always_ff @(posedge clk) begin

@@ -137,8 +137,8 @@ module scupper_fcb
   input  logic         scan_clk,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [207:0] scan_in,
-  output logic [207:0] scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   logic clk;
@@ -213,6 +213,7 @@ module scupper_fcb
   logic [1:0][TAG_ADDR_WIDTH-1:0] lookup_addr;
   logic [1:0] lookup_grant;
   logic [1:0] lookup_rvalid;
+  logic [1:0] lookup_rvalid_next;
   logic [1:0] stream_cfg_req;
   logic [1:0][102:0] stream_cfg_data;
   logic [1:0] cfg_accept;
@@ -254,7 +255,7 @@ module scupper_fcb
   );
 
   // the flow stitches the top's own chains
-  assign scan_out[207:160] = '0;
+  assign scan_out[SCAN_CHAINS-1:8*PORT_SCAN_CHAINS] = '0;
 
   // port 0
 
@@ -268,8 +269,8 @@ module scupper_fcb
     .fc_tx_rst_n   (fc_tx_rst_n_0),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[19:0]),
-    .scan_out      (scan_out[19:0]),
+    .scan_in       (scan_in[0*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
+    .scan_out      (scan_out[0*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .mac_rx_data   (mac0_rx_data),
     .mac_rx_ctl    (mac0_rx_ctl),
     .mac_rx_valid  (mac0_rx_valid),
@@ -391,8 +392,8 @@ module scupper_fcb
     .fc_tx_rst_n   (fc_tx_rst_n_1),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[39:20]),
-    .scan_out      (scan_out[39:20]),
+    .scan_in       (scan_in[1*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
+    .scan_out      (scan_out[1*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .mac_rx_data   (mac1_rx_data),
     .mac_rx_ctl    (mac1_rx_ctl),
     .mac_rx_valid  (mac1_rx_valid),
@@ -514,8 +515,8 @@ module scupper_fcb
     .fc_tx_rst_n   (fc_tx_rst_n_2),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[59:40]),
-    .scan_out      (scan_out[59:40]),
+    .scan_in       (scan_in[2*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
+    .scan_out      (scan_out[2*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .mac_rx_data   (mac2_rx_data),
     .mac_rx_ctl    (mac2_rx_ctl),
     .mac_rx_valid  (mac2_rx_valid),
@@ -637,8 +638,8 @@ module scupper_fcb
     .fc_tx_rst_n   (fc_tx_rst_n_3),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[79:60]),
-    .scan_out      (scan_out[79:60]),
+    .scan_in       (scan_in[3*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
+    .scan_out      (scan_out[3*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .mac_rx_data   (mac3_rx_data),
     .mac_rx_ctl    (mac3_rx_ctl),
     .mac_rx_valid  (mac3_rx_valid),
@@ -760,8 +761,8 @@ module scupper_fcb
     .fc_tx_rst_n   (fc_tx_rst_n_4),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[99:80]),
-    .scan_out      (scan_out[99:80]),
+    .scan_in       (scan_in[4*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
+    .scan_out      (scan_out[4*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .mac_rx_data   (mac4_rx_data),
     .mac_rx_ctl    (mac4_rx_ctl),
     .mac_rx_valid  (mac4_rx_valid),
@@ -883,8 +884,8 @@ module scupper_fcb
     .fc_tx_rst_n   (fc_tx_rst_n_5),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[119:100]),
-    .scan_out      (scan_out[119:100]),
+    .scan_in       (scan_in[5*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
+    .scan_out      (scan_out[5*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .mac_rx_data   (mac5_rx_data),
     .mac_rx_ctl    (mac5_rx_ctl),
     .mac_rx_valid  (mac5_rx_valid),
@@ -1006,8 +1007,8 @@ module scupper_fcb
     .fc_tx_rst_n   (fc_tx_rst_n_6),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[139:120]),
-    .scan_out      (scan_out[139:120]),
+    .scan_in       (scan_in[6*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
+    .scan_out      (scan_out[6*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .mac_rx_data   (mac6_rx_data),
     .mac_rx_ctl    (mac6_rx_ctl),
     .mac_rx_valid  (mac6_rx_valid),
@@ -1129,8 +1130,8 @@ module scupper_fcb
     .fc_tx_rst_n   (fc_tx_rst_n_7),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[159:140]),
-    .scan_out      (scan_out[159:140]),
+    .scan_in       (scan_in[7*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
+    .scan_out      (scan_out[7*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .mac_rx_data   (mac7_rx_data),
     .mac_rx_ctl    (mac7_rx_ctl),
     .mac_rx_valid  (mac7_rx_valid),
@@ -1297,6 +1298,7 @@ module scupper_fcb
     .lookup_addr   (lookup_addr[0]),
     .lookup_grant  (lookup_grant[0]),
     .lookup_rvalid (lookup_rvalid[0]),
+    .lookup_rvalid_next (lookup_rvalid_next[0]),
     .lookup_rdata  (tag_rdata),
     .cfg_req       (stream_cfg_req[0]),
     .cfg_data      (stream_cfg_data[0]),
@@ -1366,6 +1368,7 @@ module scupper_fcb
     .lookup_addr   (lookup_addr[1]),
     .lookup_grant  (lookup_grant[1]),
     .lookup_rvalid (lookup_rvalid[1]),
+    .lookup_rvalid_next (lookup_rvalid_next[1]),
     .lookup_rdata  (tag_rdata),
     .cfg_req       (stream_cfg_req[1]),
     .cfg_data      (stream_cfg_data[1]),
@@ -1387,6 +1390,7 @@ module scupper_fcb
     .lookup_addr   (lookup_addr),
     .lookup_grant  (lookup_grant),
     .lookup_rvalid (lookup_rvalid),
+    .lookup_rvalid_next (lookup_rvalid_next),
     .port_req      (tag_req),
     .port_we       (tag_we),
     .port_addr     (tag_addr),

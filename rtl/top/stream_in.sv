@@ -28,6 +28,7 @@ module stream_in
   output logic [TAG_ADDR_WIDTH-1:0] lookup_addr,
   input  logic                      lookup_grant,
   input  logic                      lookup_rvalid,
+  input  logic                      lookup_rvalid_next,
   input  logic [TAG_WIDTH-1:0]      lookup_rdata,
 
   output logic                      cfg_req,
@@ -46,7 +47,7 @@ module stream_in
   localparam logic [1:0] DEST_QUIET = 2'd3;
 
   logic in_clk;
-  logic accepting;
+  logic hold_next;
   logic in_valid;
   logic in_fresh;
   logic [BANK_WIDTH-1:0] in_data;
@@ -83,17 +84,20 @@ module stream_in
   logic close_open;
   logic [1:0] next_state;
 
-  // input register. tready comes from a local flop rather than the reset net, so it
-  // falls at the first clock edge of a core reset and rises a cycle after the sweep
+  // Input register. tready is a flop, set for a cycle in which the register will be empty or will
+  // pass its beat on. A payload beat always leaves at once, and a header leaves in the cycle in
+  // which its lookup returns, so only a header or CFG beat that stays holds tready low. The flop
+  // rather than the reset net clears tready, so it falls at the first clock edge of a core reset
+  // and rises a cycle after the sweep.
+  assign hold_next = s_axis_tready ? (s_axis_tvalid && s_axis_tuser) : (in_valid && !advance && !lookup_rvalid_next);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      accepting <= 1'b0;
+      s_axis_tready <= 1'b0;
     end else begin
-      accepting <= !sweep_busy;
+      s_axis_tready <= !sweep_busy && !hold_next;
     end
   end
-
-  assign s_axis_tready = accepting && (!in_valid || advance);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,5 +281,8 @@ module stream_in
       push_data[132:128] = entry.login;
     end
   end
+
+  ready_only_when_free: assert property (@(posedge clk) disable iff (rst)
+    !s_axis_tready || !in_valid || advance);
 
 endmodule

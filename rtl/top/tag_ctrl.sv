@@ -8,6 +8,7 @@ module tag_ctrl
   input  logic [1:0][TAG_ADDR_WIDTH-1:0] lookup_addr,
   output logic [1:0]                     lookup_grant,
   output logic [1:0]                     lookup_rvalid,
+  output logic [1:0]                     lookup_rvalid_next,
 
   input  logic [PORTS-1:0]               port_req,
   input  logic [PORTS-1:0]               port_we,
@@ -193,6 +194,8 @@ module tag_ctrl
   assign port_rvalid = rsp_valid[PORTS-1:0];
   assign cfg_rvalid = rsp_valid[USER_CFG];
   assign lookup_rvalid = rsp_valid[USER_LOOKUP1:USER_LOOKUP0];
+  assign lookup_rvalid_next[0] = read_valid && (read_user == USER_LOOKUP0);
+  assign lookup_rvalid_next[1] = read_valid && (read_user == USER_LOOKUP1);
 
   // lookup latency bound, cycles from the first request cycle to rvalid
   always_ff @(posedge clk) begin
