@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
+.NOTINTERMEDIATE: build/%.sum
 
 OPENROAD ?= openroad -no_init -no_splash -exit
 YOSYS ?= yosys -q
@@ -26,13 +27,13 @@ define run_stage
 	@grep -E '^(floorplan|pins|scan|macros|supplies|constraints|clock|saved|wrote|route|picture):' build/$(1)/logs/$(2).log || true
 endef
 
-.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp views report check_floorplan clean_level
+.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair grt route final gds views report check_floorplan clean_level
 all: $(PARTITION) $(TOP)
 
-$(PARTITION): build/$(PARTITION)/3_place_dp.odb build/$(PARTITION)/views/$(PARTITION).lef \
+$(PARTITION): build/$(PARTITION)/6_final.gds build/$(PARTITION)/views/$(PARTITION).lef \
   $(foreach corner,tt ff,build/$(PARTITION)/views/$(PARTITION)_func_$(corner).lib) \
-  build/$(PARTITION)/views/$(PARTITION)_shift_ss.lib runs/$(PARTITION)_layout.png
-$(TOP): build/$(TOP)/3_place_dp.odb runs/$(TOP)_layout.png runs/$(TOP)_layout_small.png
+  $(foreach corner,ss ff,build/$(PARTITION)/views/$(PARTITION)_shift_$(corner).lib) runs/$(PARTITION)_layout.png
+$(TOP): build/$(TOP)/6_final.gds runs/$(TOP)_layout.png runs/$(TOP)_layout_small.png
 
 # stages of LEVEL, as far as each one
 synth: build/$(LEVEL)/1_synth.v
@@ -42,6 +43,12 @@ tap: build/$(LEVEL)/2_2_taps.odb
 pdn: build/$(LEVEL)/2_floorplan.odb
 place: build/$(LEVEL)/3_place.odb
 place_dp: build/$(LEVEL)/3_place_dp.odb
+cts: build/$(LEVEL)/4_1_cts.odb
+cts_repair: build/$(LEVEL)/4_cts.odb
+grt: build/$(LEVEL)/5_1_grt.odb
+route: build/$(LEVEL)/5_route.odb
+final: build/$(LEVEL)/6_final.odb
+gds: build/$(LEVEL)/6_final.gds
 views: build/$(PARTITION)/views/$(PARTITION).lef
 report: runs/$(LEVEL)_layout.png
 
@@ -54,14 +61,22 @@ sources_tap = flow/tap.tcl $(call common,$(1))
 sources_pdn = flow/pdn.tcl $(call common,$(1))
 sources_place = flow/place.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_place_dp = flow/place_dp.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
+sources_cts = flow/cts.tcl flow/common/clock_trunk.tcl constraints/$(1).func.sdc $(call common,$(1))
+sources_cts_repair = flow/cts_repair.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
+sources_grt = flow/grt.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
+sources_route = flow/route.tcl $(call common,$(1))
+sources_final = flow/final.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
+sources_gds = flow/gds.sh $(call common,$(1))
 sources_report = flow/report.tcl flow/common/report.tcl $(call common,$(1))
 sources_views = flow/views.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(call common,$(1))
 
 build/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(call sources_$(basename $(notdir $@)),$(word 2,$(subst /, ,$@))) > $@.new
+	@{ sha256sum $(call sources_$(basename $(notdir $@)),$(word 2,$(subst /, ,$@))); \
+	  $(if $(filter views report,$(basename $(notdir $@))),echo "from $(FLOW_TO)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
+.PHONY: FORCE
 
 build/%/1_synth.v: build/%/stamps/synth.sum
 	@mkdir -p build/$*/logs
@@ -88,21 +103,49 @@ build/%/3_place.odb: build/%/2_floorplan.odb build/%/stamps/place.sum
 build/%/3_place_dp.odb: build/%/3_place.odb build/%/stamps/place_dp.sum
 	$(call run_stage,$*,place_dp)
 
-runs/%_layout.png: build/%/3_place_dp.odb build/%/stamps/report.sum
+build/%/4_1_cts.odb: build/%/3_place_dp.odb build/%/stamps/cts.sum
+	$(call run_stage,$*,cts)
+
+build/%/4_cts.odb: build/%/4_1_cts.odb build/%/stamps/cts_repair.sum
+	$(call run_stage,$*,cts_repair)
+
+build/%/5_1_grt.odb: build/%/4_cts.odb build/%/stamps/grt.sum
+	$(call run_stage,$*,grt)
+
+build/%/5_route.odb: build/%/5_1_grt.odb build/%/stamps/route.sum
+	$(call run_stage,$*,route)
+
+build/%/6_final.odb: build/%/5_route.odb build/%/stamps/final.sum
+	$(call run_stage,$*,final)
+
+# the stream of the final layout: the DEF with the kit's cells, and a top's partitions
+build/%/6_final.gds: build/%/6_final.odb build/%/stamps/gds.sum
+	@echo "$*: gds"
+	@LEVEL=$* bash flow/gds.sh > build/$*/logs/gds.log 2>&1 || { tail -n 30 build/$*/logs/gds.log; exit 1; }
+build/$(TOP)/6_final.gds: build/$(PARTITION)/6_final.gds
+
+runs/%_layout.png: build/%/$$(report_db) build/%/stamps/report.sum
 	$(call run_stage,$*,report)
 
+# The partition's views and each level's pictures come from its final database. CI, which stops at placement,
+# makes them from the placed database (FLOW_TO=place), the views with a tree built in the session.
+FLOW_TO ?= final
+export FLOW_TO
+view_db = $(if $(filter place,$(FLOW_TO)),3_place_dp.odb,6_final.odb)
+report_db = $(if $(filter place,$(FLOW_TO)),3_place_dp.odb,6_final.odb)
+
 # the partition's abstract and slow timing view, for the top
-build/$(PARTITION)/views/$(PARTITION).lef: build/$(PARTITION)/3_place_dp.odb build/$(PARTITION)/stamps/views.sum
+build/$(PARTITION)/views/$(PARTITION).lef: build/$(PARTITION)/$(view_db) build/$(PARTITION)/stamps/views.sum
 	$(call run_stage,$(PARTITION),views)
 build/$(PARTITION)/views/$(PARTITION)_func_ss.lib: build/$(PARTITION)/views/$(PARTITION).lef ;
 
 # the other views, each in a session of its own corner
 corner_of = $(if $(filter ss,$(1)),slow,$(if $(filter ff,$(1)),fast,typical))
-build/$(PARTITION)/views/$(PARTITION)_func_%.lib: build/$(PARTITION)/3_place_dp.odb build/$(PARTITION)/stamps/views.sum
+build/$(PARTITION)/views/$(PARTITION)_func_%.lib: build/$(PARTITION)/$(view_db) build/$(PARTITION)/stamps/views.sum
 	@echo "$(PARTITION): views, func mode, corner $*"
 	@LEVEL=$(PARTITION) MODE=func CORNER=$(call corner_of,$*) $(OPENROAD) flow/views.tcl > build/$(PARTITION)/logs/views_func_$*.log 2>&1 \
 	  || { tail -n 30 build/$(PARTITION)/logs/views_func_$*.log; exit 1; }
-build/$(PARTITION)/views/$(PARTITION)_shift_%.lib: build/$(PARTITION)/3_place_dp.odb build/$(PARTITION)/stamps/views.sum
+build/$(PARTITION)/views/$(PARTITION)_shift_%.lib: build/$(PARTITION)/$(view_db) build/$(PARTITION)/stamps/views.sum
 	@echo "$(PARTITION): views, shift mode, corner $*"
 	@LEVEL=$(PARTITION) MODE=shift CORNER=$(call corner_of,$*) $(OPENROAD) flow/views.tcl > build/$(PARTITION)/logs/views_shift_$*.log 2>&1 \
 	  || { tail -n 30 build/$(PARTITION)/logs/views_shift_$*.log; exit 1; }
@@ -141,3 +184,22 @@ reset_xprop:
 	bash scripts/reset_xprop.sh
 
 .PHONY: views_all model reset_xprop
+
+# own checks of the targets that the sign-off command does not measure
+# the scan shift simulation of LEVEL's final netlist; NETLIST and PARTITION_NETLIST name others
+scan_shift:
+	bash scripts/scan_shift.sh $(LEVEL)
+
+# insertion, skew and the useful-skew schedule on the routed netlists (DB= times an earlier database instead),
+# and the hold-buffer and SLVT shares with the utilization of the final database
+clock_checks:
+	@LEVEL=$(LEVEL) $(if $(DB),DB=$(DB) $(OPENROAD),sta -no_init -no_splash -threads $(NUM_THREADS) -exit) scripts/clock_checks.tcl
+
+cell_checks:
+	@LEVEL=$(LEVEL) $(if $(DB),DB=$(DB)) $(OPENROAD) scripts/cell_checks.tcl
+
+# every level from its sources to GDS, then the sign-off command and the own checks at both levels
+signoff:
+	bash scripts/signoff.sh
+
+.PHONY: scan_shift clock_checks cell_checks signoff

@@ -18,15 +18,18 @@ set core_margin 1.08
 set hor_layers {M4 M6}
 set ver_layers {M3 M5}
 
-# pins by interface, each group on one side within a span of that edge (fractions, west to east or south to north)
+# pins by interface, each group on one side within a span of that edge (fractions, west to east or south to north).
+# The south edge carries the bank words and descriptors alone: with the context, tag and configuration pins
+# there too, its 64 um held about 1,000 pins and the global route overflowed at the bank pins. Those three
+# groups sit at the foot of the west edge, above the context SRAM's column at the top.
 set pin_groups {
   {north 0.02 0.49 {mac_rx_* fc_rx_clk fc_rx_rst_n} M5}
   {north 0.51 0.98 {mac_tx_* fc_tx_clk fc_tx_rst_n} M5}
-  {south 0.00 0.30 {ctx_*}}
-  {south 0.30 0.43 {tag_* cfg_*}}
-  {south 0.43 0.59 {rxd_* txd_* tx_reset core_clk core_rst_n}}
-  {south 0.59 1.00 {rxb_* txb_*}}
-  {west 0.10 0.90 {scan_in* scan_en test_mode scan_clk}}
+  {west 0.01 0.15 {ctx_*}}
+  {west 0.15 0.30 {tag_* cfg_*}}
+  {south 0.00 0.25 {rxd_* txd_* tx_reset core_clk core_rst_n}}
+  {south 0.25 1.00 {rxb_* txb_*}}
+  {west 0.40 0.90 {scan_in* scan_en test_mode scan_clk}}
   {east 0.10 0.90 {scan_out*}}
 }
 
@@ -43,5 +46,15 @@ set place_density 0.66
 set place_flavours {L R SL}
 
 # scan, chains of each clock domain in the order of their ports
-set scan_plan {core_clk 17 fc_rx_clk 2 fc_tx_clk 1}
+set scan_plan {core_clk 18 fc_rx_clk 2 fc_tx_clk 1}
 set scan_chain_limit 250
+
+# clock tree, LVT buffers as the flops' flavour
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set hold_margin 8
+
+# routing
+set route_adjustment 0.25

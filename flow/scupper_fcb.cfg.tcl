@@ -38,10 +38,10 @@ proc scan_ports {first last} {
 set pin_groups [list \
   {south port0 port3 {m_axis0_* s_axis0_*}} \
   {south port4 port7 {m_axis1_* s_axis1_*}} \
-  [list west 0.55 0.98 [scan_ports 0 79]] \
-  [list east 0.55 0.98 [scan_ports 80 159]] \
-  [list west 0.05 0.50 [concat [scan_ports 160 183] {scan_en test_mode scan_clk}]] \
-  [list east 0.05 0.50 [scan_ports 184 207]]]
+  [list west 0.55 0.98 [scan_ports 0 83]] \
+  [list east 0.55 0.98 [scan_ports 84 167]] \
+  [list west 0.05 0.50 [concat [scan_ports 168 191] {scan_en test_mode scan_clk}]] \
+  [list east 0.05 0.50 [scan_ports 192 215]]]
 set corner_pins {core_clk core_rst_n}
 
 # power grid
@@ -55,5 +55,21 @@ set place_flavours {L R SL}
 
 # scan, chains of each clock domain in the order of their ports
 set scan_plan {core_clk 48}
-set scan_chain_first 160
+set scan_chain_first 168
 set scan_chain_limit 250
+
+# clock tree, LVT buffers as the flops' flavour
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set hold_margin 8
+
+# core_clk trunk from the corner, and the SRAM clock pins 100 ps ahead of the registers
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 80.0
+set macro_clock_offset 100.0
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# routing
+set route_adjustment 0.25

@@ -2,10 +2,12 @@ source flow/common/open.tcl
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-open_stage $out/3_place_dp.odb $corner
+set final [expr {$::env(FLOW_TO) ne "place"}]
+open_stage $out/[expr {$final ? "6_final.odb" : "3_place_dp.odb"}] $corner
 
 # The views leave out the port driver, which write_timing_model would count into every arc of the model.
 proc set_driving_cell {args} {}
+set ::clock_tree_built $final
 read_constraints constraints/$level.$mode.sdc
 
 # The functional view leaves test_mode free, so that each chain's scan output keeps its arc from the clock of
@@ -19,13 +21,17 @@ if {$mode eq "func"} {
 # endpoint that only an unclocked reset reaches.
 set_false_path -from [get_ports $reset_inputs]
 
-# A placed partition has no clock tree, and the model would take the latency of the bare clock nets (6.5 ns).
-# A tree is built in this session only, so that the views have the latency that a built tree gives.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable
+if {$final} {
+  read_spef $out/6_final.spef
+} else {
+  # A placed partition has no clock tree, and the model would take the latency of the bare clock nets
+  # (6.5 ns). A tree is built in this session only, so that early views have the latency of a built tree.
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 file mkdir $out/views
 set name ${top}_${mode}_[string tolower $corner_tag($corner)]

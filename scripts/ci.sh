@@ -3,6 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 threads="${NUM_THREADS:-4}"
+# the flow stops at placement here, so the partition's views come from its placed database
+export FLOW_TO=place
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
@@ -24,7 +26,7 @@ step() {
 function_lane() {
   local level="$1"
   local cores="$2"
-  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$cores" --out "$out/function_$level"
+  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/function_$level"
 }
 
 flow_lane() {

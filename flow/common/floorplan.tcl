@@ -81,7 +81,9 @@ proc place_pin_group {names side low high layers} {
       west {set location [list [microns [$die xMin]] $along]}
       east {set location [list [microns [$die xMax]] $along]}
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width 0.2] -force_to_die_boundary
+    # the pin runs into the die along its layer's direction
+    set size [expr {$side in {north south} ? [list $width 0.2] : [list 0.2 $width]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }

@@ -50,3 +50,23 @@ proc save_stage {db} {
   write_db $db
   puts "saved $db"
 }
+
+# The repair stages after the tree see the slow corner for setup and the fast one for hold together.
+# Views and reports stay one corner a session.
+proc open_corners {db corners} {
+  global place_flavours platform_dir synth_macros partition corner_tag
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [kit_libs $corner $place_flavours] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $synth_macros {
+      read_liberty -corner $corner [macro_lib $macro]
+    }
+    if {[info exists partition]} {
+      read_liberty -corner $corner build/$partition/views/${partition}_func_[string tolower $corner_tag($corner)].lib
+    }
+  }
+  read_db $db
+  source $platform_dir/setRC.tcl
+}

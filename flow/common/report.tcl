@@ -29,3 +29,22 @@ proc report_clock_timing {file} {
       -fields {fanout capacitance slew} -digits 1 >> $file
   }
 }
+
+# worst hold slack of each capturing clock, with its path
+proc report_worst_hold {file} {
+  set report [open $file w]
+  foreach clock [all_clocks] {
+    set paths [find_timing_paths -path_delay min -to $clock -group_path_count 1]
+    if {![llength $paths]} {
+      puts $report "clock [get_name $clock]: no hold path"
+      continue
+    }
+    set line [format "clock %s: worst hold slack %.1f ps" [get_name $clock] [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    puts $line
+    puts $report $line
+  }
+  close $report
+  foreach clock [all_clocks] {
+    report_checks -path_delay min -to $clock -group_path_count 1 -format full_clock_expanded -digits 1 >> $file
+  }
+}

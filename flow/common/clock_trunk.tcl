@@ -1,0 +1,240 @@
+# The top's core_clk trunk: from the port at the southwest corner north to the channel between the macro
+# row and the partition row, east to the middle of the row, then a binary tree of equal branches to one tap
+# for each column, at the partition's clock pin. Every column sits at the same depth and wire length, so the
+# west columns arrive with the northeast one. The top's clock mux moves to the middle of the row, and the
+# tree builder makes the tree of the top's own registers below it.
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# repeaters at even steps along a straight run, ends excluded
+proc trunk_run {prefix master net from to step} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $step)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set net [trunk_buffer ${prefix}_run$index $master [expr {$x0 + ($x1 - $x0) * $fraction}] \
+      [expr {$y0 + ($y1 - $y0) * $fraction}] $net]
+  }
+  return $net
+}
+
+# a buffer at the middle of the columns, and the two halves below it; returns the taps west to east
+proc trunk_branch {name master net from columns y step} {
+  set center [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
+  set net [trunk_run $name $master $net $from [list $center $y] $step]
+  set output [trunk_buffer $name $master $center $y $net]
+  if {[llength $columns] == 1} {
+    return [list $output]
+  }
+  set half [expr {[llength $columns] / 2}]
+  return [concat \
+    [trunk_branch ${name}0 $master $output [list $center $y] [lrange $columns 0 [expr {$half - 1}]] $y $step] \
+    [trunk_branch ${name}1 $master $output [list $center $y] [lrange $columns $half end] $y $step]]
+}
+
+# the only cell other than a partition that the net drives: its input pin and its output net
+proc clock_mux_on {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$iterm isOutputSignal]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        return [list $inst $iterm [$pin getNet]]
+      }
+    }
+  }
+  error "no clock mux on [$net getName]"
+}
+
+proc build_core_trunk {partition master step} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm core_clk] getNet]
+  lassign [clock_mux_on $port_net] mux mux_input top_net
+
+  # columns at the partitions' clock pins, west to east
+  set columns {}
+  set channel_low 0
+  set channel_high 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    set pin [[$inst findITerm core_clk] getBBox]
+    lappend columns [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] $inst]
+    set channel_high [expr {min($channel_high, [[$inst getBBox] yMin] / double([$block getDbUnitsPerMicron]))}]
+  }
+  set columns [lsort -real -index 0 $columns]
+  set xs [lmap column $columns {lindex $column 0}]
+
+  # the channel's floor: the highest macro top below the partition row
+  foreach inst [$block getInsts] {
+    set kind [$inst getMaster]
+    if {![$kind isBlock] || [$kind getName] eq $partition} continue
+    set channel_low [expr {max($channel_low, [[$inst getBBox] yMax] / double([$block getDbUnitsPerMicron]))}]
+  }
+  set lane [expr {($channel_low + $channel_high) / 2.0}]
+
+  # from the corner north along the west edge, then east to the middle of the row
+  set port [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set x0 [expr {[$port xMin] / double([$block getDbUnitsPerMicron]) + 1.0}]
+  set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $iterm disconnect
+    }
+  }
+  $mux_input disconnect
+  set net [trunk_run clock_trunk_north $master $port_net [list $x0 0.0] [list $x0 $lane] $step]
+  set net [trunk_buffer clock_trunk_corner $master $x0 $lane $net]
+  set net [trunk_run clock_trunk_east $master $net [list $x0 $lane] [list $middle $lane] $step]
+
+  # the top's clock mux at the middle of the row, where the partitions' branches start
+  $mux_input connect $net
+  $mux setLocation [dbu $middle] [dbu [expr {$lane - 4.0}]]
+  $mux setPlacementStatus PLACED
+
+  set taps [trunk_branch clock_trunk $master $net [list $middle $lane] $xs $lane $step]
+  foreach column $columns tap $taps {
+    [[lindex $column 1] findITerm core_clk] connect $tap
+  }
+  puts "clock: core_clk trunk with [llength $taps] partition taps, top clock mux [$mux getName] at the middle of the row"
+  return $top_net
+}
+
+# SRAM clock pins leave the net before the tree is built, so that the tree builder does not balance them
+# with the registers; they return at their offset afterwards.
+proc detach_macro_clocks {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    lappend detached [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# The clock muxes map to the weakest AND-OR cell, which drove the root of the tree with a 150 ps slew.
+# Each one takes the next drive strength of its cell, with the same function and pins.
+proc upsize_clock_muxes {ports} {
+  set block [ord::get_db_block]
+  foreach name $ports {
+    if {[catch {clock_mux_on [[$block findBTerm $name] getNet]} found]} continue
+    set mux [lindex $found 0]
+    set master [$mux getMaster]
+    if {![regsub {x1(_ASAP7_75t_)[A-Z]+$} [$master getName] {x2\1L} stronger]} continue
+    set found [[ord::get_db] findMaster $stronger]
+    if {$found ne "NULL"} {
+      $mux swapMaster $found
+      puts "clock: [$mux getName] on $name from [$master getName] to $stronger"
+    }
+  }
+}
+
+# mean late arrival of the level's own registers
+proc register_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Each SRAM clock pin gets a buffer of its own beside it, fed from a buffer of the top's tree within 150 um
+# whose arrival gives the planned offset before the registers' mean. The feed's arrival, the wire to the
+# SRAM's buffer at 0.5 ps a micron and the buffer itself are predicted; after each pass the arrivals are
+# measured, the buffer's share is taken from the measurement, and the feed is chosen again.
+proc attach_macro_clocks {detached offset buffer} {
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set target [expr {[register_mean_arrival] - $offset}]
+  set feeds {}
+  set index 0
+  foreach item $detached {
+    lassign $item iterm
+    set pin [$iterm getBBox]
+    set x [expr {[$pin xMin] - round(3.0 * $scale)}]
+    set y [$pin yMin]
+    set name clock_sram_$index
+    set local [odb::dbNet_create $block $name]
+    $local setSigType CLOCK
+    $iterm connect $local
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm Y] connect $local
+    lappend feeds [list $inst $iterm 25.0]
+    incr index
+  }
+
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]]} continue
+      lappend candidates [list [[$inst findITerm Y] getNet] [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+        {*}[$inst getOrigin]]
+    }
+    set next {}
+    foreach feed $feeds {
+      lassign $feed inst iterm share
+      lassign [$inst getOrigin] x y
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net arrival bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / $scale}]
+        if {$distance > 150.0} continue
+        set cost [expr {abs($arrival + 0.5 * $distance + $share - $target)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      set input [$inst findITerm A]
+      if {[$input getNet] ne $best} {
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect $best
+      }
+      lappend next [list $inst $iterm $share]
+    }
+    estimate_parasitics -placement
+
+    # the buffer's share, measured
+    set feeds {}
+    set worst 0.0
+    foreach feed $next {
+      lassign $feed inst iterm share
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      lassign [$inst getOrigin] x y
+      lassign [[$driver getInst] getOrigin] bx by
+      set from [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+      set to [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set worst [expr {max($worst, abs($to - $target))}]
+      if {$pass == 3} {
+        puts [format "clock: %s at %.1f ps from %s at %.1f ps" [[$iterm getInst] getName] $to [[$driver getInst] getName] $from]
+      }
+      lappend feeds [list $inst $iterm [expr {$to - $from - 0.5 * (abs($bx - $x) + abs($by - $y)) / $scale}]]
+    }
+    puts [format "clock: SRAM clock pass %d, worst error %.1f ps against %.1f ps" $pass $worst $target]
+  }
+}

@@ -1,0 +1,42 @@
+source flow/common/open.tcl
+source flow/common/report.tcl
+
+open_corners $out/4_1_cts.odb {slow fast}
+
+# port budgets now follow the built tree, so the constraints are read again with it
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# scan_en is free while its tree is buffered, as at placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100 -max_passes 10000
+detailed_placement
+estimate_parasitics -placement
+
+# Hold is repaired at the fast corner with a margin for the flat timing across the levels, which reads
+# hold inside a block a few ps worse than the block alone. With scan_en free the shift paths from each
+# scan flop to the next are repaired too, on the tree that scan_clk shares below the clock muxes.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+check_constrained $out/reports/4_cts_check_setup.txt $inputs_without_delay
+report_clock_timing $out/reports/4_cts.txt
+report_worst_hold $out/reports/4_cts_hold.txt
+save_stage $out/4_cts.odb

@@ -1,0 +1,36 @@
+source flow/common/open.tcl
+source flow/common/report.tcl
+
+open_corners $out/4_cts.odb {slow fast}
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# global route
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair against the routed estimate, setup then hold; cells that legalization moves are routed again
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10000
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_grt_congestion_final.rpt
+check_placement -verbose
+global_connect
+
+# the kit has no antenna rules, so this finds nothing today; it stays for a kit that has them
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+
+estimate_parasitics -global_routing
+check_constrained $out/reports/5_1_grt_check_setup.txt $inputs_without_delay
+report_clock_timing $out/reports/5_1_grt.txt
+report_worst_hold $out/reports/5_1_grt_hold.txt
+save_stage $out/5_1_grt.odb
