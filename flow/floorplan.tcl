@@ -78,16 +78,21 @@ if {![info exists partition]} {
   set context_master [[dict get $context 0] getMaster]
   set bank_master [[dict get $bank 0] getMaster]
   set context_width [microns [$context_master getWidth]]
+  set context_height [microns [$context_master getHeight]]
   set bank_width [microns [$bank_master getWidth]]
-  set group_width [expr {$context_width + 2 * $halo + $strip + $bank_width}]
+  set bank_height [microns [$bank_master getHeight]]
+  set column_width [expr {max($context_width, $bank_width) + $halo + $strip}]
 
-  # the tag table's height sets the die's, the utilization its width
-  set height [expr {$south_margin + $tag_height + $macro_gap + $part_height + $north_gap}]
+  # the taller of the tag table and a port's column of two SRAMs, each with its gap, sets the die's height,
+  # and the utilization its width
+  set column_height [expr {$context_height + 2 * $halo + $bank_height}]
+  set stack_height [expr {max($tag_height + $macro_gap, $column_height + $column_gap)}]
+  set height [expr {$south_margin + $stack_height + $part_height + $north_gap}]
   set core_height [snap_up [expr {$height - $core_margin}] [expr {4 * $row_height}]]
   set core_width [expr {($cell_area + $macro_area) / $fill / $core_height}]
   set channel [snap_down $channel 0.432]
   set row_width [expr {$ports * $part_width + ($ports - 1) * $channel + 2 * $halo}]
-  set pack_width [expr {$ports * ($group_width + 2 * $halo) + $tag_width + $strip + 2 * $halo}]
+  set pack_width [expr {$ports * ($column_width + $halo) + $tag_width + $strip + 2 * $halo}]
   set core_width [snap_up [expr {max($core_width, $row_width, $pack_width)}] 0.432]
 }
 
@@ -112,8 +117,11 @@ if {[info exists partition]} {
     $inst setPlacementStatus FIRM
   }
 
-  # each context SRAM under its partition's context pins, pins east, its bank beside it with pins west,
-  # and the logic strip between them; the tag table between the columns of the middle ports
+  # Each port's bank has its pins east, facing the logic strip that lies under the partition's bank word pins,
+  # so the 512 bank word pins of each partition drop straight into their bank controller. The context SRAM
+  # sits on the bank, flush with its east edge and with its pins west, facing the area under the partition's
+  # context pins. The tag table stands between the columns of the middle ports with its own strip on its
+  # pin side.
   set items {}
   set middle [expr {$ports / 2}]
   dict for {port inst} $partitions {
@@ -123,29 +131,29 @@ if {[info exists partition]} {
       set wanted [expr {[microns [expr {($left + $right) / 2}]] - ($tag_width + $strip) / 2}]
       lappend items [list tag $wanted [expr {$strip + $tag_width}] [expr {2 * $halo}]]
     }
-    set wanted [expr {[pins_center [pins_of $inst ctx_*]] - $context_width / 2}]
-    lappend items [list $port $wanted $group_width [expr {2 * $halo}]]
+    set west [pins_west [concat [pins_of $inst rxb_*] [pins_of $inst txb_*]]]
+    lappend items [list $port [expr {$west - $halo - $bank_width}] $column_width $halo]
   }
   set places [spread_row $items [expr {$core_margin + $halo}] [expr {$core_margin + $core_width - $halo}]]
-  set macro_top [expr {$row_y - $macro_gap}]
   foreach item $items place $places {
     lassign $item name wanted
     set place [snap_down $place 0.054]
     if {$name eq "tag"} {
-      set y [snap_down [expr {$macro_top - $tag_height}] 0.048]
+      set y [snap_down [expr {$row_y - $macro_gap - $tag_height}] 0.048]
       place_macro -macro_name [$tag getName] -location [list [expr {$place + $strip}] $y] -orientation R0
       $tag setPlacementStatus FIRM
       continue
     }
     set ram [dict get $context $name]
-    set y [snap_down [expr {$macro_top - [microns [[$ram getMaster] getHeight]]}] 0.048]
-    place_macro -macro_name [$ram getName] -location [list $place $y] -orientation MY
+    set y [snap_down [expr {$row_y - $column_gap - $context_height}] 0.048]
+    set x [snap_down [expr {$place + $bank_width - $context_width}] 0.054]
+    place_macro -macro_name [$ram getName] -location [list $x $y] -orientation R0
     $ram setPlacementStatus FIRM
     set ram [dict get $bank $name]
-    set y [snap_down [expr {$macro_top - [microns [[$ram getMaster] getHeight]]}] 0.048]
-    place_macro -macro_name [$ram getName] -location [list [expr {$place + $context_width + 2 * $halo + $strip}] $y] -orientation R0
+    set y [snap_down [expr {$y - 2 * $halo - $bank_height}] 0.048]
+    place_macro -macro_name [$ram getName] -location [list $place $y] -orientation MY
     $ram setPlacementStatus FIRM
-    puts [format "floorplan: port %d macros %.2f um from the context pins" $name [expr {$place - $wanted}]]
+    puts [format "floorplan: port %d macros %.2f um from the bank word pins" $name [expr {$place - $wanted}]]
   }
   check_macros {R0 MY}
 

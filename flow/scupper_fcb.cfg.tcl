@@ -22,6 +22,9 @@ set ports 8
 set north_gap 5.0
 set channel 12.0
 set macro_gap 12.0
+# The SRAM columns stand lower than the tag table. The SRAMs block M2 to M4, so the descriptor, tag and
+# configuration wires that run along the partition row need this band above them.
+set column_gap 24.0
 set south_margin 6.0
 set halo 2.0
 set strip 8.0

@@ -141,14 +141,9 @@ proc pins_of {inst pattern} {
   return $found
 }
 
-# the mean x of a set of an instance's pins
-proc pins_center {iterms} {
-  set sum 0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
-  }
-  return [microns [expr {round($sum / [llength $iterms])}]]
+# the west end of a set of an instance's pins
+proc pins_west {iterms} {
+  return [microns [tcl::mathfunc::min {*}[lmap iterm $iterms {[$iterm getBBox] xMin}]]]
 }
 
 # Positions along a row that keep the order and the gaps, inside the bounds, with the least largest move from
