@@ -27,7 +27,7 @@ define run_stage
 	@grep -E '^(floorplan|pins|scan|macros|supplies|constraints|clock|saved|wrote|route|picture):' build/$(1)/logs/$(2).log || true
 endef
 
-.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair grt route final gds views report check_floorplan clean_level
+.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt route final gds views report check_floorplan clean_level
 all: $(PARTITION) $(TOP)
 
 $(PARTITION): build/$(PARTITION)/6_final.gds build/$(PARTITION)/views/$(PARTITION).lef \
@@ -44,7 +44,8 @@ pdn: build/$(LEVEL)/2_floorplan.odb
 place: build/$(LEVEL)/3_place.odb
 place_dp: build/$(LEVEL)/3_place_dp.odb
 cts: build/$(LEVEL)/4_1_cts.odb
-cts_repair: build/$(LEVEL)/4_cts.odb
+cts_repair: build/$(LEVEL)/4_2_repair.odb
+shift_hold: build/$(LEVEL)/4_cts.odb
 grt: build/$(LEVEL)/5_1_grt.odb
 route: build/$(LEVEL)/5_route.odb
 final: build/$(LEVEL)/6_final.odb
@@ -63,6 +64,7 @@ sources_place = flow/place.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_place_dp = flow/place_dp.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_cts = flow/cts.tcl flow/common/clock_trunk.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_cts_repair = flow/cts_repair.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
+sources_shift_hold = flow/shift_hold.tcl flow/common/report.tcl constraints/$(1).shift.sdc $(call common,$(1))
 sources_grt = flow/grt.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_route = flow/route.tcl $(call common,$(1))
 sources_final = flow/final.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
@@ -106,8 +108,11 @@ build/%/3_place_dp.odb: build/%/3_place.odb build/%/stamps/place_dp.sum
 build/%/4_1_cts.odb: build/%/3_place_dp.odb build/%/stamps/cts.sum
 	$(call run_stage,$*,cts)
 
-build/%/4_cts.odb: build/%/4_1_cts.odb build/%/stamps/cts_repair.sum
+build/%/4_2_repair.odb: build/%/4_1_cts.odb build/%/stamps/cts_repair.sum
 	$(call run_stage,$*,cts_repair)
+
+build/%/4_cts.odb: build/%/4_2_repair.odb build/%/stamps/shift_hold.sum
+	$(call run_stage,$*,shift_hold)
 
 build/%/5_1_grt.odb: build/%/4_cts.odb build/%/stamps/grt.sum
 	$(call run_stage,$*,grt)

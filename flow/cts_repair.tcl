@@ -12,10 +12,10 @@ set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# scan_en is free while its tree is buffered, as at placement
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are free while their trees and the scan paths are buffered, as at placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 
@@ -36,7 +36,7 @@ global_connect
 check_supplies
 
 estimate_parasitics -placement
-check_constrained $out/reports/4_cts_check_setup.txt $inputs_without_delay
-report_clock_timing $out/reports/4_cts.txt
-report_worst_hold $out/reports/4_cts_hold.txt
-save_stage $out/4_cts.odb
+check_constrained $out/reports/4_2_repair_check_setup.txt $inputs_without_delay
+report_clock_timing $out/reports/4_2_repair.txt
+report_worst_hold $out/reports/4_2_repair_hold.txt
+save_stage $out/4_2_repair.odb

@@ -8,13 +8,14 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 estimate_parasitics -placement
 
+# scan_en and test_mode switch between the modes, which each hold them constant, so the ports' buffers, the
+# scan_en tree and the scan paths behind the test_mode gates are built with both free
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # a buffer at every port that switches, then slew, load and fanout
 buffer_ports -inputs -outputs
-
-# scan_en switches between the modes, which each hold it constant, so its tree is built with it free
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 report_clock_timing $out/reports/3_place_dp_before.txt

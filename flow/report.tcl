@@ -17,9 +17,10 @@ report_clock_timing runs/${level}_paths.txt
 
 set width [expr {[info exists partition] ? 1600 : 600}]
 if {$final} {
-  save_image -width $width -display_option {Nets/* false} runs/${level}_layout.png
-  save_image -width $width runs/${level}_routed.png
-  puts "picture: runs/${level}_layout.png runs/${level}_routed.png"
+  # the signal and clock wiring, without fill and the supply grid that would cover it
+  save_image -width $width -display_option {Instances/Physical/* false} -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} runs/${level}_layout.png
+  puts "picture: runs/${level}_layout.png"
 } else {
   # global routing, for its overflow and congestion only; the database is not saved
   set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer

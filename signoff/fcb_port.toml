@@ -72,3 +72,45 @@ load_ff = 5.0
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# the scan flops, their chains and the test_mode gates of the chain outputs come with the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after synthesis and stitches the chains at placement"
+
+# clock-domain crossings, all inside the two FIFOs and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.overflow_toggle", "u_rx_fifo.u_fifo.rd_ack", "u_rx_fifo.u_fifo.rd_gray", "u_rx_fifo.u_fifo.rd_request", "u_rx_fifo.u_fifo.u_wr_ack_sync.d", "u_rx_fifo.u_fifo.u_wr_gray_sync.d", "u_rx_fifo.u_fifo.u_wr_request_sync.d", "u_tx_fifo.u_fifo.rd_ack", "u_tx_fifo.u_fifo.rd_gray", "u_tx_fifo.u_fifo.rd_request", "u_tx_fifo.u_fifo.u_wr_ack_sync.d", "u_tx_fifo.u_fifo.u_wr_gray_sync.d", "u_tx_fifo.u_fifo.u_wr_request_sync.d"]
+reason = "Gray pointers, the request and acknowledge of the FIFO clear and the overflow toggle, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fc_rx_rst_n", "fc_tx_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-stage synchronizer of its domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.u_fifo.storage"]
+to = ["u_rx_decode.word_ctl", "u_rx_decode.word_data"]
+reason = "receive FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.u_fifo.storage"]
+to = ["mac_tx_ctl", "mac_tx_data"]
+reason = "transmit FIFO words, read only once the synchronized write pointer shows them written"
+
+# descriptor and register bits that the interface fixes at 0, and fields that the partition does not use
+[[allow]]
+what = "constant_output"
+names = ["rxd_data[0]", "rxd_data[1]", "rxd_data[2]", "rxd_data[3]", "rxd_data[4]", "rxd_data[43]", "rxd_data[44]", "rxd_data[59]", "rxd_data[63]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "rxd_data[4:0] are 0 by the descriptor format, payload bytes are whole words, kind and status stop at 4, and the login registers are 27 bits wide"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "tag_rdata[0]", "tag_rdata[1]", "tag_rdata[2]", "tag_rdata[3]", "tag_rdata[4]", "tag_rdata[5]", "tag_rdata[6]", "tag_rdata[7]", "tag_rdata[8]", "tag_rdata[9]", "tag_rdata[10]", "tag_rdata[11]", "tag_rdata[12]", "tag_rdata[13]", "tag_rdata[14]", "tag_rdata[15]", "tag_rdata[37]", "txd_data[44]", "txd_data[45]", "txd_data[46]", "txd_data[47]", "txd_data[48]", "txd_data[49]", "txd_data[50]"]
+reason = "the login registers take 27 bits; the tag entry's queue and dir serve the top's lookups, not the port's search; transmit descriptor bits 50 to 44 are 0 by its format"

@@ -13,9 +13,11 @@ module scupper_fcb_tb;
   logic fc_rx_clk [8];
   logic fc_tx_clk [8];
   logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fc_rx_rst_n [8];
-  logic fc_tx_rst_n [8];
+  // Resets start high so that power_up gives them a falling edge, which asserts the reset synchronizers
+  // before the first clock edge whatever state the flops start in.
+  logic core_rst_n = 1'b1;
+  logic fc_rx_rst_n [8] = '{default: 1'b1};
+  logic fc_tx_rst_n [8] = '{default: 1'b1};
   real core_period = 1.25;
   real rx_period [8] = '{default: 0};
   real tx_period [8] = '{default: 0};

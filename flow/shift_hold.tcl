@@ -1,0 +1,24 @@
+source flow/common/open.tcl
+source flow/common/report.tcl
+
+open_corners $out/4_2_repair.odb {slow fast}
+set ::clock_tree_built 1
+read_constraints constraints/$level.shift.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# In shift mode every flop runs on scan_clk through its domain's clock mux, so the paths between the
+# functional domains, which the functional constraints leave without a hold check, meet a hold check here,
+# as do the ports against scan_clk.
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_worst_hold $out/reports/4_cts_shift_hold.txt
+save_stage $out/4_cts.odb

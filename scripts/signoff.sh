@@ -1,0 +1,40 @@
+#!/bin/bash
+# both levels to GDS, then the sign-off command at each level and the project's own checks; prints one line
+# per step and a closing count
+set -u
+cd "$(dirname "$0")/.."
+threads="${NUM_THREADS:-8}"
+out=build/signoff_steps
+rm -rf "$out"
+mkdir -p "$out"
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "pass $name ($((SECONDS - start)) s)" | tee "$out/$name.result"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee "$out/$name.result"
+  fi
+}
+
+# the partition first, since the top's levels check needs its whole run
+step build_fcb_port make fcb_port NUM_THREADS="$threads"
+step signoff_fcb_port signoff run signoff/fcb_port.toml -j "$threads"
+step build_scupper_fcb make scupper_fcb NUM_THREADS="$threads"
+step signoff_scupper_fcb signoff run signoff/scupper_fcb.toml -j "$threads"
+
+step scan_shift_fcb_port make scan_shift LEVEL=fcb_port
+step scan_shift_scupper_fcb make scan_shift LEVEL=scupper_fcb
+step flat_timing make flat_timing NUM_THREADS="$threads"
+for level in fcb_port scupper_fcb; do
+  step "clock_checks_$level" make clock_checks LEVEL=$level NUM_THREADS="$threads"
+  step "cell_checks_$level" make cell_checks LEVEL=$level NUM_THREADS="$threads"
+done
+step reset_xprop bash scripts/reset_xprop.sh
+
+passed=$(grep -l '^pass' "$out"/*.result | wc -l)
+failed=$(grep -l '^FAIL' "$out"/*.result | wc -l)
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
