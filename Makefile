@@ -27,13 +27,11 @@ define run_stage
 	@grep -E '^(floorplan|pins|scan|macros|supplies|constraints|clock|saved|wrote|route|picture):' build/$(1)/logs/$(2).log || true
 endef
 
-.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt route final gds views report check_floorplan clean_level
+.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt route eco final gds views report check_floorplan clean_level
 all: $(PARTITION) $(TOP)
 
-$(PARTITION): build/$(PARTITION)/6_final.gds build/$(PARTITION)/views/$(PARTITION).lef \
-  $(foreach corner,tt ff,build/$(PARTITION)/views/$(PARTITION)_func_$(corner).lib) \
-  $(foreach corner,ss ff,build/$(PARTITION)/views/$(PARTITION)_shift_$(corner).lib) runs/$(PARTITION)_layout.png
-$(TOP): build/$(TOP)/6_final.gds runs/$(TOP)_layout.png runs/$(TOP)_layout_small.png
+$(PARTITION): build/$(PARTITION)/6_final.gds $$(call level_views_all,$(PARTITION)) runs/$(PARTITION)_layout.png
+$(TOP): build/$(TOP)/6_final.gds $$(call level_views_all,$(TOP)) runs/$(TOP)_layout.png runs/$(TOP)_layout_small.png
 
 # stages of LEVEL, as far as each one
 synth: build/$(LEVEL)/1_synth.v
@@ -48,9 +46,10 @@ cts_repair: build/$(LEVEL)/4_2_repair.odb
 shift_hold: build/$(LEVEL)/4_cts.odb
 grt: build/$(LEVEL)/5_1_grt.odb
 route: build/$(LEVEL)/5_route.odb
+eco: build/$(LEVEL)/5_2_eco.odb
 final: build/$(LEVEL)/6_final.odb
 gds: build/$(LEVEL)/6_final.gds
-views: build/$(PARTITION)/views/$(PARTITION).lef
+views: build/$(LEVEL)/views/$(LEVEL).lef
 report: runs/$(LEVEL)_layout.png
 
 # Each stage depends on a stamp of its sources' content, which is rewritten only when that content changes.
@@ -67,6 +66,7 @@ sources_cts_repair = flow/cts_repair.tcl flow/common/report.tcl constraints/$(1)
 sources_shift_hold = flow/shift_hold.tcl flow/common/report.tcl constraints/$(1).shift.sdc $(call common,$(1))
 sources_grt = flow/grt.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_route = flow/route.tcl $(call common,$(1))
+sources_eco = flow/eco.tcl flow/common/report.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(call common,$(1))
 sources_final = flow/final.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_gds = flow/gds.sh $(call common,$(1))
 sources_report = flow/report.tcl flow/common/report.tcl $(call common,$(1))
@@ -120,7 +120,10 @@ build/%/5_1_grt.odb: build/%/4_cts.odb build/%/stamps/grt.sum
 build/%/5_route.odb: build/%/5_1_grt.odb build/%/stamps/route.sum
 	$(call run_stage,$*,route)
 
-build/%/6_final.odb: build/%/5_route.odb build/%/stamps/final.sum
+build/%/5_2_eco.odb: build/%/5_route.odb build/%/stamps/eco.sum
+	$(call run_stage,$*,eco)
+
+build/%/6_final.odb: build/%/5_2_eco.odb build/%/stamps/final.sum
 	$(call run_stage,$*,final)
 
 # the stream of the final layout: the DEF with the kit's cells, and a top's partitions
@@ -139,21 +142,25 @@ export FLOW_TO
 view_db = $(if $(filter place,$(FLOW_TO)),3_place_dp.odb,6_final.odb)
 report_db = $(if $(filter place,$(FLOW_TO)),3_place_dp.odb,6_final.odb)
 
-# the partition's abstract and slow timing view, for the top
-build/$(PARTITION)/views/$(PARTITION).lef: build/$(PARTITION)/$(view_db) build/$(PARTITION)/stamps/views.sum
-	$(call run_stage,$(PARTITION),views)
-build/$(PARTITION)/views/$(PARTITION)_func_ss.lib: build/$(PARTITION)/views/$(PARTITION).lef ;
-
-# the other views, each in a session of its own corner
+# Each level's abstract with its slow functional view, then the other views, each in a session of its own
+# corner. The partition's are the top's macro views; the top's are the hand-off to chip integration.
 corner_of = $(if $(filter ss,$(1)),slow,$(if $(filter ff,$(1)),fast,typical))
-build/$(PARTITION)/views/$(PARTITION)_func_%.lib: build/$(PARTITION)/$(view_db) build/$(PARTITION)/stamps/views.sum
-	@echo "$(PARTITION): views, func mode, corner $*"
-	@LEVEL=$(PARTITION) MODE=func CORNER=$(call corner_of,$*) $(OPENROAD) flow/views.tcl > build/$(PARTITION)/logs/views_func_$*.log 2>&1 \
-	  || { tail -n 30 build/$(PARTITION)/logs/views_func_$*.log; exit 1; }
-build/$(PARTITION)/views/$(PARTITION)_shift_%.lib: build/$(PARTITION)/$(view_db) build/$(PARTITION)/stamps/views.sum
-	@echo "$(PARTITION): views, shift mode, corner $*"
-	@LEVEL=$(PARTITION) MODE=shift CORNER=$(call corner_of,$*) $(OPENROAD) flow/views.tcl > build/$(PARTITION)/logs/views_shift_$*.log 2>&1 \
-	  || { tail -n 30 build/$(PARTITION)/logs/views_shift_$*.log; exit 1; }
+define level_views
+build/$(1)/views/$(1).lef: build/$(1)/$$(view_db) build/$(1)/stamps/views.sum
+	$$(call run_stage,$(1),views)
+build/$(1)/views/$(1)_func_ss.lib: build/$(1)/views/$(1).lef ;
+build/$(1)/views/$(1)_func_%.lib: build/$(1)/$$(view_db) build/$(1)/stamps/views.sum
+	@echo "$(1): views, func mode, corner $$*"
+	@LEVEL=$(1) MODE=func CORNER=$$(call corner_of,$$*) $$(OPENROAD) flow/views.tcl > build/$(1)/logs/views_func_$$*.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/views_func_$$*.log; exit 1; }
+build/$(1)/views/$(1)_shift_%.lib: build/$(1)/$$(view_db) build/$(1)/stamps/views.sum
+	@echo "$(1): views, shift mode, corner $$*"
+	@LEVEL=$(1) MODE=shift CORNER=$$(call corner_of,$$*) $$(OPENROAD) flow/views.tcl > build/$(1)/logs/views_shift_$$*.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/views_shift_$$*.log; exit 1; }
+endef
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call level_views,$(level))))
+level_views_all = build/$(1)/views/$(1).lef $(foreach corner,tt ff,build/$(1)/views/$(1)_func_$(corner).lib) \
+  $(foreach corner,ss ff,build/$(1)/views/$(1)_shift_$(corner).lib)
 
 build/$(TOP)/1_synth.odb: build/$(PARTITION)/views/$(PARTITION).lef build/$(PARTITION)/views/$(PARTITION)_func_ss.lib
 
@@ -208,3 +215,9 @@ signoff:
 	bash scripts/signoff.sh
 
 .PHONY: scan_shift clock_checks cell_checks signoff
+
+# flat timing of the top with its eight partitions, both modes at the slow and fast corners
+flat_timing:
+	bash scripts/flat_timing.sh
+
+.PHONY: flat_timing

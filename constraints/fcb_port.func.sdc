@@ -34,6 +34,7 @@ source /opt/signoff/sdc.tcl
 
 # core_clk: core-side pins, registered at the pin, with 35% of the period inside the partition
 set core [at_mean_arrival core_clk]
+set scan_reference(core_clk) $core
 set core_inputs [get_ports {rxb_wack rxb_free rxb_free_slot* rxd_take txb_wdone txb_rvalid txb_rdata* txd_valid txd_data*
   ctx_rdata* tag_ack tag_rvalid tag_rdata* cfg_valid cfg_we cfg_addr* cfg_wdata*}]
 set outside [expr {0.65 * 1250}]
@@ -45,12 +46,14 @@ set_output_delay {*}$core -min 0 $core_outputs
 # fc_rx_clk: MAC receive, the top's budget less the top's port buffer and wire
 set top_wire 60
 set rx [at_mean_arrival fc_rx_clk]
+set scan_reference(fc_rx_clk) $rx
 set mac_inputs [get_ports {mac_rx_data* mac_rx_ctl* mac_rx_valid}]
 set_input_delay {*}$rx -max [expr {850 + $top_wire}] $mac_inputs
 set_input_delay {*}$rx -min 0 $mac_inputs
 
 # fc_tx_clk: MAC transmit
 set tx [at_mean_arrival fc_tx_clk]
+set scan_reference(fc_tx_clk) $tx
 set_input_delay {*}$tx -max [expr {850 + $top_wire}] [get_ports mac_tx_ready]
 set_input_delay {*}$tx -min 0 [get_ports mac_tx_ready]
 set_output_delay {*}$tx -max [expr {800 + $top_wire}] $mac_outputs
@@ -67,10 +70,14 @@ foreach {clock first last} {core_clk 0 17 fc_rx_clk 18 19 fc_tx_clk 20 20} {
     lappend scan_outputs [get_ports "scan_out\[$chain\]"]
   }
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-  set_input_delay {*}[at_mean_arrival $clock] -max $budget $scan_inputs
-  set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_inputs
-  set_output_delay {*}[at_mean_arrival $clock] -max $budget $scan_outputs
-  set_output_delay {*}[at_mean_arrival $clock] -min 0 $scan_outputs
+  # the mean arrival takes a full timing update once the tree is built, so each clock's is found once, above
+  if {![info exists scan_reference($clock)]} {
+    set scan_reference($clock) [at_mean_arrival $clock]
+  }
+  set_input_delay {*}$scan_reference($clock) -max $budget $scan_inputs
+  set_input_delay {*}$scan_reference($clock) -min 0 $scan_inputs
+  set_output_delay {*}$scan_reference($clock) -max $budget $scan_outputs
+  set_output_delay {*}$scan_reference($clock) -min 0 $scan_outputs
 }
 
 # resets

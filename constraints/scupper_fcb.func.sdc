@@ -41,6 +41,7 @@ source /opt/signoff/sdc.tcl
 
 # core_clk: stream channels toward the PCIe controller, across the die
 set core [at_mean_arrival core_clk]
+set scan_reference(core_clk) $core
 set stream_inputs [get_ports {s_axis0_tdata* s_axis0_tkeep* s_axis0_tdest* s_axis0_tlast s_axis0_tvalid s_axis0_tuser
   s_axis1_tdata* s_axis1_tkeep* s_axis1_tdest* s_axis1_tlast s_axis1_tvalid s_axis1_tuser m_axis0_tready m_axis1_tready}]
 set_input_delay {*}$core -max 560 $stream_inputs
@@ -51,11 +52,13 @@ set_output_delay {*}$core -min 0 $stream_outputs
 # fc_rx_clk_N and fc_tx_clk_N: the MAC of port N, adjacent
 foreach port $ports {
   set rx [at_mean_arrival fc_rx_clk_$port]
+  set scan_reference(fc_rx_clk_$port) $rx
   set mac_inputs [get_ports "mac${port}_rx_data* mac${port}_rx_ctl* mac${port}_rx_valid"]
   set_input_delay {*}$rx -max 850 $mac_inputs
   set_input_delay {*}$rx -min 0 $mac_inputs
 
   set tx [at_mean_arrival fc_tx_clk_$port]
+  set scan_reference(fc_tx_clk_$port) $tx
   set mac_outputs [get_ports "mac${port}_tx_data* mac${port}_tx_ctl* mac${port}_tx_valid"]
   set_input_delay {*}$tx -max 850 [get_ports mac${port}_tx_ready]
   set_input_delay {*}$tx -min 0 [get_ports mac${port}_tx_ready]
@@ -81,10 +84,15 @@ foreach {clock first last} $scan_domains {
     lappend scan_outputs [get_ports "scan_out\[$chain\]"]
   }
   set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
-  set_input_delay {*}[at_mean_arrival $clock] -max $budget $scan_inputs
-  set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_inputs
-  set_output_delay {*}[at_mean_arrival $clock] -max $budget $scan_outputs
-  set_output_delay {*}[at_mean_arrival $clock] -min 0 $scan_outputs
+  # the mean arrival takes a full timing update once the tree is built, so each clock's is found once,
+  # above with its own ports or here
+  if {![info exists scan_reference($clock)]} {
+    set scan_reference($clock) [at_mean_arrival $clock]
+  }
+  set_input_delay {*}$scan_reference($clock) -max $budget $scan_inputs
+  set_input_delay {*}$scan_reference($clock) -min 0 $scan_inputs
+  set_output_delay {*}$scan_reference($clock) -max $budget $scan_outputs
+  set_output_delay {*}$scan_reference($clock) -min 0 $scan_outputs
 }
 
 # resets

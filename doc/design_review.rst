@@ -290,3 +290,20 @@ only after their EOF and a good CRC. Rows T1 to T12 are that review's findings.
      - A fourth lane register in ``rx_pack``, and 21 chains in each partition
        (18 of ``core_clk``). The top's scan ports grow from 208 to 216.
      - ``+test=overdrive``, chain check of ``scripts/check_floorplan.tcl``
+   * - T14
+     - With each context SRAM under its context pins and the bank beside it,
+       the 512 bank word wires of every partition ran west through the 12 um
+       band under the partition row, together with the descriptor, tag and
+       configuration wires, and global routing overflowed by 4,125 there.
+     - serious
+     - The bank's pin edge faces a strip under the bank word pins, the context
+       SRAM stands on the bank, and the columns stand 24 um below the row.
+     - global route of the placed top, ``runs/scupper_fcb_place.rst``
+   * - T15
+     - The partition's south edge carried about 1,000 pins on 64 um, 20 a
+       micron at the bank word pins, and its global route overflowed by 2,233
+       there.
+     - serious
+     - The context, tag and configuration pins moved to the foot of the west
+       edge.
+     - global route of ``fcb_port``, ``runs/fcb_port_route.rst``

@@ -94,17 +94,19 @@ The Makefile builds every view for both levels (``LEVEL`` is ``fcb_port`` or
    * - abstract
      - ``build/LEVEL/views/LEVEL.lef``
    * - timing models
-     - ``build/LEVEL/views/LEVEL_MODE_CORNER.lib``, for modes ``func`` and
-       ``shift`` and corners ``ss``, ``ff`` and ``tt``
+     - ``build/LEVEL/views/LEVEL_MODE_CORNER.lib``, mode ``func`` at corners
+       ``ss``, ``tt`` and ``ff``, and mode ``shift`` at ``ss`` and ``ff``
    * - netlist
-     - ``build/LEVEL/views/LEVEL.v``
+     - ``build/LEVEL/6_final.v``
    * - parasitics
-     - ``build/LEVEL/views/LEVEL_CORNER.spef``
+     - ``build/LEVEL/6_final.spef``, one extraction for every corner, since the
+       kit has one set of extraction rules
    * - constraints
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
    * - useful-skew schedule
-     - ``build/scupper_fcb/views/skew_schedule.csv``, one row per offset clock
-       pin with the path it serves and its planned and routed offset
+     - ``runs/scupper_fcb_skew_schedule.txt``, written by ``make clock_checks
+       LEVEL=scupper_fcb``, one row per offset clock pin with the path it
+       serves and its planned and routed offset
 
 Each timing model is written in a session with its own corner alone, from
 constraints without the drivers at the clock ports, so that its arcs carry

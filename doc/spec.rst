@@ -608,12 +608,16 @@ so its height, with the partition row above it, fixes the die height, and the
 53% utilization then fixes the width. Partition N's west edge lies at
 8.4 + 68.4 N um, and its north edge 5 um below the die edge.
 
-Each partition's context SRAM is placed directly below its context pins, and
-its staging bank beside it, with the pin edges of both facing a logic strip
-that holds the bank controller and its read registers. The bank controller also
-uses the area below the context SRAM. Macros keep R0 or MY. The tag table
-stands below the middle of the row, between the columns of ports 3 and 4, with
-``tag_ctrl`` at its pin edge. The stream channels and the configuration
+Each partition's staging bank stands in a column below the partition, its pin
+edge facing east into a logic strip that lies under the partition's 512 bank
+word pins, so the word wires drop straight into the bank controller and its
+read registers. The context SRAM stands on the bank, flush with its east edge
+and with its pins west, toward the partition's context pins. The columns stand
+24 um below the partition row, which leaves a band for the descriptor, tag and
+configuration wires that run along the row, since the SRAMs block M1 to M4.
+Macros keep R0 or MY. The tag table stands below the middle of the row, between
+the columns of ports 3 and 4, 12 um below the row, with ``tag_ctrl`` at its pin
+edge. The stream channels and the configuration
 decoder run along the south edge, channel 0 under ports 0 to 3 and channel 1
 under ports 4 to 7. Every macro has a 2 um halo.
 
@@ -631,10 +635,11 @@ under ports 4 to 7. Every macro has a 2 um halo.
    * - south
      - stream channels, channel 0 under ports 0 to 3, ``core_clk`` and
        ``core_rst_n`` at the southwest corner
-     - core-side pins, ``core_clk``, ``core_rst_n``
+     - descriptors, bank words, ``tx_reset``, ``core_clk``, ``core_rst_n``
    * - west
      - ``scan_in``, ``scan_clk``, ``scan_en``, ``test_mode``
-     - ``scan_in``, ``scan_clk``, ``scan_en``, ``test_mode``
+     - ``ctx_*``, ``tag_*`` and ``cfg_*`` at the foot of the edge, above them
+       ``scan_in``, ``scan_clk``, ``scan_en``, ``test_mode``
    * - east
      - ``scan_out``
      - ``scan_out``
@@ -647,16 +652,16 @@ Clock tree and useful skew
 ==========================
 
 The ``core_clk`` tree is a designed trunk from the southwest corner. It rises
-along the west margin to the macro row and runs east along it, with a tap for
-each column that feeds the partition's clock pin, its context SRAM, its staging
-bank and its logic strip. Further taps feed the tag table and ``tag_ctrl`` and
-the stream channels along the south edge. The northeast column is the farthest
-sink, and every other tap is delayed to match it. The 600 ps insertion limit
-binds the latest sink, not the mean, so the schedule is set at 540 ps: about
-200 ps for the partition's own tree from its clock pin (planned), one clock
-gate stage on the top's gated branches, and at most 340 ps for the trunk to the
-farthest tap. Every flop is scheduled at the northeast column's arrival, and
-skew must stay within 100 ps of the schedule.
+along the west margin to the band between the macros and the partition row and
+runs east along it to the middle of the row. There it splits into a binary tree
+of equal branches, three levels deep, with one tap at each partition's clock
+pin, so that every column sits at the same depth and wire length and the west
+columns arrive with the northeast one. Repeaters stand every 80 um. The top's
+clock mux is moved to the middle of the row, beside the first branch, and the
+tree builder makes the tree of the top's own registers and clock gates below
+it. The 600 ps insertion limit binds the latest sink, not the mean: about
+200 ps were planned for the partition's own tree from its clock pin, and at
+most 340 ps for the trunk to the farthest tap.
 
 Each FC clock enters right above its partition and has only that partition's
 tree behind it, within 350 ps and 80 ps of skew.
@@ -684,7 +689,11 @@ paths 100 ps of setup, whose registers sit beside the macros.
      - -100 ps
 
 Offsets are at most 150 ps, and routed arrivals must match the schedule within
-20 ps. The schedule delivered with the block lists each offset clock pin, the
+20 ps. The SRAM clock pins leave the clock net before the tree is built, so
+that the tree builder does not balance them with the registers. Each then gets
+a buffer of its own beside its clock pin, fed from the buffer of the top's tree
+within 150 um whose arrival gives the planned offset, and the choice is made
+again from measured arrivals in four passes. The schedule delivered with the block lists each offset clock pin, the
 path it serves, and its planned and routed offset.
 
 

@@ -17,16 +17,13 @@ foreach clock [all_clocks] {
 }
 upsize_clock_muxes $clock_ports
 if {[info exists partition]} {
-  # the designed core_clk trunk to the partitions, and the top's tree below its mux and each clock gate
+  # the top's tree below its clock mux, then the designed core_clk trunk to the mux and the partitions
   set detached [detach_macro_clocks $synth_macros]
-  set top_net [build_core_trunk $partition $trunk_buffer $trunk_step]
-  set gated {}
-  foreach inst [get_cells -hierarchical *] {
-    if {![string match ICG* [get_property $inst ref_name]]} continue
-    lappend gated [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
-  }
-  clock_tree_synthesis {*}$tree_options -clk_nets [concat [$top_net getName] $gated]
+  prepare_core_trunk $partition
+  clock_tree_synthesis {*}$tree_options
+  build_core_trunk $partition $trunk_buffer $trunk_step
   set_propagated_clock [all_clocks]
+  balance_partition_taps $partition $partition_clock_latency $delay_buffer
   estimate_parasitics -placement
   attach_macro_clocks $detached $macro_clock_offset $macro_clock_buffer
 } else {

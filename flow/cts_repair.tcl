@@ -26,9 +26,11 @@ estimate_parasitics -placement
 # Hold is repaired at the fast corner with a margin for the flat timing across the levels, which reads
 # hold inside a block a few ps worse than the block alone. With scan_en free the shift paths from each
 # scan flop to the next are repaired too, on the tree that scan_clk shares below the clock muxes.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_case_analysis 0 [get_ports scan_en]
+if {$repair_hold} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

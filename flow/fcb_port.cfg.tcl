@@ -55,6 +55,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set hold_margin 8
+# The routed database's last hold misses, mended with the margin that the flat timing needs. The stage is
+# off: on the partition its detailed route after 80 hold buffers, with the wires of 1,363 touched nets
+# destroyed, stood at 706,462 violations halfway through its first pass.
+set eco_hold 0
+set eco_hold_margin 5
+set repair_hold 1
 
 # routing
 set route_adjustment 0.25

@@ -16,9 +16,11 @@ estimate_parasitics -global_routing
 # repair against the routed estimate, setup then hold; cells that legalization moves are routed again
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10000
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_case_analysis 0 [get_ports scan_en]
+if {$repair_hold} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  set_case_analysis 0 [get_ports scan_en]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_grt_congestion_final.rpt

@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 
-set final [expr {$::env(FLOW_TO) ne "place"}]
+set final [expr {![info exists ::env(FLOW_TO)] || $::env(FLOW_TO) ne "place"}]
 open_stage $out/[expr {$final ? "6_final.odb" : "3_place_dp.odb"}] slow
 set ::clock_tree_built $final
 read_constraints constraints/$level.func.sdc

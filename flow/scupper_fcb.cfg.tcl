@@ -11,6 +11,9 @@ set clock_period 1250
 # scan clock, which the clock muxes stop in this mode
 set inputs_without_delay {core_rst_n fc_rx_rst_n_* fc_tx_rst_n_* scan_clk}
 
+# views
+set reset_inputs {core_rst_n fc_rx_rst_n_* fc_tx_rst_n_*}
+
 # floorplan
 set utilization 53.0
 set aspect 2.0
@@ -67,12 +70,24 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set hold_margin 8
+# Hold repair is off at the top in this pass. After the tree its scan paths between gated and ungated branches
+# missed hold by up to 219 ps at 7,944 endpoints, and repair stopped at the buffer limit (RSZ-0060) after
+# 12,667 buffers; the tree's skew must come down first.
+# The routed database's last hold misses, mended with the margin that the flat timing needs. The stage is
+# off: on the partition its detailed route after 80 hold buffers, with the wires of 1,363 touched nets
+# destroyed, stood at 706,462 violations halfway through its first pass.
+set eco_hold 0
+set eco_hold_margin 5
+set repair_hold 0
 
 # core_clk trunk from the corner, and the SRAM clock pins 100 ps ahead of the registers
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 80.0
 set macro_clock_offset 100.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+# the partition's mean register latency behind its clock pin, from its own clock check
+set partition_clock_latency 268.0
+set delay_buffer BUFx2_ASAP7_75t_L
 
 # routing
 set route_adjustment 0.25

@@ -13,8 +13,10 @@ estimate_parasitics -placement
 # In shift mode every flop runs on scan_clk through its domain's clock mux, so the paths between the
 # functional domains, which the functional constraints leave without a hold check, meet a hold check here,
 # as do the ports against scan_clk.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 check_supplies

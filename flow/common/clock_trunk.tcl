@@ -2,7 +2,8 @@
 # row and the partition row, east to the middle of the row, then a binary tree of equal branches to one tap
 # for each column, at the partition's clock pin. Every column sits at the same depth and wire length, so the
 # west columns arrive with the northeast one. The top's clock mux moves to the middle of the row, and the
-# tree builder makes the tree of the top's own registers below it.
+# tree builder makes the tree of the top's own registers and clock gates below it first, on its own, so
+# that it balances the gated branches with the rest; the trunk is built after it and is not buffered again.
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -61,20 +62,19 @@ proc clock_mux_on {net} {
   error "no clock mux on [$net getName]"
 }
 
-proc build_core_trunk {partition master step} {
+# the columns at the partitions' clock pins west to east, the lane between the macros and the partition row,
+# the corner's x and the middle of the row
+proc trunk_plan {partition} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm core_clk] getNet]
-  lassign [clock_mux_on $port_net] mux mux_input top_net
-
-  # columns at the partitions' clock pins, west to east
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
   set columns {}
   set channel_low 0
   set channel_high 1e9
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition} continue
     set pin [[$inst findITerm core_clk] getBBox]
-    lappend columns [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] $inst]
-    set channel_high [expr {min($channel_high, [[$inst getBBox] yMin] / double([$block getDbUnitsPerMicron]))}]
+    lappend columns [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $scale}] $inst]
+    set channel_high [expr {min($channel_high, [[$inst getBBox] yMin] / $scale)}]
   }
   set columns [lsort -real -index 0 $columns]
   set xs [lmap column $columns {lindex $column 0}]
@@ -83,35 +83,111 @@ proc build_core_trunk {partition master step} {
   foreach inst [$block getInsts] {
     set kind [$inst getMaster]
     if {![$kind isBlock] || [$kind getName] eq $partition} continue
-    set channel_low [expr {max($channel_low, [[$inst getBBox] yMax] / double([$block getDbUnitsPerMicron]))}]
+    set channel_low [expr {max($channel_low, [[$inst getBBox] yMax] / $scale)}]
   }
-  set lane [expr {($channel_low + $channel_high) / 2.0}]
-
-  # from the corner north along the west edge, then east to the middle of the row
   set port [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-  set x0 [expr {[$port xMin] / double([$block getDbUnitsPerMicron]) + 1.0}]
-  set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  return [dict create columns $columns xs $xs lane [expr {($channel_low + $channel_high) / 2.0}] \
+    x0 [expr {[$port xMin] / $scale + 1.0}] middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]]
+}
+
+# The tree builder buffers the long core_clk net from the corner to the mux as a wire. Those buffers go, since
+# the trunk replaces them.
+proc unbuffer_net {net} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      set sinks [lmap sink [$output getITerms] {expr {[$sink isOutputSignal] ? [continue] : $sink}}]
+      odb::dbInst_destroy $inst
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+      }
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+      break
+    }
+  }
+  puts "clock: $removed buffers removed from [$net getName]"
+}
+
+# Before the tree: the partitions' clock pins leave the port's net, so that the tree builder sees only the
+# top's clock mux there, and the mux moves to the middle of the row, where the trunk will reach it.
+proc prepare_core_trunk {partition} {
+  set block [ord::get_db_block]
+  set plan [trunk_plan $partition]
+  set port_net [[$block findBTerm core_clk] getNet]
+  unbuffer_net $port_net
+  lassign [clock_mux_on $port_net] mux
   foreach iterm [$port_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       $iterm disconnect
     }
   }
+  $mux setLocation [dbu [dict get $plan middle]] [dbu [expr {[dict get $plan lane] - 4.0}]]
+  $mux setPlacementStatus PLACED
+}
+
+# After the tree: repeaters from the corner north along the west edge and east to the middle of the row,
+# where the mux takes the clock, then the branches to the partitions' clock pins.
+proc build_core_trunk {partition master step} {
+  set block [ord::get_db_block]
+  set plan [trunk_plan $partition]
+  dict with plan {}
+  set port_net [[$block findBTerm core_clk] getNet]
+  unbuffer_net $port_net
+  lassign [clock_mux_on $port_net] mux mux_input
   $mux_input disconnect
   set net [trunk_run clock_trunk_north $master $port_net [list $x0 0.0] [list $x0 $lane] $step]
   set net [trunk_buffer clock_trunk_corner $master $x0 $lane $net]
   set net [trunk_run clock_trunk_east $master $net [list $x0 $lane] [list $middle $lane] $step]
-
-  # the top's clock mux at the middle of the row, where the partitions' branches start
   $mux_input connect $net
-  $mux setLocation [dbu $middle] [dbu [expr {$lane - 4.0}]]
-  $mux setPlacementStatus PLACED
 
   set taps [trunk_branch clock_trunk $master $net [list $middle $lane] $xs $lane $step]
   foreach column $columns tap $taps {
     [[lindex $column 1] findITerm core_clk] connect $tap
   }
   puts "clock: core_clk trunk with [llength $taps] partition taps, top clock mux [$mux getName] at the middle of the row"
-  return $top_net
+}
+
+# The partitions' registers sit their own tree's latency behind their clock pins, and the top's registers the
+# whole tree below the mux. Delay buffers ahead of the branches to the partitions bring the partitions'
+# registers to the top's mean arrival, measured, in two passes.
+proc balance_partition_taps {partition internal buffer} {
+  set block [ord::get_db_block]
+  set root [[$block findInst clock_trunk] findITerm A]
+  set pin [get_pins [[lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $partition ? $inst : [continue]}}] 0] getName]/core_clk]
+  set added 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set need [expr {[register_mean_arrival] - $internal - [get_property $pin arrival_max_rise]}]
+    puts [format "clock: partition taps %.1f ps ahead of the top's registers" $need]
+    if {$need < 15.0} break
+    # about 15 ps a buffer at this light load
+    set count [expr {int($need / 15.0)}]
+    set location [[$root getInst] getOrigin]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$root getNet]
+      $root disconnect
+      set name clock_trunk_delay$added
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      $root connect $output
+      incr added
+    }
+  }
+  puts "clock: $added delay buffers ahead of the partition branches"
 }
 
 # SRAM clock pins leave the net before the tree is built, so that the tree builder does not balance them
