@@ -1,12 +1,13 @@
 Runs
 ====
 
-Every run below is a full build of its level by ``make`` from the RTL of its time, at the
-slow corner with ideal clocks. Slack is setup slack of core_clk after detailed placement
-and repair; the fc clocks kept over 500 ps in every run. Hold, the clock tree, routing
-and DRC were not run yet. Overflow is that of a global route of the placed design with a
-quarter of each layer reserved. Area is that of the placed standard cells and taps,
-without macros or partitions.
+Every run below is a build of its level from the RTL of its time, at the slow corner.
+Up to detailed placement the clocks are ideal, slack is setup slack of core_clk after
+repair, and overflow is that of a global route of the placed design with a quarter of
+each layer reserved. From the clock tree on the clocks are propagated, slack is that of
+the last stage reached (extracted parasitics once routed), and hold is at the fast
+corner. The fc clocks kept over 500 ps of setup slack in every run. Area is that of the
+standard cells and taps, without macros or partitions.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,70 @@ without macros or partitions.
      - not run
      - 7,247
      - ``scupper_fcb_place.rst``
+   * - ``fcb_port``, RTL of ``5b5f120``, context pins on the south edge
+     - global route, stopped
+     - -77.4 (CTS repair)
+     - 0
+     - +12.8 (15 ps margin, 3,213 buffers)
+     - 2,233
+     - not run
+     - 
+     - ``fcb_port_route.rst``
+   * - ``fcb_port``, RTL of ``b8fbb03``, context pins on the west edge
+     - detailed route, stopped
+     - +80.5 (global route)
+     - 0
+     - +1.4
+     - 0
+     - not run (343 pins without access)
+     - 
+     - ``fcb_port_route.rst``
+   * - ``fcb_port``, pins along their layer
+     - GDS, full sign-off run
+     - +76.6
+     - 0
+     - +2.1 (own report), -89 ps shift mode (sign-off)
+     - 0
+     - 0 router violations, DRC passed
+     - 4,706
+     - ``fcb_port_route.rst``
+   * - ``fcb_port``, shift-mode hold repair, scan outputs buffered
+     - GDS, full sign-off run
+     - +87.5
+     - 0
+     - -21 ps shift, -2.4 ps func (3 endpoints)
+     - 0
+     - 0 router violations
+     - 4,723
+     - ``fcb_port_route.rst``
+   * - ``fcb_port``, hold ECO on the routed database
+     - ECO reroute, stopped
+     - 
+     - 
+     - 80 buffers placed
+     - 
+     - 706,462 at half of the first pass
+     - 
+     - ``fcb_port_route.rst``
+   * - ``scupper_fcb``, floorplan of ``2448a2f``
+     - detailed placement
+     - +2.2
+     - 0
+     - not run
+     - 1
+     - not run
+     - 
+     - ``scupper_fcb_place.rst``
+   * - ``scupper_fcb``, tree with listed nets
+     - CTS repair, stopped
+     - 
+     - 
+     - -219 ps, 12,667 buffers, RSZ-0060
+     - 
+     - 
+     - 
+     - ``scupper_fcb_cts.rst``
+TOP_ROW
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

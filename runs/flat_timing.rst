@@ -1,0 +1,154 @@
+Flat timing
+===========
+
+``scripts/flat_timing.sh`` (``make flat_timing``) times ``scupper_fcb`` with its eight
+``fcb_port`` copies as one design in OpenSTA (``sta``). It reads the top's final netlist,
+whose partitions are instances of the module ``fcb_port``, and the partition's final
+netlist, and links ``scupper_fcb`` hierarchically. The top's SPEF is read once and the
+partition's SPEF once for each copy with ``read_spef -path u_portN``. Both files come from
+the flow's final stage (``extract_parasitics`` with the kit's ``rcx_patterns.rules``). The
+Liberty is the kit's NLDM of the corner in the L, R and SL flavours, read in place, with
+the SRAMs' one typical view at both corners. The top's constraints are then read with
+``::clock_tree_built`` at 1, so that the port budgets follow the built tree, and every
+clock is propagated.
+
+Each mode and corner runs in a session of its own (functional and shift mode, slow and
+fast corner), because several corners in one session mix the latencies. Setup and hold,
+with recovery and removal, are checked in every session. The two corners of a mode run
+side by side with half of ``NUM_THREADS`` each.
+
+In functional mode the script adds, for each copy, the partition's own bounds on its
+crossings between ``core_clk`` and that copy's ``fc_rx_clk_N`` and ``fc_tx_clk_N``: a
+maximum delay of 1,250 ps with the clock latency ignored, and no hold check. The top's
+constraints leave these paths out, since at the top the partition is a timing view.
+
+Pass and failure
+----------------
+
+The script exits with status 0 only when all four sessions ran and no slack is negative.
+Each of the following fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - reported as
+   * - a negative setup, hold, recovery or removal slack
+     - ``flat timing: FAIL, negative slack``
+   * - a netlist or SPEF that is missing or empty
+     - ``flat timing: FAIL, FILE is missing``
+   * - a warning or error while the Liberty, netlists, SPEF or constraints are read, other
+       than the three kinds below
+     - ``cannot run:`` with the message
+   * - not exactly eight copies of ``fcb_port``, a copy left unlinked, or copies that differ
+     - ``cannot run: netlist``
+   * - a driver with loads but without parasitics, or with some loads unannotated
+     - ``cannot run: parasitics``
+   * - no setup or no hold path at all
+     - ``cannot run: no setup path was found``
+   * - a session that ends without its result line
+     - ``cannot run``
+   * - ``FLOW_TO=place``, or only part of the modes and corners
+     - ``flat timing: FAIL``
+
+Three messages are expected and passed over. Warning 1212 comes from the kit's Liberty.
+Warning 1010 (no common period) names ``core_clk`` with an FC clock, whose only paths are
+the crossings bounded above. Warning 1551 is raised by the top's bound on the wire to
+each partition's reset pins (``u_portN/core_rst_n`` and the FC resets). Once the
+partition is read flat these hierarchical pins are no endpoints, and the bound from the
+reset ports covers the whole path to the synchronizers.
+
+A driver that has no load is listed in ``annotation.txt`` but not counted, because it has
+no wire to extract and starts no path. With the routed partition these are the 64 unused
+``s_axis0_tkeep`` and ``s_axis1_tkeep`` inputs and 25 dummy loads (``clkloadN``) of the
+clock tree in each copy.
+
+Reports
+-------
+
+Each session writes ``build/flat/MODE_CORNER/``, and ``build/flat/summary.txt`` collects
+their tables. For each check there is a row per clock (WNS, TNS, failing endpoints, and
+the start, end and scopes of the worst path) and a row per copy (``u_portN pins``). A
+path's scopes are the levels that it passes in order, for example ``u_port3>top``. The
+copy's row gives the worst slack of any path across that copy's pins. It is taken from
+the slacks of the leaf pins just across each pin (the loads inside for an input, the loads
+and ports outside for an output), because a path search through the pins of one copy took
+over a minute. Its failing count is the number of such leaf pins with negative slack.
+Clock pins are left out, since their slack is that of every path that the clock launches
+in the copy. ``setup_paths.txt`` and ``hold_paths.txt`` hold the two worst paths of each
+clock, ``setup_boundary.txt`` and ``hold_boundary.txt`` those through any partition pin,
+and ``worst.tsv`` the twenty worst paths of the design.
+
+Inputs can be named by ``TOP_NETLIST``, ``TOP_SPEF``, ``PARTITION_NETLIST``,
+``PARTITION_SPEF`` and ``CONSTRAINTS`` (a folder), and ``MODES`` and ``CORNERS`` run a
+part. ``FLOW_TO=place`` writes the netlists of both placed databases and times them
+without parasitics and with ideal clocks.
+
+Flat, the budget of each port counts from the mean clock arrival at every register of
+the design, the partitions' included. ``core_clk`` was referred to a register inside a
+partition (``u_port7/u_rx_crc.crc[11]``) and each FC clock to one of its own copy, while
+the top alone refers its FC ports to the ideal edge, since it has no register of those
+clocks. In ``sta`` no database is open, so the SRAMs' clock pins count as registers in
+that mean, where sign-off's ``openroad`` session leaves them out. Seventeen pins among
+more than 40,000 move the ``core_clk`` mean by well under 1 ps.
+
+Runs
+----
+
+No final netlist of the top exists yet, so the sign-off run has not been made and
+``flat_timing`` stays in ``signoff/pending``. The runs below were made on netlists that
+``write_verilog`` wrote from the databases named, with parasitics estimated from
+placement (``estimate_parasitics -placement -spef_file``) where no SPEF existed. The top's
+database (``3_place_dp.odb``) has no clock tree, so every figure of ``core_clk`` and
+``scan_clk`` on it is meaningless. Each run failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - outcome
+   * - both placed databases, constraints as in the working tree
+     - cannot run: ``Warning 366: scupper_fcb.func.sdc line 88, port 'scan_in[208]' not
+       found``. The constraints name 216 chains, the placed top has 208.
+   * - both placed databases, constraints of the last commit, functional mode, slow
+       corner, no parasitics, ideal clocks
+     - ran in 86 s: ``core_clk`` setup +251.2 ps and hold +5.2 ps, FC clocks setup
+       +949.0 ps or more and hold +23.5 ps or more; failed by rule
+   * - partition netlist and its SPEF written 2 minutes apart while the flow placed the
+       partition again
+     - cannot run: ``Warning 1647: fcb_port_estimate.spef line 1247, pin _30143_:A not
+       found``. The SPEF has ``_30143_`` as ``AND3x1``, the netlist as ``OA21x2``.
+   * - the new partition (21 chains) with the placed top (20)
+     - cannot run: ``Warning 200: instance u_port0 port scan_in size 21 does not match net
+       size 20``
+   * - partition at global route (20 chains, with its tree), placed top, estimated SPEF,
+       shift mode, slow corner
+     - cannot run: 272 unannotated drivers, all without a load, which led to the rule
+       above. Then ``sta`` stopped on an assertion and still exited with 0.
+   * - the same, with the top's SPEF short of the ``D_NET`` of ``u_ctx3.rdata[0]``
+     - cannot run: ``1 partially annotated`` driver ``u_ctx3.u_macro/rd_out[0]``, whose
+       load ``u_port3/hold4823/A`` had only the partition's part
+   * - the same with the complete SPEF, functional mode
+     - ran in 51 and 57 min. The FC clocks of every copy met: setup +818.7 ps and hold
+       +29.8 ps at the slow corner, setup +1,004.4 ps and hold +7.1 ps (the scan path from
+       ``mac_tx_ctl[0]`` to ``mac_tx_data[44]`` in ports 4 and 5) at the fast corner.
+   * - routed partition (``6_final.v`` and ``.spef``), placed top with its scan ports
+       widened to 21 for the run, shift mode, both corners
+     - ran in 5.5 min each, every annotation complete (264 drivers without load)
+
+The assertion came from path objects that the script kept while it searched again:
+OpenSTA frees them at the next search. Each path is now read out at once, and a session
+counts only when its log ends with its result line. A run whose script was edited while
+it ran stopped with ``Error 341: flat_timing.tcl line 1, incomplete command at end of
+file``, because ``sta`` reads its script as it goes. Each session now runs its own copy.
+
+A SPEF read after a timing update is not joined to the top's part of a net that crosses
+a partition pin. In a two-level test the net kept the top's 50 fF alone, where 80 fF
+was right, and ``report_parasitic_annotation`` counted it as annotated. The script
+therefore reads every SPEF before the constraints, whose port budgets time the design.
+
+Reading the functional constraints takes 26 to 27 minutes flat with the tree built,
+against 2 minutes in shift mode. ``at_mean_arrival`` measures every register clock pin
+(about 49,300) on each call, about 13 s, and the functional constraints call it about 117
+times, 100 of them in the loop over the scan ports. A whole run of both modes takes about
+an hour, and each session holds 5 to 6.5 GB.
