@@ -64,3 +64,4 @@ set repair_hold 1
 
 # routing
 set route_adjustment 0.25
+set route_iterations 30

@@ -10,7 +10,19 @@ set_dont_use $dont_use
 # global route
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_1_grt_congestion.rpt -verbose
+tee -quiet -variable log [list global_route -congestion_iterations $route_iterations -allow_congestion \
+  -congestion_report_file $out/reports/5_1_grt_congestion.rpt -verbose]
+set total [regexp -inline -line {^Total\s.*$} $log]
+puts "route: $total"
+
+# Detailed routing starts only from a global route without overflow; with overflow the database and the
+# congestion picture are kept for the next floorplan or placement change.
+if {![regexp {(\d+)\s*$} [lindex $total 0] -> overflow] || $overflow > 0} {
+  save_stage $out/5_1_grt_congested.odb
+  save_image -width 1200 -display_option {Nets/* false} -display_option [list "Heat Maps/Routing Congestion" true] \
+    runs/${level}_grt_congestion.png
+  error "global route left overflow: $total"
+}
 estimate_parasitics -global_routing
 
 # repair against the routed estimate, setup then hold; cells that legalization moves are routed again

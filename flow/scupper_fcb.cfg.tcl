@@ -91,3 +91,4 @@ set delay_buffer BUFx2_ASAP7_75t_L
 
 # routing
 set route_adjustment 0.25
+set route_iterations 8

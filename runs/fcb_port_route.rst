@@ -1,10 +1,11 @@
-fcb_port: clock tree, routing and GDS
-=====================================
+fcb_port: clock tree, routing, GDS and sign-off
+===============================================
 
 The partition of commit ``b8fbb03`` (29,143 cells at synthesis, die 64.368 x 120.960 um) was
 taken from its placed database through the new stages ``cts``, ``cts_repair``, ``grt``,
-``route``, ``final`` and ``gds`` with ``make fcb_port NUM_THREADS=8``. Three runs failed on the
-way, and each failure changed the flow.
+``route``, ``final`` and ``gds`` with ``make fcb_port NUM_THREADS=8``, and then through two full
+runs of the sign-off command. Three flow runs failed on the way, and each failure changed the
+flow; the first sign-off run changed it again.
 
 Global route overflow at the bank pins
 --------------------------------------
@@ -67,3 +68,80 @@ reaches its flops 228 to 300 ps after the pin (estimate at the tree stage), whic
 top about 300 ps of the specification's 600 ps from the corner. The clock muxes, which synthesis
 maps to AO21x1, are given AO21x2 before the tree. The final database has 33,401 cells before
 fill (4,706 um2, 64% of the core), and the GDS was streamed with every cell's layout found.
+
+First sign-off run
+------------------
+
+``signoff run signoff/fcb_port.toml`` on that layout failed eight checks. Five were
+configuration: the scan flops and chains added after synthesis (``[[inserted]]``), 14 constant
+outputs and 29 unread inputs that the interface fixes at 0 or the port does not use
+(``[[allow]]``), and the crossings, which were not listed yet. Three were the design:
+
+- slack: hold in shift mode, worst -89 ps from ``u_tx_fifo.u_fifo.rd_ack`` to its synchronizer
+  in the core domain, 54 endpoints at SS. In shift mode every flop runs on ``scan_clk``, so the
+  paths between the functional domains, which the functional constraints leave without a hold
+  check, get one. A ``shift_hold`` stage now repairs hold against the shift-mode constraints
+  after the functional repair (861 buffers, many of them on functional inputs, whose shift-mode
+  budget starts at the clock's mean arrival).
+- electrical: the ``test_mode`` gates of the 21 scan outputs had no port buffer and a 0.37 ns
+  input slew. ``buffer_ports`` skips an output that case analysis holds constant, so placement
+  now buffers the ports and repairs with ``scan_en`` and ``test_mode`` free.
+- gatesim: every run failed at the first clock edge on a ``bank_ctrl`` assertion, from random
+  start states. The bench's resets started low with no falling edge, so the reset
+  synchronizers kept their random state until the first clock. The resets now start high and
+  fall at power-up.
+
+Second sign-off run
+-------------------
+
+The partition was placed, clocked, repaired and routed again with these changes (0 router
+violations, 2,292 hold buffers in all, 3.57% of the cell area). The run ended
+``SIGNOFF OPEN fcb_port (not signed off): 24 passed; open: crossings, slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func SS / TT / FF
+     - +87.5 / +218.9 / +265.8 ps
+   * - hold slack, func SS / TT / FF
+     - +0.2 / +0.9 / -2.4 ps
+   * - hold slack, shift SS / TT / FF
+     - -20.8 / -14.1 / -14.2 ps (3, 2 and 8 endpoints)
+   * - clock latency, core_clk func SS
+     - 249 ps mean, 154.5 ps skew as signoff counts it
+   * - power, workload at TT
+     - 9.19 mW (clock 2.40 mW)
+   * - IR drop
+     - 0.23% (at most 1%)
+   * - DRC
+     - 0 violations, 13,537 markers of the classes that stock blocks break too
+   * - coverage, lines / branches
+     - 97.33% / 96.49%
+   * - mutants, all / control
+     - 26 of 30 / 18 of 20
+
+Every hold miss that the reports list runs from a scan input port (``scan_in[12]``, 14, 1, 2
+and 13) to the first flop of its chain, whose budget starts at the mean arrival of the clock
+while the first flops sit later in the tree. The open
+crossings item is the reset synchronizers: each first stage also drives the FIFO clear logic
+through ``rst_next``, where a metastable first stage could reach logic. Both stand in
+``signoff/pending``.
+
+Hold ECO
+--------
+
+An ``eco`` stage repairs hold on the routed database: it extracts parasitics, repairs against
+the shift-mode constraints, legalizes, destroys the wires of every net of a new or moved cell
+and routes again. With a 5 ps margin it placed 80 buffers, and detailed placement moved cells
+on 1,363 nets; with a 1 ps margin, 31 buffers and 803 nets. Both times the detailed route
+stood at several hundred thousand violations within its first pass (706,462 at 60%, 452,366
+at 30%), as if it were routing the whole block again over the old wires, and both runs were
+stopped. The stage stays in the flow switched off (``eco_hold 0``), so ``final`` takes the
+routed database unchanged. Locking the unchanged cells around the legalization and keeping
+the global route's guides are the next things to try.
+
+The scan shift simulation passes on the final netlist (21 chains of 93 to 240 flops, 61 s).
+``make clock_checks LEVEL=fcb_port`` gives 297.5 ps of core_clk insertion from the pin and
+42.4 ps of skew, ``make cell_checks LEVEL=fcb_port`` 3.57% hold buffers and 0.03% SLVT.

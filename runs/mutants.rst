@@ -89,3 +89,32 @@ The stronger tests also found three RTL faults, which the bench checks only unde
 frame does not end it, surplus R_RDYs raise the transmit credit above
 CONTROL.tx_credit, and with the FC clocks at the core period about a quarter of the
 frames with payload are lost.
+
+After the RTL fixes
+-------------------
+
+Commit ``b8fbb03`` fixed the three faults, and the bench's three checks were turned on
+in every run. ``signoff run --only lock,design,bench,coverage,mutants`` at ``-j 4`` on
+that RTL, with the bench whose FC clocks share one phase per direction, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - lines / branches covered
+   * - ``fcb_port``
+     - 26 of 30
+     - 18 of 20
+     - 97.20% / 96.35%
+   * - ``scupper_fcb``
+     - 27 of 30
+     - 17 of 20
+     - 97.74% / 96.36%
+
+The top's new survivor inverts the EOFa compare of ``rx_decode`` in the lower half of
+the MAC word of one port; an ordered set inside a frame only ever lands in one half of
+the word on that port, so a test with an R_RDY inside a frame in both halves would catch
+it, and has not been written. These runs took 15 minutes for the partition and 25 for
+the top on a loaded machine.
