@@ -659,7 +659,10 @@ pin, so that every column sits at the same depth and wire length and the west
 columns arrive with the northeast one. Repeaters stand every 80 um. The top's
 clock mux is moved to the middle of the row, beside the first branch, and the
 tree builder makes the tree of the top's own registers and clock gates below
-it. The 600 ps insertion limit binds the latest sink, not the mean: about
+it, before the trunk is built. Delay buffers ahead of the branches to the
+partitions then bring the partitions' registers, which sit their own tree's
+latency behind their clock pins, to the mean arrival of the top's registers.
+The 600 ps insertion limit binds the latest sink, not the mean: about
 200 ps were planned for the partition's own tree from its clock pin, and at
 most 340 ps for the trunk to the farthest tap.
 

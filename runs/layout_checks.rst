@@ -165,7 +165,18 @@ the top's ``3_place_dp.odb``, without parasitics. It reached 45,140 ``core_clk``
 each ``fc_rx_clk_N`` and ``fc_tx_clk_N``, and it failed on insertion, skew and schedule
 as a top without a tree must.
 
-Not yet run: the reading of real SPEF files, the annotation check and the ``-path``
-mapping of the copies, the routed schedule in ``runs/``, and the final database of
-either level. No bad input was made for an insertion miss at the partition, a stale
+On the routed partition
+-----------------------
+
+On the partition's ``6_final.v`` with its ``6_final.spef`` (slow corner, propagated clocks),
+``make clock_checks LEVEL=fcb_port`` passed: core_clk 297.5 ps from the pin at
+``u_rx_crc.crc[27]``, mean 268.3 ps over 4,309 flops, skew 42.4 ps; fc_rx_clk 143.9 ps and
+8.5 ps; fc_tx_clk 106.7 ps and 9.1 ps. The first attempt could not run, since 54 input
+ports without a load (unused descriptor and tag bits) have no wire to extract; drivers
+without a load are now left out of the annotation count. ``make cell_checks LEVEL=fcb_port``
+on ``6_final.odb`` passed: 2,292 hold buffers, 167.1 of 4,683.9 um2 (3.57%), 10 SLVT cells
+of 33,938 (0.03%), utilization 63.9% of the core against the 58% at which it was sized.
+
+Not yet run: the top's routed database, the flat reading with the copies' SPEF files and
+the routed schedule in ``runs/``. No bad input was made for an insertion miss at the partition, a stale
 SPEF or a wrong number of copies.

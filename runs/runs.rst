@@ -165,7 +165,15 @@ standard cells and taps, without macros or partitions.
      - 
      - 
      - ``scupper_fcb_cts.rst``
-TOP_ROW
+   * - ``scupper_fcb``, stock tree below the mux, trunk after it
+     - global route, stopped
+     - -73.2 (tree stage)
+     - -97.2
+     - -128.8 (not repaired)
+     - 33,480
+     - not run
+     - 
+     - ``scupper_fcb_cts.rst``, ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

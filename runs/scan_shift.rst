@@ -144,11 +144,19 @@ status 1.
 The flush pattern is the same on every chain, so a swap between chains shows only in
 the random run (``none / 249 inverted`` gives the delay found in each run).
 
+Final partition netlist
+-----------------------
+
+``make scan_shift LEVEL=fcb_port`` on the routed partition's ``6_final.v`` (21 chains since
+the eighteenth core chain was added, with the clock tree and 2,292 hold buffers) passed in
+61 s: ``scan_shift: fcb_port, 21 chains of 93 to 240 flops, 4823 scan flops, 21 pass, 0
+fail``. Chains 18 and 19 (``fc_rx_clk``) hold 211 and 212 flops and chain 20
+(``fc_tx_clk``) 93.
+
 Not covered
 -----------
 
-The final netlists, with the clock tree, hold buffers and routing repairs, have not been
-simulated. Shift timing is left to the sign-off command's shift mode, since the
+The top's final netlist has not been simulated, since the top is not routed yet. Shift timing is left to the sign-off command's shift mode, since the
 simulation has no delays, and capture is not simulated. The LVT and SLVT cells run on
 the RVT models, which the kit's Verilog alone provides. A chain that passes through any
 cell other than a buffer, an inverter or the ``test_mode`` gate reads as broken.

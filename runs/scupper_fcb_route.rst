@@ -1,0 +1,54 @@
+Top: synthesis to global routing
+================================
+
+The top of commit ``b8fbb03`` was taken stage by stage with the scripts of this record's
+commit: synthesis (30,358 cells, 4,930 um2), scan flops (11,234 in 48 chains), the floorplan
+of ``scupper_fcb_place.rst``, placement, the clock tree of ``scupper_fcb_cts.rst``, setup
+repair, and global routing. The partitions are the abstract and the views of the routed
+partition of ``fcb_port_route.rst``. It stopped at global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (ps)
+     - hold at FF (ps)
+     - overflow
+   * - detailed placement, ideal clocks
+     - +77.7
+     - not run
+     - 
+   * - tree and setup repair, placement parasitics
+     - -73.2 (2 endpoints)
+     - -128.8 core_clk, -62.5 fc_rx_clk_0, -23.4 fc_tx_clk_0 (not repaired)
+     - 
+   * - global route, 8 congestion passes
+     - not reached
+     - not reached
+     - 33,480 (20 / 29 worst tile)
+
+The setup miss is ``m_axis1_tready`` into the enable of the channel's clock gate, which the
+tree clocks about 300 ps before the registers from whose mean arrival the port budget counts.
+The fc_rx_clk and fc_tx_clk hold misses are the MAC pins of each partition, whose minimum
+input delay of 0 meets the partitions' views directly; no hold repair ran at the top.
+
+Global route overflow
+---------------------
+
+The global route ended with ``Total 15421568 3338871 21.65% 20 / 29 / 33480``, against an
+overflow of 1 for the same floorplan in ``scupper_fcb_place.rst``. Of the 14,473 congested
+tiles, all but 8 lie between y = 180 and 300 um, that is along the partition row: in the
+11.7 um channels between the partitions over their whole height, most of all in the middle
+channel between ports 3 and 4 above the tag table, and in the band under the row
+(``runs/scupper_fcb_grt_congestion.png``). The floorplan of ``scupper_fcb_place.rst`` was
+made with the partition's first pinout, whose context, tag and configuration pins (308 per
+partition) stood on its south edge. The routed partition has them at the foot of its west
+edge (``fcb_port_route.rst``), so their wires now run down the channels, and the tag wires
+of all eight partitions gather toward ``tag_ctrl`` at the middle. The clock tree and the
+repair add little beside that: the trunk has 27 buffers, the tree below the mux 862, the SRAM
+clock pins 17, and setup repair added 20.
+
+Detailed routing was not started. The next pass has to bring the partition's context, tag
+and configuration pins back to where the top's wires can leave them without the channels,
+for instance on the south edge with the bank word pins spread over both vertical layers and
+the whole edge, and place the top again from the new abstract.

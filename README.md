@@ -12,8 +12,10 @@ copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 ![top level](runs/scupper_fcb_layout_small.png)
 
 The design is not signed off. The partition has been taken to a routed GDS and
-through a full run of the sign-off command, which fails on two items listed below.
-The top has been taken through its clock tree and into global routing; its detailed routing, GDS and sign-off run are open.
+through a full run of the sign-off command, which ends SIGNOFF OPEN: 24 checks pass
+and two items, both listed below, remain. The top has been taken through its clock
+tree to global routing, which overflows in the channels between the partitions since
+the partition's pins moved; its detailed routing, GDS and sign-off run are open.
 
 ## Targets and measured results
 
@@ -27,11 +29,11 @@ lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +87.5 ps (own final report) | -73.2 ps after the tree (estimate) | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | -21 ps shift, -2.4 ps func FF, 3 endpoints | not repaired | `signoff run` slack |
-| routing | no violation, no open or short | passed, 0 router violations | not run | `signoff run` routing |
+| setup, every mode and corner | slack >= 0 | +87.5 ps (func SS) | -73.2 ps after the tree (estimate) | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | -20.8 ps (shift SS, scan inputs), -2.4 ps (func FF) | not repaired | `signoff run` slack |
+| routing | no violation, no open or short | passed, 0 violations | global route overflow 33,480 | `signoff run` routing |
 | DRC / LVS | kit deck clean beyond stock classes | both passed | not run | `signoff run` drc, lvs |
-| static IR drop | 1% partition, 2% top | passed | not run | `signoff run` ir |
+| static IR drop | 1% partition, 2% top | 0.23% | not run | `signoff run` ir |
 | cells (estimate) | 22,000 / 15,000 | 29,143 at synthesis | 30,358 own at synthesis | synthesis |
 | utilization | 58% / 53% | 57.6% at synthesis, 63.7% routed | 53.0% at synthesis | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
@@ -45,15 +47,16 @@ lists every run.
 | SLVT share | <= 28% of cells | 0.03% | - | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
-| coverage, lines / branches | >= 90% | 97.2% / 96.4% | 97.7% / 96.4% | `signoff run` coverage |
+| coverage, lines / branches | >= 90% | 97.3% / 96.5% | 97.7% / 96.4% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 26 / 18 | 27 / 17 | `signoff run` mutants |
+| power, workload at TT | - | 9.19 mW | - | `signoff run` power |
 | flat timing, both modes, SS and FF | slack >= 0 | - | not run on routed netlists | `make flat_timing` |
 
 Areas of the frozen design, from its synthesis and floorplan: each partition's outline
 is 64.368 x 120.960 um (7,786 um2), eight of them 62,287 um2; the 17 macros take 31,349
 um2 (eight 33.25 x 84.0 um staging banks, eight 16.72 x 42.0 um context SRAMs and the
 20.33 x 166.6 um tag table); the top's own cells take 4,930 um2 at synthesis. At 53%
-these need 185,090 um2, which the floorplan gives as a die of 603.5 x 311.0 um
+these need 185,970 um2 of core, which the floorplan gives as a die of 603.5 x 311.0 um
 (core 601.3 x 308.9 um).
 
 ## What is closed and what is open
@@ -81,6 +84,11 @@ Open (each stands in `signoff/pending` with its figure):
   moves every reset release by one cycle.
 - The partition misses hold on one scan input path by up to 21 ps in shift mode after
   routing; the hold ECO on the routed database did not converge and is switched off.
+- The top's global route overflows by 33,480 along the partition row. The top's
+  floorplan was made for the partition's first pinout; since the partition's context,
+  tag and configuration pins moved to the foot of its west edge, their wires crowd the
+  12 um channels (`runs/scupper_fcb_route.rst`). The pins have to move again and the
+  top be placed anew before it is routed.
 - The top's clock tree misses its targets: about 900 ps of insertion and 300 ps of
   register skew at the tree stage, gated branches later than ungated ones. Hold repair
   is off at the top until that comes down, and its detailed routing, GDS and sign-off
