@@ -138,9 +138,13 @@ and routes again. With a 5 ps margin it placed 80 buffers, and detailed placemen
 on 1,363 nets; with a 1 ps margin, 31 buffers and 803 nets. Both times the detailed route
 stood at several hundred thousand violations within its first pass (706,462 at 60%, 452,366
 at 30%), as if it were routing the whole block again over the old wires, and both runs were
-stopped. The stage stays in the flow switched off (``eco_hold 0``), so ``final`` takes the
-routed database unchanged. Locking the unchanged cells around the legalization and keeping
-the global route's guides are the next things to try.
+stopped. A third try locked every unchanged cell around the legalization, so that only the 31 new
+buffers moved and 62 nets lost their wires; the detailed route still stood at 519,058
+violations at 40% of its first pass. The router takes every net from its guides again, over
+the wires left in place. A fourth try destroyed every signal wire so that the whole block
+would be routed again on the updated guides, but its incremental global route ran on one
+thread for over 12 minutes and was stopped for lack of time. The stage stays in the flow
+switched off (``eco_hold 0``), so ``final`` takes the routed database unchanged.
 
 The scan shift simulation passes on the final netlist (21 chains of 93 to 240 flops, 61 s).
 ``make clock_checks LEVEL=fcb_port`` gives 297.5 ps of core_clk insertion from the pin and

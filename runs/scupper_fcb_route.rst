@@ -46,7 +46,10 @@ partition) stood on its south edge. The routed partition has them at the foot of
 edge (``fcb_port_route.rst``), so their wires now run down the channels, and the tag wires
 of all eight partitions gather toward ``tag_ctrl`` at the middle. The clock tree and the
 repair add little beside that: the trunk has 27 buffers, the tree below the mux 862, the SRAM
-clock pins 17, and setup repair added 20.
+clock pins 17, and setup repair added 20. The report stage's global route of the placed top,
+before the tree and with the same settings that gave an overflow of 1 on the first pinout,
+gives ``Total 15421599 3321338 21.54% 18 / 22 / 28157`` on the new abstract, with the same
+dark channel feet in ``runs/scupper_fcb_congestion.png``.
 
 Detailed routing was not started. The next pass has to bring the partition's context, tag
 and configuration pins back to where the top's wires can leave them without the channels,
