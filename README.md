@@ -9,7 +9,7 @@ transfer-ready requests and responses, and each port builds and sends the FC fra
 The block is built in ASAP7 at 800 MHz as a top level, `scupper_fcb`, with eight
 copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 
-![top level](runs/scupper_fcb_layout_small.png)
+![placed top level](runs/scupper_fcb_layout_small.png)
 
 The design is not signed off. The partition has been taken to a routed GDS and
 through a full run of the sign-off command, which ends SIGNOFF OPEN: 24 checks pass
@@ -19,10 +19,11 @@ the partition's pins moved; its detailed routing, GDS and sign-off run are open.
 
 ## Targets and measured results
 
-The RTL is frozen at commit `b8fbb03`. Partition figures come from its stages as run
-with the scripts of commit `3873200` (`runs/fcb_port_route.rst`) and from the
-sign-off command's full run on that layout; top figures come from the run recorded in
-`runs/scupper_fcb_route.rst`. Timing is at the slow corner (SS, 0.63 V, 100 C) for
+The RTL is frozen at commit `b8fbb03`. Partition figures come from its layout in
+`runs/fcb_port_route.rst`, whose stages were run one at a time as the scripts reached
+their state at commit `5475abc`, and from the sign-off command's full run on that
+layout; a clean rebuild of that commit has not been run. Top figures come from the run
+recorded in `runs/scupper_fcb_route.rst`. Timing is at the slow corner (SS, 0.63 V, 100 C) for
 setup and the fast corner (FF) for hold, with 5% OCV derates, the specification's
 uncertainties and extracted parasitics unless a row says otherwise. `runs/runs.rst`
 lists every run.
@@ -35,7 +36,7 @@ lists every run.
 | DRC / LVS | kit deck clean beyond stock classes | both passed | not run | `signoff run` drc, lvs |
 | static IR drop | 1% partition, 2% top | 0.23% | not run | `signoff run` ir |
 | cells (estimate) | 22,000 / 15,000 | 29,143 at synthesis | 30,358 own at synthesis | synthesis |
-| utilization | 58% / 53% | 57.6% at synthesis, 63.7% routed | 53.0% at synthesis | floorplan, `make cell_checks` |
+| utilization | 58% / 53% | 57.6% at synthesis, 63.9% routed | 53.0% at synthesis | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through | 48 chains of 234 to 235 | `make scan_shift`, `make check_floorplan` |
 | core_clk insertion | <= 600 ps from the corner | 297.5 ps from its pin | about 900 ps at the tree stage (estimate) | `make clock_checks` |
@@ -102,7 +103,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 both levels for the lock, the design description, the testbench, coverage and the
 mutants, the flow of `fcb_port` through detailed placement, the early constraint
 checks of both levels, the floorplan and scan check, and the four-state reset
-simulation, in three lanes side by side. It takes about 15 minutes on 15 cores and
+simulation, in three lanes side by side. It takes about 11 minutes on 15 cores and
 closes with a line `ci: N passed, N failed`.
 
 | command | what it does |
