@@ -177,6 +177,17 @@ without a load are now left out of the annotation count. ``make cell_checks LEVE
 on ``6_final.odb`` passed: 2,292 hold buffers, 167.1 of 4,683.9 um2 (3.57%), 10 SLVT cells
 of 33,938 (0.03%), utilization 63.9% of the core against the 58% at which it was sized.
 
+At the top's tree stage
+-----------------------
+
+``make clock_checks LEVEL=scupper_fcb DB=build/scupper_fcb/4_2_repair.odb`` (placement
+parasitics) reported 19 misses: core_clk insertion 894.8 ps at ``tag_rvalid[7]`` with a mean
+of 817.1 ps over 11,253 flops and the 17 SRAMs, skew 211.5 ps off the schedule, the 16 FC
+clocks not measured (they reach no flop at this level, only the partitions' views), and 13
+of 17 SRAM clock pins within 20 ps of the planned -100 ps: the banks lie at -95.2 to -118.8
+ps, ``u_ctx0`` to ``u_ctx2`` at -72.6 to -79.2 ps and ``u_tag`` at -127.0 ps. ``make
+cell_checks`` on the same database cannot run, as it must, since the top has no hold buffer.
+
 Not yet run: the top's routed database, the flat reading with the copies' SPEF files and
 the routed schedule in ``runs/``. No bad input was made for an insertion miss at the partition, a stale
 SPEF or a wrong number of copies.

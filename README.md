@@ -39,11 +39,11 @@ lists every run.
 | utilization | 58% / 53% | 57.6% at synthesis, 63.9% routed | 53.0% at synthesis | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through | 48 chains of 234 to 235 | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 297.5 ps from its pin | about 900 ps at the tree stage (estimate) | `make clock_checks` |
+| core_clk insertion | <= 600 ps from the corner | 297.5 ps from its pin | 894.8 ps, mean 817.1 ps, at the tree stage (estimate) | `make clock_checks` |
 | FC clock insertion | <= 350 ps | 143.9 / 106.7 ps from the pins | not measured flat | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 42.4 ps | about 300 ps at the tree stage (estimate) | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 42.4 ps | 211.5 ps at the tree stage (estimate) | `make clock_checks` |
 | FC clock skew | <= 80 ps | 8.5 / 9.1 ps | - | `make clock_checks` |
-| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | within 41 ps at the tree stage (estimate) | `make clock_checks` |
+| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 13 of 17 pins within 20 ps at the tree stage, worst 31.3 ps off (estimate) | `make clock_checks` |
 | hold buffers | < 8% / < 10% of cell area | 3.57% | no hold repair yet | `make cell_checks` |
 | SLVT share | <= 28% of cells | 0.03% | - | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
@@ -90,8 +90,9 @@ Open (each stands in `signoff/pending` with its figure):
   tag and configuration pins moved to the foot of its west edge, their wires crowd the
   12 um channels (`runs/scupper_fcb_route.rst`). The pins have to move again and the
   top be placed anew before it is routed.
-- The top's clock tree misses its targets: about 900 ps of insertion and 300 ps of
-  register skew at the tree stage, gated branches later than ungated ones. Hold repair
+- The top's clock tree misses its targets: 894.8 ps of insertion and 211.5 ps of
+  skew at the tree stage, gated branches later than ungated ones, and four SRAM clock
+  pins more than 20 ps off their offset. Hold repair
   is off at the top until that comes down, and its detailed routing, GDS and sign-off
   run have not been done.
 - Flat timing has not yet run on routed netlists of both levels, and the scan shift
