@@ -56,6 +56,5 @@ set resets [get_ports {core_rst_n fc_rx_rst_n_* fc_tx_rst_n_*}]
 set_max_delay 1250 -ignore_clock_latency -from $resets
 # the asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from $resets
-# The partitions' reset pins are asynchronous, and their views carry no check on them. The wire to each pin is
-# bounded by the core period here, the path inside by the partition's own constraints.
-set_max_delay 1250 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/fc_rx_rst_n u_port*/fc_tx_rst_n}]
+# The partitions' views carry no check on their reset pins, so at this level the wire to each pin ends
+# nowhere. Flat timing across both levels times each reset from the port to the synchronizers inside.

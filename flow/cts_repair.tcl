@@ -28,6 +28,7 @@ estimate_parasitics -placement
 # scan flop to the next are repaired too, on the tree that scan_clk shares below the clock muxes.
 if {$repair_hold} {
   unset_case_analysis [get_ports scan_en]
+  advance_scan_inputs $scan_input_hold_margin
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -19,17 +19,19 @@ set hor_layers {M4 M6}
 set ver_layers {M3 M5}
 
 # pins by interface, each group on one side within a span of that edge (fractions, west to east or south to north).
-# The south edge carries the bank words and descriptors alone: with the context, tag and configuration pins
-# there too, its 64 um held about 1,000 pins and the global route overflowed at the bank pins. Those three
-# groups sit at the foot of the west edge, above the context SRAM's column at the top.
+# Every core-side group sits on the south edge, in the order of the top's macro columns below, about 17 pins a
+# micron. At 20 a micron the pin registers of the bank words, and those of the context, tag and configuration
+# pins, overflowed the global route along the edge. The descriptor pins, whose registers have little logic
+# behind them, take 21 a micron. On the west edge the context, tag and configuration wires had no room at the
+# top, where the 12 um channels and the space beside port 0 must carry them down to the macros.
 set pin_groups {
   {north 0.02 0.49 {mac_rx_* fc_rx_clk fc_rx_rst_n} M5}
   {north 0.51 0.98 {mac_tx_* fc_tx_clk fc_tx_rst_n} M5}
-  {west 0.01 0.15 {ctx_*}}
-  {west 0.15 0.30 {tag_* cfg_*}}
-  {south 0.00 0.25 {rxd_* txd_* tx_reset core_clk core_rst_n}}
-  {south 0.25 1.00 {rxb_* txb_*}}
-  {west 0.40 0.90 {scan_in* scan_en test_mode scan_clk}}
+  {south 0.02 0.15 {ctx_*}}
+  {south 0.15 0.31 {tag_* cfg_*}}
+  {south 0.31 0.47 {rxd_* txd_* tx_reset core_clk core_rst_n}}
+  {south 0.47 1.00 {rxb_* txb_*}}
+  {west 0.10 0.90 {scan_in* scan_en test_mode scan_clk}}
   {east 0.10 0.90 {scan_out*}}
 }
 
@@ -55,6 +57,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set hold_margin 8
+set scan_input_hold_margin 60
 # The routed database's last hold misses, mended with the margin that the flat timing needs. The stage is
 # off: on the partition its detailed route after 80 hold buffers, with the wires of 1,363 touched nets
 # destroyed, stood at 706,462 violations halfway through its first pass.
@@ -63,5 +66,7 @@ set eco_hold_margin 5
 set repair_hold 1
 
 # routing
-set route_adjustment 0.25
+# A quarter of each layer held back left 1,453 of overflow along the pin edge (runs/fcb_port_route.rst); a
+# tenth left 101 on the same placement.
+set route_adjustment 0.10
 set route_iterations 30

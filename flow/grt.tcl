@@ -30,6 +30,7 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10000
 if {$repair_hold} {
   unset_case_analysis [get_ports scan_en]
+  advance_scan_inputs $scan_input_hold_margin
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -70,6 +70,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set hold_margin 8
+set scan_input_hold_margin 60
 # Hold repair is off at the top in this pass. After the tree its scan paths between gated and ungated branches
 # missed hold by up to 219 ps at 7,944 endpoints, and repair stopped at the buffer limit (RSZ-0060) after
 # 12,667 buffers; the tree's skew must come down first.

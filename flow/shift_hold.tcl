@@ -14,6 +14,7 @@ estimate_parasitics -placement
 # functional domains, which the functional constraints leave without a hold check, meet a hold check here,
 # as do the ports against scan_clk.
 if {$repair_hold} {
+  advance_scan_inputs $scan_input_hold_margin
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   detailed_placement
 }

@@ -48,3 +48,27 @@ proc report_worst_hold {file} {
     report_checks -path_delay min -to $clock -group_path_count 1 -format full_clock_expanded -digits 1 >> $file
   }
 }
+
+# Hold repair takes each scan input's earliest arrival a margin earlier than the constraints give. The first
+# flop of a chain can sit anywhere in its clock tree, and after routing the partition's missed hold from
+# scan_in by up to 21 ps in sign-off where the placement estimate had shown 34 ps to spare.
+proc advance_scan_inputs {margin} {
+  set written [file tempfile name .sdc]
+  close $written
+  write_sdc -no_timestamp $name
+  set stream [open $name]
+  set lines [split [read $stream] \n]
+  close $stream
+  file delete $name
+  set count 0
+  foreach line $lines {
+    if {[regexp {^set_input_delay (\S+) (.* -min .*\[get_ports \{scan_in\[\d+\]\}\])$} $line -> value rest]} {
+      eval "set_input_delay [expr {$value - $margin}] $rest"
+      incr count
+    }
+  }
+  if {!$count} {
+    error "advance_scan_inputs: no scan input has a minimum input delay"
+  }
+  puts "constraints: $count scan inputs $margin ps earlier for hold repair"
+}
