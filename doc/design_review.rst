@@ -304,6 +304,16 @@ only after their EOF and a good CRC. Rows T1 to T12 are that review's findings.
        micron at the bank word pins, and its global route overflowed by 2,233
        there.
      - serious
-     - The context, tag and configuration pins moved to the foot of the west
-       edge.
-     - global route of ``fcb_port``, ``runs/fcb_port_route.rst``
+     - The core-side groups stay on the south edge, spread to about 17 pins a
+       micron, and the partition's global route holds back a tenth of each
+       layer. Moved to the foot of the west edge instead, the context, tag and
+       configuration wires overflowed the top's channels by 28,157.
+     - global route of ``fcb_port`` and of the placed top,
+       ``runs/fcb_port_route.rst``
+   * - T16
+     - The first stage of each reset synchronizer also fed the FIFO clear
+       logic (``rst_next``), so a metastable first stage could reach logic.
+     - serious
+     - A third stage. ``rst_next`` comes from the second, and every domain
+       leaves reset on the third edge of its own clock.
+     - crossings check of the sign-off command, ``+test=resets``

@@ -1152,7 +1152,7 @@ Resets
 ======
 
 Each reset is asserted asynchronously at its pin and released through a
-two-stage synchronizer, so its domain leaves reset on the second edge of its
+three-stage synchronizer, so its domain leaves reset on the third edge of its
 own clock after the pin rises. Where a reset clears logic in another clock
 domain, that domain sees it through two more flops on its own clock and leaves
 the clear two of its own edges later. No interface accepts a transfer while
@@ -1204,7 +1204,7 @@ the logic behind it is in reset or clear.
 A word on ``mac_rx``, a beat on ``s_axisC`` or a frame on ``mac_tx`` in the
 first cycle after a clear ends is handled as in normal operation. After a
 reset long enough for the other side to acknowledge its clear (about 20 ns),
-the receive FIFO takes the ``mac_rx`` word sampled on the third ``fc_rx_clk``
+the receive FIFO takes the ``mac_rx`` word sampled on the fourth ``fc_rx_clk``
 edge after ``fc_rx_rst_n`` rises, and after ``core_rst_n`` the word sampled on
 the third ``fc_rx_clk`` edge after the core domain leaves reset. A shorter
 pulse, or resets that overlap, end the clear later, once the two sides have

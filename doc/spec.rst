@@ -464,9 +464,11 @@ Resets
 
 Each clock domain has its own active-low reset (``core_rst_n``,
 ``fc_rx_rst_n_N``, ``fc_tx_rst_n_N``), asserted asynchronously and released
-through ``reset_sync``, two flops with asynchronous assertion. All other logic
-uses the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. Where one domain's reset must clear logic in another
+through ``reset_sync``, three flops with asynchronous assertion. The FIFO clear
+logic also reads the second flop, which holds the value that the reset takes at
+the next edge. The first flop can go metastable and feeds only the second. All
+other logic uses the synchronized reset synchronously, because no ASAP7 scan
+flop has an asynchronous reset. Where one domain's reset must clear logic in another
 running domain, the synchronized reset passes through ``sync_2ff`` (two plain
 flops on the receiving clock), and only that output is used. The clear of a
 domain is its own reset or any such synchronized foreign reset. Each FIFO side

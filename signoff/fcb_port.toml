@@ -90,7 +90,7 @@ reason = "Gray pointers, the request and acknowledge of the FIFO clear and the o
 scheme = "reset"
 from = ["core_rst_n", "fc_rx_rst_n", "fc_tx_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through the two-stage synchronizer of its domain"
+reason = "each reset is asserted asynchronously and released through the three-stage synchronizer of its domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -58,4 +58,4 @@ reason = "the flow swaps every flop for its scan twin after synthesis and stitch
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through the top's two-stage synchronizer"
+reason = "the core reset is asserted asynchronously and released through the top's three-stage synchronizer"

@@ -78,6 +78,9 @@ package fcb_bench_pkg;
   localparam int RX_CREDIT = 8;
   localparam int STREAM_CREDIT = 2;
 
+  // a domain leaves reset on this edge of its own clock after its pin rises
+  localparam int RELEASE_EDGES = 3;
+
   // frame handed to a receive driver
   typedef struct {
     int unsigned serial;
@@ -217,7 +220,7 @@ package fcb_bench_pkg;
   int out_ready_pct [2] = '{default: 0};
   int out_ready_low [2] = '{default: 0};
 
-  // the core domain has left reset (second core edge after core_rst_n rose)
+  // the core domain has left reset (third core edge after core_rst_n rose)
   bit core_released = 0;
   int core_release_edges = 0;
 

@@ -277,7 +277,7 @@ module mac_rx_driver (
     end
     if (!rx_rst_n) begin
       release_edges = 0;
-    end else if (release_edges < 2) begin
+    end else if (release_edges < RELEASE_EDGES) begin
       release_edges++;
     end
     if (!core_released) begin
@@ -286,7 +286,7 @@ module mac_rx_driver (
       core_clear_edges++;
     end
     // core_released only falls at the next core edge, so the pin itself holds new frames during a core reset
-    hold = release_edges < 2 || core_clear_edges < 2 || !core_rst_n || junk_quiet > 0;
+    hold = release_edges < RELEASE_EDGES || core_clear_edges < 2 || !core_rst_n || junk_quiet > 0;
     if (junk_quiet > 0) begin
       junk_quiet--;
     end

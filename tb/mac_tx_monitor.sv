@@ -281,9 +281,9 @@ module mac_tx_monitor (
     if (!tx_rst_n) begin
       release_edges = 0;
       tx_released[p] = 0;
-    end else if (release_edges < 2) begin
+    end else if (release_edges < RELEASE_EDGES) begin
       release_edges++;
-      tx_released[p] = release_edges == 2;
+      tx_released[p] = release_edges == RELEASE_EDGES;
     end
     // mac_tx_valid is 0 from the first fc_tx_clk edge of a transmit reset and from the fourth of a core
     // reset; the value sampled at an edge is the one the edge before left

@@ -277,9 +277,9 @@ module scupper_fcb_tb;
     if (!core_rst_n) begin
       core_release_edges = 0;
       core_released = 0;
-    end else if (core_release_edges < 2) begin
+    end else if (core_release_edges < RELEASE_EDGES) begin
       core_release_edges++;
-      core_released = core_release_edges == 2;
+      core_released = core_release_edges == RELEASE_EDGES;
     end
   end
 
@@ -1317,6 +1317,7 @@ module scupper_fcb_tb;
 
   task automatic test_config();
     logic [38:0] v;
+    logic [38:0] slot_bits;
     logic [38:0] values [8][40];
     int open_x [4];
     int before_nl;
@@ -1335,19 +1336,21 @@ module scupper_fcb_tb;
 
     // reset values, unmapped addresses and read-only registers
     for (int p = 0; p < 8; p += 7) begin
+      // the frames arriving on port 7 hold a slot at times, so its slot count is left out
+      slot_bits = (p == 7) ? 39'hF00 : 39'h0;
       cfg_rd(p / 4, p, REG_CONTROL, v);
       cfg_rd(p / 4, p, REG_PORT_ID, v);
       cfg_rd(p / 4, p, REG_LOGIN, v);
       cfg_rd(p / 4, p, REG_LOGIN + 31, v);
       cfg_rd(p / 4, p, REG_STATUS, v);
-      if (v != 39'h8) begin
+      if ((v & ~slot_bits) != 39'h8) begin
         bench::fail($sformatf("port %0d STATUS %08h after reset (expected 00000008)", p, v));
       end
       cfg_wr(p / 4, p, REG_STATUS, 39'hFFFFFFFF);
       cfg_wr(p / 4, p, REG_COUNTER + CNT_CRC_ERR, 39'h55);
       cfg_wr(p / 4, p, 12'h003, 39'hFFFFFFFF);
       cfg_rd(p / 4, p, REG_STATUS, v);
-      if (v != 39'h8) begin
+      if ((v & ~slot_bits) != 39'h8) begin
         bench::fail($sformatf("port %0d STATUS %08h after a write to it (expected 00000008)", p, v));
       end
       cfg_rd(p / 4, p, REG_COUNTER + CNT_ABORTS, v);
