@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/common/clock_trunk.tcl
+source flow/common/scan.tcl
 
 open_stage $out/3_place_dp.odb slow
 read_constraints constraints/$level.func.sdc
@@ -23,9 +24,11 @@ if {[info exists partition]} {
   clock_tree_synthesis {*}$tree_options
   build_core_trunk $partition $trunk_buffer $trunk_step
   set_propagated_clock [all_clocks]
+  pad_early_leaves $delay_buffer $leaf_window
   balance_partition_taps $partition $partition_clock_latency $delay_buffer
   estimate_parasitics -placement
   attach_macro_clocks $detached $macro_clock_offset $macro_clock_buffer
+  order_chains_by_clock
 } else {
   clock_tree_synthesis {*}$tree_options
 }

@@ -71,15 +71,12 @@ set clock_cluster_size 20
 set clock_cluster_diameter 50
 set hold_margin 8
 set scan_input_hold_margin 60
-# Hold repair is off at the top in this pass. After the tree its scan paths between gated and ungated branches
-# missed hold by up to 219 ps at 7,944 endpoints, and repair stopped at the buffer limit (RSZ-0060) after
-# 12,667 buffers; the tree's skew must come down first.
 # The routed database's last hold misses, mended with the margin that the flat timing needs. The stage is
 # off: on the partition its detailed route after 80 hold buffers, with the wires of 1,363 touched nets
 # destroyed, stood at 706,462 violations halfway through its first pass.
 set eco_hold 0
 set eco_hold_margin 5
-set repair_hold 0
+set repair_hold 1
 
 # core_clk trunk from the corner, and the SRAM clock pins 100 ps ahead of the registers
 set trunk_buffer BUFx12f_ASAP7_75t_L
@@ -89,6 +86,8 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # the partition's mean register latency behind its clock pin, from its own clock check
 set partition_clock_latency 268.0
 set delay_buffer BUFx2_ASAP7_75t_L
+# leaves more than this ahead of the registers' mean arrival are delayed
+set leaf_window 25.0
 
 # routing
 set route_adjustment 0.25

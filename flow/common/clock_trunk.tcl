@@ -314,3 +314,56 @@ proc attach_macro_clocks {detached offset buffer} {
     puts [format "clock: SRAM clock pass %d, worst error %.1f ps against %.1f ps" $pass $worst $target]
   }
 }
+
+# The tree builder leaves some leaves of the top's tree well ahead of the rest (the inbound channels' gated
+# leaves by 80 to 100 ps), and scan paths from them into later leaves then need hold buffers by the thousand.
+# Each leaf whose registers arrive more than a window ahead of the mean gets delay buffers at its driver's
+# clock input, measured, in two passes.
+proc pad_early_leaves {buffer window} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set floor [expr {[register_mean_arrival] - $window}]
+    set leaves [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+      set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+      dict lappend leaves $net [get_property $pin arrival_max_rise]
+    }
+    set padded 0
+    dict for {net arrivals} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      # about 15 ps a buffer at this light load
+      set count [expr {int(($floor - $mean) / 15.0 + 0.5)}]
+      if {$count < 1} continue
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match clock_trunk* [$driver getName]]} continue
+      # a buffer's input or a clock gate's clock
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      set location [$driver getOrigin]
+      for {set index 0} {$index < $count} {incr index} {
+        set feed [$input getNet]
+        $input disconnect
+        set name clock_pad$added
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $feed
+        [$inst findITerm Y] connect $output
+        $input connect $output
+        incr added
+      }
+      incr padded
+    }
+    puts [format "clock: pass %d, %d leaves padded up to %.1f ps" $pass $padded $floor]
+  }
+  puts "clock: $added delay buffers ahead of early leaves"
+}

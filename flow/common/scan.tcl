@@ -223,3 +223,86 @@ proc chain_output {flop} {
   }
   return ""
 }
+
+# Chains were stitched by location before the tree. Once the tree is built, each chain visits its flops leaf by
+# leaf, the latest leaf first, so that each shift from one leaf to the next runs from a later clock to an
+# earlier one and needs no hold buffer. Within a leaf the stitched order stays.
+proc order_chains_by_clock {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrival [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    dict set arrival [[sta::sta_to_db_inst $cell] getName] [get_property $pin arrival_max_rise]
+  }
+  set moved 0
+  dict for {index flops} [scan_chains] {
+    # the partitions' chains pass straight through
+    if {![llength $flops]} continue
+    set groups [dict create]
+    foreach flop $flops {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ranked {}
+    dict for {leaf members} $groups {
+      set sum 0.0
+      foreach flop $members {
+        set sum [expr {$sum + [dict get $arrival [$flop getName]]}]
+      }
+      lappend ranked [list [expr {$sum / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -real -decreasing -index 0 $ranked] {
+      lappend order {*}[lindex $group 1]
+    }
+
+    # a chain must not end on a synchronizer's first stage
+    set last [expr {[llength $order] - 1}]
+    if {[string match *stage1* [[lindex $order $last] getName]]} {
+      for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+        if {![string match *stage1* [[lindex $order $i] getName]]} {
+          set flop [lindex $order $i]
+          lset order $i [lindex $order $last]
+          lset order $last $flop
+          break
+        }
+      }
+    }
+
+    set input [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach flop $order {
+      set scan_input [$flop findITerm SI]
+      if {[$scan_input getNet] ne $input} {
+        $scan_input disconnect
+        $scan_input connect $input
+        incr moved
+      }
+      set input [[$flop findITerm QN] getNet]
+    }
+    set gate [[$block findInst scan_out_gate_$index] findITerm A]
+    if {[$gate getNet] ne $input} {
+      $gate disconnect
+      $gate connect $input
+    }
+  }
+
+  # buffers that served only a moved scan input
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "scan: chains ordered by clock arrival, $moved scan inputs moved, $removed buffers removed"
+}
