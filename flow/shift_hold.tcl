@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 
-open_corners $out/4_2_repair.odb {slow fast}
+open_corners $out/4_2_repair.odb {slow fast} shift
 set ::clock_tree_built 1
 read_constraints constraints/$level.shift.sdc
 set_propagated_clock [all_clocks]
@@ -9,6 +9,15 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+if {[info exists partition]} {
+  source flow/common/clock_trunk.tcl
+  build_scan_trunk $partition $trunk_buffer $trunk_step
+  set_propagated_clock [all_clocks]
+  balance_partition_taps $partition $partition_clock_latency $delay_buffer scan_trunk scan_clk
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # In shift mode every flop runs on scan_clk through its domain's clock mux, so the paths between the
 # functional domains, which the functional constraints leave without a hold check, meet a hold check here,

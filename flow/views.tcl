@@ -3,7 +3,7 @@ source flow/common/open.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set final [expr {![info exists ::env(FLOW_TO)] || $::env(FLOW_TO) ne "place"}]
-open_stage $out/[expr {$final ? "6_final.odb" : "3_place_dp.odb"}] $corner
+open_stage $out/[expr {$final ? "6_final.odb" : "3_place_dp.odb"}] $corner $mode
 
 # The views leave out the port driver, which write_timing_model would count into every arc of the model.
 proc set_driving_cell {args} {}

@@ -159,23 +159,30 @@ proc build_core_trunk {partition master step} {
 # The partitions' registers sit their own tree's latency behind their clock pins, and the top's registers the
 # whole tree below the mux. Delay buffers ahead of the branches to the partitions bring the partitions'
 # registers to the top's mean arrival, measured, in two passes.
-proc balance_partition_taps {partition internal buffer} {
+proc balance_partition_taps {partition internal buffer {trunk clock_trunk} {clock_pin core_clk}} {
   set block [ord::get_db_block]
-  set root [[$block findInst clock_trunk] findITerm A]
-  set pin [get_pins [[lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $partition ? $inst : [continue]}}] 0] getName]/core_clk]
+  set root [[$block findInst $trunk] findITerm A]
+  set pin [get_pins [[lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $partition ? $inst : [continue]}}] 0] getName]/$clock_pin]
   set added 0
-  for {set pass 0} {$pass < 2} {incr pass} {
+  # about 15 ps a buffer at this light load to begin with, then as measured; the first pass takes two thirds
+  set step 15.0
+  set share 0.67
+  for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
     set need [expr {[register_mean_arrival] - $internal - [get_property $pin arrival_max_rise]}]
     puts [format "clock: partition taps %.1f ps ahead of the top's registers" $need]
-    if {$need < 15.0} break
-    # about 15 ps a buffer at this light load
-    set count [expr {int($need / 15.0)}]
+    if {$pass > 0 && $count > 0} {
+      set step [expr {max(5.0, ($last - $need) / $count)}]
+    }
+    set count [expr {int($share * $need / $step)}]
+    if {$count < 1} break
+    set share 0.9
+    set last $need
     set location [[$root getInst] getOrigin]
     for {set index 0} {$index < $count} {incr index} {
       set input [$root getNet]
       $root disconnect
-      set name clock_trunk_delay$added
+      set name ${trunk}_delay$added
       set output [odb::dbNet_create $block $name]
       $output setSigType CLOCK
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
@@ -229,7 +236,10 @@ proc register_mean_arrival {} {
   set count 0
   foreach pin [all_registers -clock_pins] {
     if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    # a register that the mode's clocks do not reach
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) > 1e6} continue
+    set sum [expr {$sum + $arrival}]
     incr count
   }
   return [expr {$sum / $count}]
@@ -366,4 +376,57 @@ proc pad_early_leaves {buffer window} {
     puts [format "clock: pass %d, %d leaves padded up to %.1f ps" $pass $padded $floor]
   }
   puts "clock: $added delay buffers ahead of early leaves"
+}
+
+# In shift mode each partition's flops take scan_clk from its own scan_clk pin, and the top's through the top's
+# clock mux and tree, about 300 ps later. The partitions' scan_clk pins get a trunk of their own like core_clk's,
+# which balance_partition_taps then delays to the top's registers.
+proc build_scan_trunk {partition master step} {
+  set block [ord::get_db_block]
+  set plan [trunk_plan $partition]
+  dict with plan {}
+  set pins {}
+  foreach column $columns {
+    set iterm [[lindex $column 1] findITerm scan_clk]
+    $iterm disconnect
+    set box [$iterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] $iterm]
+  }
+  remove_unloaded_buffers
+
+  set port_net [[$block findBTerm scan_clk] getNet]
+  set port [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+  set from [list [expr {[$port xMin] / double([$block getDbUnitsPerMicron]) + 1.0}] \
+    [expr {[$port yMin] / double([$block getDbUnitsPerMicron])}]]
+  set net [trunk_run scan_trunk_west $master $port_net $from [list $x0 $lane] $step]
+  set net [trunk_buffer scan_trunk_corner $master $x0 $lane $net]
+  set net [trunk_run scan_trunk_east $master $net [list $x0 $lane] [list $middle $lane] $step]
+  set pins [lsort -real -index 0 $pins]
+  set taps [trunk_branch scan_trunk $master $net [list $middle $lane] [lmap pin $pins {lindex $pin 0}] $lane $step]
+  foreach pin $pins tap $taps {
+    [lindex $pin 1] connect $tap
+  }
+  puts "clock: scan_clk trunk with [llength $taps] partition taps"
+}
+
+# buffers left without a load, after their loads moved
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
 }

@@ -21,8 +21,8 @@ proc read_physical {} {
   }
 }
 
-# one corner a session, so that no view or repair mixes corners
-proc read_timing {corner flavours} {
+# one corner a session, so that no view or repair mixes corners; a partition's view is that of the mode
+proc read_timing {corner flavours {mode func}} {
   global synth_macros partition corner_tag
   foreach lib [kit_libs $corner $flavours] {
     read_liberty $lib
@@ -31,14 +31,14 @@ proc read_timing {corner flavours} {
     read_liberty [macro_lib $macro]
   }
   if {[info exists partition]} {
-    read_liberty build/$partition/views/${partition}_func_[string tolower $corner_tag($corner)].lib
+    read_liberty build/$partition/views/${partition}_${mode}_[string tolower $corner_tag($corner)].lib
   }
 }
 
-proc open_stage {db {corner ""}} {
+proc open_stage {db {corner ""} {mode func}} {
   global place_flavours platform_dir
   if {$corner ne ""} {
-    read_timing $corner $place_flavours
+    read_timing $corner $place_flavours $mode
   }
   read_db $db
   if {$corner ne ""} {
@@ -53,7 +53,7 @@ proc save_stage {db} {
 
 # The repair stages after the tree see the slow corner for setup and the fast one for hold together.
 # Views and reports stay one corner a session.
-proc open_corners {db corners} {
+proc open_corners {db corners {mode func}} {
   global place_flavours platform_dir synth_macros partition corner_tag
   define_corners {*}$corners
   foreach corner $corners {
@@ -64,7 +64,7 @@ proc open_corners {db corners} {
       read_liberty -corner $corner [macro_lib $macro]
     }
     if {[info exists partition]} {
-      read_liberty -corner $corner build/$partition/views/${partition}_func_[string tolower $corner_tag($corner)].lib
+      read_liberty -corner $corner build/$partition/views/${partition}_${mode}_[string tolower $corner_tag($corner)].lib
     }
   }
   read_db $db

@@ -288,21 +288,6 @@ proc order_chains_by_clock {} {
   }
 
   # buffers that served only a moved scan input
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-      set found 1
-    }
-  }
+  set removed [remove_unloaded_buffers]
   puts "scan: chains ordered by clock arrival, $moved scan inputs moved, $removed buffers removed"
 }
