@@ -637,14 +637,20 @@ under ports 4 to 7. Every macro has a 2 um halo.
    * - south
      - stream channels, channel 0 under ports 0 to 3, ``core_clk`` and
        ``core_rst_n`` at the southwest corner
-     - descriptors, bank words, ``tx_reset``, ``core_clk``, ``core_rst_n``
+     - ``ctx_*``, then ``tag_*`` and ``cfg_*``, descriptors, ``tx_reset``,
+       ``core_clk``, ``core_rst_n``, and the bank words on the east 53%
    * - west
      - ``scan_in``, ``scan_clk``, ``scan_en``, ``test_mode``
-     - ``ctx_*``, ``tag_*`` and ``cfg_*`` at the foot of the edge, above them
-       ``scan_in``, ``scan_clk``, ``scan_en``, ``test_mode``
+     - ``scan_in``, ``scan_clk``, ``scan_en``, ``test_mode``
    * - east
      - ``scan_out``
      - ``scan_out``
+
+The partition's south edge carries about 1,050 pins on 62 um, about 17 a
+micron, and the bank words 16 a micron. At 20 a micron the pin registers of a
+group overflowed the partition's global route along the edge, and on the west
+edge the context, tag and configuration wires found no room at the top, whose
+12 um channels and the space beside port 0 must carry them down to the macros.
 
 Partitions route on M1 to M6. The top routes signals on M1 to M7 and carries
 power on M8 and M9. Routing over the SRAMs is free on M5 to M7.
@@ -664,6 +670,18 @@ tree builder makes the tree of the top's own registers and clock gates below
 it, before the trunk is built. Delay buffers ahead of the branches to the
 partitions then bring the partitions' registers, which sit their own tree's
 latency behind their clock pins, to the mean arrival of the top's registers.
+Leaves of the top's tree whose registers arrive more than 25 ps ahead of the
+mean get delay buffers at their driver's clock input.
+
+The scan chains are stitched by location at placement. Once the tree is built,
+each chain of the top visits its flops leaf by leaf, the latest leaf first, so
+that each shift from one leaf to the next runs from a later clock to an earlier
+one and needs no hold buffer. In shift mode the partitions' flops take
+``scan_clk`` from their own pin, and the top's registers take it through the
+top's mux and tree. The partitions' ``scan_clk`` pins therefore have a trunk
+of their own, built like the ``core_clk`` trunk, with delay buffers that bring
+the partitions' flops to the top's registers in that mode.
+
 The 600 ps insertion limit binds the latest sink, not the mean: about
 200 ps were planned for the partition's own tree from its clock pin, and at
 most 340 ps for the trunk to the farthest tap.
@@ -721,7 +739,11 @@ from the workload run's activity.
 Timing budgets
 ==============
 
-Port budgets count from the mean clock arrival at the port registers.
+Port budgets count from the mean clock arrival at the port registers. The FC
+clocks have no register at the top, so the top counts the MAC budgets from the
+clock's edge at its port, which reaches the partition's pin unbuffered. The
+partition counts them from the edge at its pin too and covers its own tree's
+latency inside.
 
 .. list-table::
    :header-rows: 1

@@ -66,7 +66,7 @@ set eco_hold_margin 5
 set repair_hold 1
 
 # routing
-# A quarter of each layer held back left 1,453 of overflow along the pin edge (runs/fcb_port_route.rst); a
-# tenth left 101 on the same placement.
-set route_adjustment 0.10
+# Global routing holds back 15% of each layer. A quarter left overflow along the pin edge, and with a tenth
+# the detailed router stalled at about 1,800 violations (runs/fcb_port_route.rst).
+set route_adjustment 0.15
 set route_iterations 30

@@ -186,6 +186,36 @@ if {[info exists partition]} {
   }
   puts "pins: [llength $placed] placed above their partition pins"
 
+  # each partition's chain ports on the north edge over the gaps beside it, scan_in west and scan_out east
+  set core [$block getCoreArea]
+  dict for {port inst} $partitions {
+    set box [$inst getBBox]
+    if {$port == 0} {
+      set west [microns [$core xMin]]
+    } else {
+      set west [expr {([microns [[[dict get $partitions [expr {$port - 1}]] getBBox] xMax]] + [microns [$box xMin]]) / 2.0}]
+    }
+    if {$port == $ports - 1} {
+      set east [microns [$core xMax]]
+    } else {
+      set east [expr {([microns [$box xMax]] + [microns [[[dict get $partitions [expr {$port + 1}]] getBBox] xMin]]) / 2.0}]
+    }
+    set first [expr {$port * $partition_chains}]
+    set last [expr {$first + $partition_chains - 1}]
+    set inputs {}
+    set outputs {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend inputs [format {scan_in\[%d\]} $bit]
+      lappend outputs [format {scan_out\[%d\]} $bit]
+    }
+    set inputs [ports_matching $inputs]
+    set outputs [ports_matching $outputs]
+    place_pin_group $inputs north $west [microns [$box xMin]] $ver_layers
+    place_pin_group $outputs north [microns [$box xMax]] $east $ver_layers
+    lappend placed {*}$inputs {*}$outputs
+  }
+  puts "pins: [expr {2 * $ports * $partition_chains}] partition scan ports over the gaps beside their partitions"
+
   # the clock and its reset enter at the southwest corner
   set x [expr {$core_margin + 1.0}]
   foreach name $corner_pins {

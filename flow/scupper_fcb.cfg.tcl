@@ -33,7 +33,10 @@ set halo 2.0
 set strip 8.0
 
 # pins by interface, each group on one side within a span of that edge; port spans follow the partitions.
-# The scan ports of the partitions' chains sit on the edge nearer to them, the top's own chains below.
+# The top's own chains sit low on the west and east edges. Each partition's chains have their ports on the
+# north edge over the gaps beside it (partition_chains a partition), scan_in west of it and scan_out east of
+# it: on the west and east edges at the partitions' height their wires had to cross the partition row, which
+# has no horizontal layer free.
 proc scan_ports {first last} {
   set names {}
   for {set bit $first} {$bit <= $last} {incr bit} {
@@ -41,11 +44,10 @@ proc scan_ports {first last} {
   }
   return $names
 }
+set partition_chains 21
 set pin_groups [list \
   {south port0 port3 {m_axis0_* s_axis0_*}} \
   {south port4 port7 {m_axis1_* s_axis1_*}} \
-  [list west 0.55 0.98 [scan_ports 0 83]] \
-  [list east 0.55 0.98 [scan_ports 84 167]] \
   [list west 0.05 0.50 [concat [scan_ports 168 191] {scan_en test_mode scan_clk}]] \
   [list east 0.05 0.50 [scan_ports 192 215]]]
 set corner_pins {core_clk core_rst_n}

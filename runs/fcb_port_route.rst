@@ -149,3 +149,41 @@ switched off (``eco_hold 0``), so ``final`` takes the routed database unchanged.
 The scan shift simulation passes on the final netlist (21 chains of 93 to 240 flops, 61 s).
 ``make clock_checks LEVEL=fcb_port`` gives 297.5 ps of core_clk insertion from the pin and
 42.4 ps of skew, ``make cell_checks LEVEL=fcb_port`` 3.57% hold buffers and 0.03% SLVT.
+
+Second pass: pins back on the south edge
+----------------------------------------
+
+With the context, tag and configuration pins at the foot of the west edge the top's
+global route overflowed by 28,157 (``scupper_fcb_route.rst``): port 0 has no channel to
+its west, and the 12 um channels between the others had to carry each partition's 308
+wires down to the macros. The pins went back to the south edge, whose 62 um then carry
+about 1,050 pins, 17 a micron on average. The first placement spread the groups over
+the edge with the bank words on its east 60% (14 a micron) and the other groups at 21 a
+micron, and its global route overflowed by 1,453 (usage 39.9%), all along the pin edge
+and most of it in the southwest 16 x 12 um under the context, tag and configuration
+pins (``fcb_port_grt_congestion.png``)::
+
+    route: {Total           977152        389897           39.90%            14 / 12 / 1453}
+
+The congested gcells had a capacity of 21 and a usage of up to 26, with a quarter of
+each layer held back for the detailed router. On the same placement the global route
+alone left 438 with 15% held back and 101 with 10%, all in that corner. The groups were
+then spread to about 17 pins a micron each (bank words 16, the descriptors, whose
+registers have little logic behind them, 21), and the partition's global route holds
+back a tenth of each layer. The next placement routed globally with no overflow::
+
+    route: {Total          1144939        368563           32.19%             0 /  0 /  0}
+
+Its detailed route started at 18,519 violations and took about ten minutes an
+iteration in the first passes, against 26 minutes for the whole route of the first
+pinout with a quarter held back.
+
+Other changes in this pass:
+
+- Hold repair takes each scan input 60 ps early (``advance_scan_inputs``). The first
+  flop of a chain can sit anywhere in its tree, and the sign-off run had found scan_in
+  paths 21 ps short where the placement estimate showed 34 ps to spare.
+- The FC port budgets count from the clock's edge at the pin, as the top counts them
+  (``scupper_fcb_cts.rst``), and the partition covers its own tree's latency.
+- ``reset_sync`` has a third stage and ``rst_next`` comes from the second, which the
+  crossings check had asked for. Every domain leaves reset on the third edge.

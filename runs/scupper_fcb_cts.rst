@@ -65,3 +65,44 @@ pass (``signoff/pending``). After ``cts_repair`` (setup repair only) core_clk se
 -73.2 ps on ``m_axis1_tready`` into the enable of a clock gate, which the tree clocks
 about 300 ps ahead of the registers that the port budget counts from. The insertion
 figures are tree-stage estimates; no flat measurement on routed netlists was run.
+
+Fourth tree: chains ordered by clock, a scan_clk trunk
+------------------------------------------------------
+
+The third tree was built again on the placement of the partition's new pinout and its
+hold was repaired in a trial copy of the flow. Repair stopped again at its buffer limit::
+
+    0 |  0 | 0 | 0 | +0.0% | -202.081 | -113584.844 | m_axis0_tdata[25]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 12638 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The registers' arrivals at the slow corner spread from 700 to 889 ps, but 98% of them lie
+between 751 and 843 ps. The misses came from the chains: stitched by location before the
+tree, each chain crossed from leaf to leaf in no order, so thousands of shifts ran from an
+early leaf into a later one. Four changes followed.
+
+- After the tree, each chain visits its flops leaf by leaf, the latest leaf first, and
+  keeps the stitched order within a leaf (``order_chains_by_clock``). Every shift from one
+  leaf to the next then runs from a later clock to an earlier one. 8,719 scan inputs
+  moved and 178 buffers that had served the old scan wires were removed. The hold
+  endpoints fell from 7,865 to 2,662 and repair completed with 7,564 buffers.
+- Leaves more than 25 ps ahead of the registers' mean get delay buffers at their driver's
+  clock input (``pad_early_leaves``), which lifts the inbound channels' gated leaves.
+- Of the 2,662 endpoints left, 512 were the partitions' ``mac_rx_data`` pins, 47 ps short
+  at FF. The top has no register on the FC clocks, so its budget for those pins counts
+  from the clock's edge at the port, while the partition counted its own from the mean
+  arrival at its registers. The partition now counts from the edge at its pin as well, and
+  covers its own tree's latency.
+- In shift mode the partitions' flops take scan_clk from their own pin, about 100 ps
+  after the port, and the top's registers through the top's mux and tree. A check of the
+  shift mode with the partition's shift views found 278 ns of hold misses, worst -280 ps
+  from the partitions' outputs into the top's registers and ports. The partitions'
+  scan_clk pins now have a trunk of their own, built like core_clk's, with delay buffers
+  that bring the partitions' flops to the top's registers: 376 ps early before, 18 ps
+  early after 19 buffers. The shift-mode repair reads the partition's shift views, in
+  which its pins are timed against scan_clk; in the trial it repaired 734 endpoints with
+  2,010 buffers.
+
+The trial's figures come from placement parasitics on the placement of
+``scupper_fcb_place.rst`` with the early views of the new partition; the full run is
+recorded in ``scupper_fcb_route.rst``.

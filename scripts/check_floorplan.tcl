@@ -103,6 +103,18 @@ foreach group $pin_groups {
 }
 verdict [expr {![llength $wrong]}] "pins by interface on their sides ([llength $wrong] misplaced[expr {[llength $wrong] ? ": [lindex $wrong 0]" : ""}])"
 
+# the partitions' chain ports over the gaps beside the partitions
+if {[info exists partition_chains]} {
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> kind bit] && $bit < $ports * $partition_chains &&
+        [side_of $bterm] ne "north"} {
+      lappend stray [$bterm getName]
+    }
+  }
+  verdict [expr {![llength $stray]}] "partition scan ports on the north edge ([llength $stray] elsewhere)"
+}
+
 if {[info exists partition]} {
   # partitions in port order, along the north edge, channels of at most the planned width
   set row {}
