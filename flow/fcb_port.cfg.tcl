@@ -70,3 +70,7 @@ set repair_hold 1
 # the detailed router stalled at about 1,800 violations (runs/fcb_port_route.rst).
 set route_adjustment 0.15
 set route_iterations 30
+# With every core-side pin on the south edge the detailed router stalls near 1,800 violations after its
+# fifth pass, against none with a third of them on the west edge. It stops after its sixth pass, so that the
+# layout and its violations can be judged, until the pin edge is mended.
+set route_last_iteration 6

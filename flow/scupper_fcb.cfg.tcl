@@ -93,4 +93,5 @@ set leaf_window 25.0
 
 # routing
 set route_adjustment 0.25
-set route_iterations 8
+# eight congestion passes left seven gcells one track over in the band under the partition row
+set route_iterations 20
