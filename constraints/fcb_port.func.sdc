@@ -43,18 +43,16 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $outside $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# fc_rx_clk: MAC receive, the top's budget less the top's port buffer and wire. The top has no register on the
-# FC clocks, so it counts their budgets from the clock's edge at its port, which reaches this pin unbuffered.
-# Both levels count from that edge, and this level covers its own tree's latency.
+# fc_rx_clk: MAC receive, the top's budget less the top's port buffer and wire
 set top_wire 60
-set rx [list -clock fc_rx_clk]
+set rx [at_mean_arrival fc_rx_clk]
 set scan_reference(fc_rx_clk) $rx
 set mac_inputs [get_ports {mac_rx_data* mac_rx_ctl* mac_rx_valid}]
 set_input_delay {*}$rx -max [expr {850 + $top_wire}] $mac_inputs
 set_input_delay {*}$rx -min 0 $mac_inputs
 
 # fc_tx_clk: MAC transmit
-set tx [list -clock fc_tx_clk]
+set tx [at_mean_arrival fc_tx_clk]
 set scan_reference(fc_tx_clk) $tx
 set_input_delay {*}$tx -max [expr {850 + $top_wire}] [get_ports mac_tx_ready]
 set_input_delay {*}$tx -min 0 [get_ports mac_tx_ready]

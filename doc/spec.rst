@@ -740,10 +740,10 @@ Timing budgets
 ==============
 
 Port budgets count from the mean clock arrival at the port registers. The FC
-clocks have no register at the top, so the top counts the MAC budgets from the
-clock's edge at its port, which reaches the partition's pin unbuffered. The
-partition counts them from the edge at its pin too and covers its own tree's
-latency inside.
+registers sit inside the partitions, whose views do not show their arrival, so
+at the top the MAC budgets count from the clock's edge at the port, which
+reaches the partition's pin unbuffered. The difference, the partition's own FC
+tree latency, is taken up by the top's hold repair on the MAC inputs.
 
 .. list-table::
    :header-rows: 1

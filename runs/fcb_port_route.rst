@@ -183,7 +183,79 @@ Other changes in this pass:
 - Hold repair takes each scan input 60 ps early (``advance_scan_inputs``). The first
   flop of a chain can sit anywhere in its tree, and the sign-off run had found scan_in
   paths 21 ps short where the placement estimate showed 34 ps to spare.
-- The FC port budgets count from the clock's edge at the pin, as the top counts them
-  (``scupper_fcb_cts.rst``), and the partition covers its own tree's latency.
+- The FC port budgets counted from the clock's edge at the pin, as the top counts them
+  (``scupper_fcb_cts.rst``). The sign-off run below rejected that, and it was reverted after
+  the run.
 - ``reset_sync`` has a third stage and ``rst_next`` comes from the second, which the
   crossings check had asked for. Every domain leaves reset on the third edge.
+
+Detailed routing stalls at the pin edge
+---------------------------------------
+
+The partition of ``3a7015b`` (29,146 cells at synthesis, 3,407 hold buffers: 2,366 after the
+tree, 882 in shift mode and 159 after global routing) routed globally with no overflow
+with a tenth of each layer held back, at +69.4 ps of setup. Its detailed route went from
+18,519 violations to 6,029, 5,765, 2,740, 2,236, 1,977, 1,848 and 1,787 in seven passes
+of about eight minutes each, and was stopped. With 15% held back the global route again
+had no overflow (34.5% usage), and the detailed route took the same course (17,424, 5,769,
+5,058, 2,468). Its report after the second pass places the violations::
+
+    violations                 5,058
+    within 10 um of the south edge   3,493
+      x = 0 to 24 um (context, tag, configuration pins)   2,270
+      x = 48 to 64 um (east end of the bank words)          1,147
+      x = 24 to 48 um (descriptors, 21 pins a micron)          76
+    most common: end-of-line keep-out on M2 (852), M4 (623) and M3 (485),
+                 M3 spacing (509), shorts on M3 (318) and M2 (258)
+
+The descriptor pins, the densest group, route cleanly, so the count of pins a micron is not
+the cause. The violations gather where the pin registers of the context engine, the tag and
+configuration ports and the bank words stand packed against the edge with their logic.
+The next pass must give those registers room away from the edge (a band of lower
+placement density along it) rather than spread the pins further. Until then the detailed
+route stops after its sixth pass (``route_last_iteration``), so that the layout and its
+violations can be judged at sign-off.
+
+Sign-off run of the second pass
+-------------------------------
+
+``signoff run signoff/fcb_port.toml -j 8 --record`` on the layout of the six-pass route
+(1,744 router violations) took 17.6 minutes and ended::
+
+    SIGNOFF FAIL fcb_port (not signed off): 19 passed; failed: crossings, routing, drc, lvs,
+    electrical, sdc; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - crossings
+     - the reset synchronizers now pass; the only failure is the pending row for them,
+       which is removed
+   * - slack
+     - setup +25.2 / +151.8 / +221.4 ps (func SS / TT / FF); hold +17.5 / +12.3 / +5.0 ps
+       (func), +14.7 / +9.1 / -1.5 ps (shift), one endpoint (``txb_rdata[119]`` to
+       ``u_tx_unpack.word[119]`` D in shift mode at FF); every scan input now meets hold
+   * - routing, drc, lvs
+     - the router's 1,744 violations: cut shorts and cut spacing on V2 to V5, end-of-line
+       keep-out on M2 (165), 71 DRC markers (M4 and M5 spacing, V4 spacing) and 87 shorts,
+       all within 10 um of the south edge
+   * - electrical
+     - 32 (SS) and 39 (FF) pins over the 320 ps slew limit, worst 328 ps, on nets that the
+       router detoured at the pin edge
+   * - sdc
+     - the FC port budgets counted from the clock's edge at the pin: ``[-0.1256, 0.7844] ns
+       against the mean clock arrival at SS (min at most 0, max at least 0.91)``; reverted
+   * - power, ir, gatesim, equiv, bench, coverage, mutants
+     - pass: 9.31 mW at TT (clock 2.43 mW), IR drop 0.21%, coverage 97.34% / 96.49%,
+       mutants 26 of 30 and 18 of 20
+
+The own checks on the same layout: the scan shift simulation passes through all 21 chains
+(93 to 240 flops, 73 s); ``make clock_checks LEVEL=fcb_port`` gives core_clk 295.6 ps of
+insertion from the pin (mean 278.6 ps) and 29.6 ps of skew, fc_rx_clk 142.3 / 8.9 ps and
+fc_tx_clk 99.7 / 4.8 ps; ``make cell_checks LEVEL=fcb_port`` gives 5.19% hold buffers (3,390),
+0.04% SLVT and 65.0% utilization. A first attempt at these checks read an older final
+database, because the stages had been run from ``route`` to ``gds`` without ``eco``, whose
+database ``final`` reads; its figures equalled the first pass's to the cell and gave the
+error away.

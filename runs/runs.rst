@@ -174,6 +174,42 @@ standard cells and taps, without macros or partitions.
      - not run
      - 
      - ``scupper_fcb_cts.rst``, ``scupper_fcb_route.rst``
+   * - ``fcb_port``, every core-side group on the south edge
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 1,453
+     - 
+     - 
+     - ``fcb_port_route.rst``
+   * - ``fcb_port``, groups at about 17 pins a micron, a tenth held back
+     - detailed route, stopped after 5 passes
+     - +101.1 (global route)
+     - 0
+     - +5.2
+     - 0
+     - 1,042 router violations
+     - 
+     - ``fcb_port_route.rst``
+   * - ``fcb_port``, RTL of ``3a7015b``, FC budgets from the pin
+     - detailed route, stopped after 7 passes
+     - +69.4 (global route)
+     - 0
+     - +7.8
+     - 0
+     - 1,787 router violations
+     - 
+     - ``fcb_port_route.rst``
+   * - ``scupper_fcb``, new partition pinout, scan ports on the side edges
+     - global route, stopped
+     - -7.8 (tree stage)
+     - 
+     - 8,105 + 4,492 hold buffers
+     - 4,636
+     - 
+     - 
+     - ``scupper_fcb_cts.rst``, ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -90,9 +90,12 @@ early leaf into a later one. Four changes followed.
   clock input (``pad_early_leaves``), which lifts the inbound channels' gated leaves.
 - Of the 2,662 endpoints left, 512 were the partitions' ``mac_rx_data`` pins, 47 ps short
   at FF. The top has no register on the FC clocks, so its budget for those pins counts
-  from the clock's edge at the port, while the partition counted its own from the mean
-  arrival at its registers. The partition now counts from the edge at its pin as well, and
-  covers its own tree's latency.
+  from the clock's edge at the port, while the partition counts its own from the mean
+  arrival at its registers, as the specification's budgets do. For one partition build the
+  partition counted from the edge at its pin instead; the sign-off command's sdc check then
+  failed it (``fail input_delay/func: mac_rx_ctl[0] ... [-0.1256, 0.7844] ns against the
+  mean clock arrival at SS (min at most 0, max at least 0.91)``), and the change was
+  reverted. The top's hold repair takes up the difference on the MAC inputs.
 - In shift mode the partitions' flops take scan_clk from their own pin, about 100 ps
   after the port, and the top's registers through the top's mux and tree. A check of the
   shift mode with the partition's shift views found 278 ns of hold misses, worst -280 ps

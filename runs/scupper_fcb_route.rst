@@ -55,3 +55,27 @@ Detailed routing was not started. The next pass has to bring the partition's con
 and configuration pins back to where the top's wires can leave them without the channels,
 for instance on the south edge with the bank word pins spread over both vertical layers and
 the whole edge, and place the top again from the new abstract.
+
+Second pass: the partition's new pinout
+---------------------------------------
+
+The partition's pins went back to its south edge (``fcb_port_route.rst``), and the top was
+placed again on the new abstract (the early abstract of the placed partition, whose pins
+are those of the routed one). The report stage's global route of the placed top then
+ended with no overflow at 19.6% usage, against 28,157 on the west-edge pinout.
+
+After the tree and hold repair (``scupper_fcb_cts.rst``) the global route overflowed again,
+by 4,636, now all horizontal and all over the partition row, on tiles with no capacity::
+
+    route: {Total         15423758       3224330           20.90%             4 /  1 / 4636}
+
+The overflowing nets were the partitions' chain ports (for instance ``net30167`` from a hold
+buffer at x = 603 um to ``u_port7/scan_in[10]``). Their top pins stood on the west and east
+edges at the partitions' height, so their hold and repair buffers sat in the channels and
+their wires crossed the partitions, which leave no horizontal layer free. Each partition's
+chain ports now stand on the north edge over the gaps beside it, scan_in west of it and
+scan_out east of it, and drop straight down the channel to its pins. The next global route,
+after the tree and the repair at both corners and both modes, left seven gcells one track
+over with 8 congestion passes, and none with 20::
+
+    route: {Total         15423791       3027720           19.63%             0 /  0 /  0}
