@@ -210,6 +210,24 @@ standard cells and taps, without macros or partitions.
      - 
      - 
      - ``scupper_fcb_cts.rst``, ``scupper_fcb_route.rst``
+   * - ``fcb_port``, 15% held back, route stopped after six passes
+     - GDS, full sign-off run
+     - +25.2
+     - 0
+     - -1.5 ps shift FF (1 endpoint)
+     - 0
+     - 1,744 router violations, 71 DRC markers
+     - 4,765
+     - ``fcb_port_route.rst``
+   * - ``scupper_fcb``, partition scan ports on the north edge
+     - global route, its repair still running
+     - -86.1 (tree stage)
+     - -172.1
+     - 11,514 + 2,897 hold buffers
+     - 0
+     - not run
+     - 8,747
+     - ``scupper_fcb_cts.rst``, ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

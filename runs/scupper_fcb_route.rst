@@ -79,3 +79,36 @@ after the tree and the repair at both corners and both modes, left seven gcells 
 over with 8 congestion passes, and none with 20::
 
     route: {Total         15423791       3027720           19.63%             0 /  0 /  0}
+
+The stages of this pass, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - tree
+     - 382 delay buffers on 234 early leaves (the registers' mean rose from 857.5 to 867.4 ps
+       between the two passes, so the second pass padded again); partitions 121.1 ps early,
+       18.9 ps after 5 buffers; 8,856 scan inputs moved by the chain ordering
+   * - repair after the tree
+     - setup -86.1 ps (TNS -172.1 ps at 7 endpoints), the worst into the enable of
+       ``u_stream_out1.u_beat_gate``; 3,760 hold endpoints, 11,514 hold buffers
+   * - shift-mode repair
+     - scan_clk taps 495.3 ps early, 6.9 ps after 26 buffers; 795 endpoints, 2,897 buffers
+   * - clock checks after repair
+     - core_clk insertion 996.9 ps (flop mean 873.1 ps), skew 275.4 ps from an SRAM clock
+       pin at 721.5 ps to ``u_bank_ctrl4.credit`` at 996.9 ps, SRAM pins up to 51.6 ps off
+       the planned -100 ps
+   * - cell checks after repair
+     - 14,411 hold buffers, 12.96% of the cell area; SLVT 0.20%; utilization 54.6%
+   * - global route
+     - no overflow with 20 congestion passes; the repair on global-route parasitics then
+       found 5,357 hold endpoints and was still running an hour later, when these records
+       were written
+
+The tree is the open problem of this level. The tree builder's own latency balancing puts
+chains of delay buffers ahead of whole subtrees, and with the leaf padding the flop mean
+now stands near 870 ps, the latest register near 1 ns. The hold buffers follow from that
+skew. Detailed routing, GDS, the top's sign-off run, flat timing and the top's scan shift
+simulation have not been run in this pass.
