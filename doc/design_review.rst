@@ -305,9 +305,11 @@ only after their EOF and a good CRC. Rows T1 to T12 are that review's findings.
        there.
      - serious
      - The core-side groups stay on the south edge, spread to about 17 pins a
-       micron, and the partition's global route holds back a tenth of each
-       layer. Moved to the foot of the west edge instead, the context, tag and
-       configuration wires overflowed the top's channels by 28,157.
+       micron, and the partition's global route holds back 15% of each layer.
+       Moved to the foot of the west edge instead, the context, tag and
+       configuration wires overflowed the top's channels by 28,157. The
+       detailed route still stalls near the edge, where the pin registers need
+       more room (open).
      - global route of ``fcb_port`` and of the placed top,
        ``runs/fcb_port_route.rst``
    * - T16

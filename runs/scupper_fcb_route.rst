@@ -80,7 +80,10 @@ over with 8 congestion passes, and none with 20::
 
     route: {Total         15423791       3027720           19.63%             0 /  0 /  0}
 
-The stages of this pass, with placement parasitics:
+The report stage's global route of this placement (a quarter of each layer held back, as
+for every placed design in ``runs.rst``) leaves 4 gcells over at 18.8% usage; the layout
+and congestion pictures are those of this placement. The stages of this pass, with
+placement parasitics:
 
 .. list-table::
    :header-rows: 1
