@@ -115,3 +115,13 @@ chains of delay buffers ahead of whole subtrees, and with the leaf padding the f
 now stands near 870 ps, the latest register near 1 ns. The hold buffers follow from that
 skew. Detailed routing, GDS, the top's sign-off run, flat timing and the top's scan shift
 simulation have not been run in this pass.
+
+A scan shift simulation of the top's netlist after the tree and repair
+(``4_cts.odb`` written as Verilog, with the partition's final netlist) traced all 216 chains
+(49,818 scan flops) and then failed to compile::
+
+    scan_shift: FAIL, compile, build/s3_scan/sim/netlist.v:129733: error: 'clock_pad0' has
+    already been declared in this scope.
+
+The trunk, padding and SRAM clock buffers gave their output nets their own instance name,
+which Verilog does not allow in one module. The nets now end in ``_y``.

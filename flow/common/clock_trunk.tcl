@@ -15,7 +15,7 @@ proc trunk_buffer {name master x y input} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_y]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -183,7 +183,7 @@ proc balance_partition_taps {partition internal buffer {trunk clock_trunk} {cloc
       set input [$root getNet]
       $root disconnect
       set name ${trunk}_delay$added
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_y]
       $output setSigType CLOCK
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
       $inst setLocation {*}$location
@@ -261,7 +261,7 @@ proc attach_macro_clocks {detached offset buffer} {
     set x [expr {[$pin xMin] - round(3.0 * $scale)}]
     set y [$pin yMin]
     set name clock_sram_$index
-    set local [odb::dbNet_create $block $name]
+    set local [odb::dbNet_create $block ${name}_y]
     $local setSigType CLOCK
     $iterm connect $local
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
@@ -361,7 +361,7 @@ proc pad_early_leaves {buffer window} {
         set feed [$input getNet]
         $input disconnect
         set name clock_pad$added
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_y]
         $output setSigType CLOCK
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
         $inst setLocation {*}$location
