@@ -125,3 +125,13 @@ A scan shift simulation of the top's netlist after the tree and repair
 
 The trunk, padding and SRAM clock buffers gave their output nets their own instance name,
 which Verilog does not allow in one module. The nets now end in ``_y``.
+
+With that change the tree stage was run again on the placement of the first pass of this
+record (partition chain ports still on the side edges) in a scratch folder, and its netlist
+after the tree, with the partition's final netlist, passed the scan shift simulation::
+
+    scan_shift: scupper_fcb, 216 chains of 93 to 240 flops, 49818 scan flops, 216 pass, 0 fail
+    scan_shift: scupper_fcb PASS, 640 s
+
+So the chains survive their ordering by clock arrival and the scan_clk trunk, in both
+levels at once. The top's own final netlist does not exist yet.

@@ -101,8 +101,9 @@ Open (each stands in `signoff/pending` with its figure):
   buffers (12.96%), and setup misses by 86.1 ps, the worst path into the enable of an
   outbound channel's clock gate. Its repair at global routing, detailed routing,
   GDS and sign-off run have not finished.
-- Flat timing has not yet run on routed netlists of both levels, and the scan shift
-  simulation not on the top's final netlist.
+- Flat timing has not yet run on routed netlists of both levels. The scan shift
+  simulation passes through all 216 chains of a top netlist after the tree with the
+  partition's final netlist, but the top has no final netlist yet.
 
 ## Building and testing
 
