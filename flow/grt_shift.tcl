@@ -11,7 +11,7 @@ if {![info exists shift_hold_at_grt] || !$shift_hold_at_grt} {
   exit
 }
 set ::clock_tree_built 1
-read_constraints constraints/$level.shift.sdc
+read_shift_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 

@@ -3,7 +3,7 @@ source flow/common/report.tcl
 
 open_corners $out/4_2_repair.odb {slow fast} shift
 set ::clock_tree_built 1
-read_constraints constraints/$level.shift.sdc
+read_shift_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_level_routing_layers

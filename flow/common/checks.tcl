@@ -7,6 +7,22 @@ proc read_constraints {sdc} {
   }
 }
 
+# Shift mode's constraints for the repair stages. The SDC holds test_mode at 1 and with it every clock gate's
+# SE, and OpenSTA passes no clock edge through an ICG whose SE or ENA is held: the registers behind clock gates
+# went untimed in the flow's shift-mode sessions, while sign-off times them, and the partition's ten shift-mode
+# hold misses at FF were all behind the receive path's gate. The gates' SE pins alone are held at 0 here, which
+# leaves each gate passing the clock under its free enable; test_mode stays at 1 everywhere else. (Left free
+# at the top, test_mode gave 4,350 hold misses of up to 417 ps that the mode does not have.)
+proc read_shift_constraints {} {
+  global level
+  read_constraints constraints/$level.shift.sdc
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+  }
+  puts "constraints: SE of [llength $gates] clock gates held at 0 in shift mode, so that their registers are timed"
+}
+
 # Unconstrained endpoints, unclocked registers, loops and ports without a delay stop the flow, all but the
 # inputs that the level's settings name as having none.
 proc check_constrained {report exempt} {
