@@ -14,7 +14,7 @@ estimate_parasitics -placement
 
 # scan_en and test_mode are free while their trees and the scan paths are buffered, as at placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement

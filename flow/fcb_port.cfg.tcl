@@ -71,6 +71,8 @@ set shift_hold_at_grt 1
 set eco_hold 0
 set eco_hold_margin 5
 set repair_hold 1
+# slew repair after the tree with no margin: the routed partition met the slew limit at every corner
+set slew_margin 0
 
 # routing
 # Global routing holds back 15% of each layer. A quarter left overflow along the pin edge, and with a tenth

@@ -26,7 +26,7 @@ if {![regexp {(\d+)\s*$} [lindex $total 0] -> overflow] || $overflow > 0} {
 estimate_parasitics -global_routing
 
 # repair against the routed estimate, setup then hold; cells that legalization moves are routed again
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -max_passes 10000
 if {$repair_hold} {
   unset_case_analysis [get_ports scan_en]

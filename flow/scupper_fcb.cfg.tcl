@@ -79,6 +79,9 @@ set scan_input_hold_margin 60
 set eco_hold 0
 set eco_hold_margin 5
 set repair_hold 1
+# Slew repair after the tree and at global routing aims 20% under the limit: the routed top had 192 pins
+# over the 320 ps limit at SS, up to 426 ps, on nets repaired to the limit against the estimate.
+set slew_margin 20
 
 # core_clk trunk from the corner, and the SRAM clock pins 100 ps ahead of the registers
 set trunk_buffer BUFx12f_ASAP7_75t_L
