@@ -27,7 +27,7 @@ define run_stage
 	@grep -E '^(floorplan|pins|scan|macros|supplies|constraints|clock|saved|wrote|route|picture):' build/$(1)/logs/$(2).log || true
 endef
 
-.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt grt_shift route eco final gds views report check_floorplan clean_level
+.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt grt_shift route eco eco_shift final gds views report check_floorplan clean_level
 all: $(PARTITION) $(TOP)
 
 $(PARTITION): build/$(PARTITION)/6_final.gds $$(call level_views_all,$(PARTITION)) runs/$(PARTITION)_layout.png
@@ -47,7 +47,8 @@ shift_hold: build/$(LEVEL)/4_cts.odb
 grt: build/$(LEVEL)/5_1_grt_func.odb
 grt_shift: build/$(LEVEL)/5_1_grt.odb
 route: build/$(LEVEL)/5_route.odb
-eco: build/$(LEVEL)/5_2_eco.odb
+eco: build/$(LEVEL)/5_2_eco_func.odb
+eco_shift: build/$(LEVEL)/5_2_eco.odb
 final: build/$(LEVEL)/6_final.odb
 gds: build/$(LEVEL)/6_final.gds
 views: build/$(LEVEL)/views/$(LEVEL).lef
@@ -68,7 +69,8 @@ sources_shift_hold = flow/shift_hold.tcl flow/common/report.tcl constraints/$(1)
 sources_grt = flow/grt.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_grt_shift = flow/grt_shift.tcl flow/common/report.tcl constraints/$(1).shift.sdc $(call common,$(1))
 sources_route = flow/route.tcl $(call common,$(1))
-sources_eco = flow/eco.tcl flow/common/report.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(call common,$(1))
+sources_eco = flow/eco.tcl flow/common/eco.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
+sources_eco_shift = flow/eco_shift.tcl flow/common/eco.tcl flow/common/report.tcl constraints/$(1).shift.sdc $(call common,$(1))
 sources_final = flow/final.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_gds = flow/gds.sh $(call common,$(1))
 sources_report = flow/report.tcl flow/common/report.tcl $(call common,$(1))
@@ -125,8 +127,11 @@ build/%/5_1_grt.odb: build/%/5_1_grt_func.odb build/%/stamps/grt_shift.sum
 build/%/5_route.odb: build/%/5_1_grt.odb build/%/stamps/route.sum
 	$(call run_stage,$*,route)
 
-build/%/5_2_eco.odb: build/%/5_route.odb build/%/stamps/eco.sum
+build/%/5_2_eco_func.odb: build/%/5_route.odb build/%/stamps/eco.sum
 	$(call run_stage,$*,eco)
+
+build/%/5_2_eco.odb: build/%/5_2_eco_func.odb build/%/stamps/eco_shift.sum
+	$(call run_stage,$*,eco_shift)
 
 build/%/6_final.odb: build/%/5_2_eco.odb build/%/stamps/final.sum
 	$(call run_stage,$*,final)

@@ -65,11 +65,11 @@ set scan_input_hold_margin 60
 # Shift-mode hold is repaired again at global routing. Repaired at placement only, 15 functional inputs
 # missed hold in shift mode at FF after routing by up to 11.7 ps, with a 20 ps margin as with 8.
 set shift_hold_at_grt 1
-# The routed database's last hold misses, mended with the margin that the flat timing needs. The stage is
-# off: on the partition its detailed route after 80 hold buffers, with the wires of 1,363 touched nets
-# destroyed, stood at 706,462 violations halfway through its first pass.
-set eco_hold 0
+# The routed database's last misses, repaired on its extracted parasitics by mode (flow/common/eco.tcl): at
+# global routing the shift-mode hold of ten functional inputs read 8 ps, and sign-off -7.5 ps at FF.
+set eco_modes {shift}
 set eco_hold_margin 5
+set eco_slew_margin 0
 set repair_hold 1
 # slew repair after the tree with no margin: the routed partition met the slew limit at every corner
 set slew_margin 0

@@ -73,11 +73,13 @@ set clock_cluster_size 20
 set clock_cluster_diameter 50
 set hold_margin 8
 set scan_input_hold_margin 60
-# The routed database's last hold misses, mended with the margin that the flat timing needs. The stage is
-# off: on the partition its detailed route after 80 hold buffers, with the wires of 1,363 touched nets
-# destroyed, stood at 706,462 violations halfway through its first pass.
-set eco_hold 0
+# The routed database's last misses, repaired on its extracted parasitics by mode (flow/common/eco.tcl). The
+# routed top missed hold at FF in both modes (func -14.3 ps on 121 endpoints, shift -9.1 ps on 89) and slew at
+# SS on 192 pins, but each round routes the whole level again in detail, over two hours here, so the stages
+# pass the routed database on unchanged; the margins above and the slew margin at global routing stand in.
+set eco_modes {}
 set eco_hold_margin 5
+set eco_slew_margin 5
 set repair_hold 1
 # Slew repair after the tree and at global routing aims 20% under the limit: the routed top had 192 pins
 # over the 320 ps limit at SS, up to 426 ps, on nets repaired to the limit against the estimate.

@@ -1,0 +1,109 @@
+# One round of repair on a routed database, in one mode's constraints, since a session takes one mode's.
+# The parasitics are extracted from the routes, the misses are repaired with every unchanged cell held in
+# place, and the level is routed again in detail from its global routes.
+proc eco_round {mode in_db out_db} {
+  global out level platform_dir dont_use eco_modes eco_hold_margin eco_slew_margin
+  # Shift mode has only hold to mend, and is timed at the fast corner alone, as sign-off times each corner in
+  # a session of its own. With both corners loaded the SDC's at_mean_arrival takes the register nearest the
+  # mean at both, and the partition's input budgets then started up to 8 ps later at FF than in sign-off's
+  # session: the flow read +0.7 ps where sign-off read -7.5 ps (tag_rdata[19] to u_rx_parse.tag_login_q[3]).
+  set corners [expr {$mode eq "shift" ? {fast} : {slow fast}}]
+  open_corners $out/$in_db $corners $mode
+  if {$mode ni $eco_modes} {
+    puts "eco: no $mode-mode repair on the routed database at this level, which goes on unchanged"
+    save_stage $out/$out_db
+    return
+  }
+  set stem $out/reports/[file rootname $out_db]
+  set_level_routing_layers
+  set_dont_use $dont_use
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef ${stem}_before.spef
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_before.spef
+  }
+
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  set ::clock_tree_built 1
+  if {$mode eq "shift"} {
+    read_shift_constraints
+  } else {
+    read_constraints constraints/$level.func.sdc
+  }
+  set_propagated_clock [all_clocks]
+  report_worst_hold ${stem}_hold_before.txt
+  # slew is repaired in the functional session only: the limits are the same in both modes
+  if {$mode eq "func"} {
+    repair_design -slew_margin $eco_slew_margin
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+
+  # Unchanged cells are locked while the new and resized ones are legalized, so that no routed cell moves.
+  # Legalization that was free to move them took 80 hold buffers on the partition to 1,363 rerouted nets,
+  # and the detailed route then stood at 706,462 violations halfway through its first pass.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The nets of new, moved or resized cells are counted, and every signal net then loses its wires and is
+  # routed again from the global routes. Kept, the old wires did not serve: the partition's detailed route
+  # after 41 hold buffers with only the 82 touched nets unrouted stood at 1,076,691 violations at the end of
+  # its first pass, against 12,832 for its first route.
+  set added 0
+  set changed 0
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne [list [$inst getOrigin] [[$inst getMaster] getName]]} {
+      incr changed
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  if {$added == 0 && $changed == 0} {
+    puts "eco: $mode mode, nothing to mend, the routed database goes on unchanged"
+    global_route -end_incremental
+    save_stage $out/$out_db
+    return
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: $mode mode, $added cells added, $changed moved or resized, [dict size $touched] nets changed,\
+    $destroyed nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc ${stem}_drc.rpt -verbose 1
+  check_antennas
+  global_connect
+  check_placement -verbose
+  save_stage $out/$out_db
+}
