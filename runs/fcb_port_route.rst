@@ -393,3 +393,117 @@ unchanged. The scan shift simulation of the final netlist passes through all 21 
 (85 s). The hold miss stands in ``signoff/pending``. The flow's hold figure at global
 routing (+8.0 ps in shift mode) and sign-off's (-7.5 ps at FF) differ by about 15 ps on
 these inputs, and the cause was not found in this pass.
+
+The flow's blind spot in shift mode
+-----------------------------------
+
+The difference was the flow's. The shift-mode SDC holds ``test_mode`` at 1, and with it
+the SE pin of every ICG clock gate. OpenSTA passes no clock edge through an ICG whose SE
+or ENA is held, so in the flow's shift-mode sessions (``shift_hold``, ``grt_shift``) the
+registers behind clock gates had no clock and their inputs were left out of hold repair,
+while sign-off times them. All ten missing endpoints lie behind the receive path's gate.
+An STA probe on the routed database of the third pass, with the shift SDC read and the
+gates' SE pins then held at 0, reported the path that the flow had seen as unconstrained
+at -8.3 ps at FF, against sign-off's -7.5 ps.
+
+The flow now reads the shift constraints through ``read_shift_constraints``
+(``flow/common/checks.tcl``), which holds the SE pins of all clock gates at 0 and leaves
+``test_mode`` at 1 elsewhere. Leaving ``test_mode`` free instead was tried at the top and
+gave 4,350 hold misses of up to 417 ps that the mode does not have (RSZ-0060, out of
+buffers), since the functional resets and muxes then switch too.
+
+Hold repair on the routed database
+----------------------------------
+
+The ``eco`` stage of the earlier passes repaired hold on the extracted routed database in
+both corners at once, rerouting only the nets of new or moved cells, and was switched
+off after its detailed route stood at 706,462 violations halfway through its first pass.
+Three causes were found in that attempt and in one that followed:
+
+- With both corners loaded, the SDC's ``at_mean_arrival`` budgets take the register
+  nearest the mean at both corners, and the partition's input budgets then started up to
+  8 ps later at FF than in sign-off's session of that corner alone: the flow read +0.7 ps
+  where sign-off read -7.5 ps on ``tag_rdata[19]``. The shift round now opens the fast
+  corner only.
+- Legalization free to move every cell took 80 hold buffers to 1,363 rerouted nets.
+  Unchanged cells are now locked while the new and resized ones are legalized.
+- With 41 hold buffers added and only the 82 touched nets unrouted, the old wires kept
+  elsewhere gave 1,076,691 violations at the end of the first pass, against 12,832 for the
+  level's first route. Every signal net now loses its wires and is routed again in detail
+  from the kept global routes.
+
+The round is one procedure (``flow/common/eco.tcl``) run once per mode: ``eco`` in
+functional mode (slew and hold, both corners) and ``eco_shift`` in shift mode (hold, fast
+corner). A round that changes no cell passes the database on. The partition runs the shift
+round only. On the third pass's routed database the shift round added 41 hold buffers for
+35 endpoints (worst -9.3 ps before), rerouted 34,881 nets and started its detailed route at
+12,986 violations. That run was lost with its machine before it ended; the fourth pass
+below builds the partition with both changes from an empty build folder.
+
+Fourth pass: both changes, from an empty build folder
+-----------------------------------------------------
+
+``make fcb_port NUM_THREADS=8`` at commit ``51dd891`` built the partition from the RTL to
+GDS and views in 76 minutes. The shift-mode repair stages now time the registers behind the
+clock gate (``constraints: SE of 1 clock gates held at 0 in shift mode``): ``shift_hold``
+added 1,205 hold buffers for 673 endpoints (1,167 before), and ``grt_shift`` 46 for 46
+(43 before). Global routing ended with no overflow (31.35% of the resources used), and
+the detailed route with none::
+
+    violations after each pass   12,985  1,984  1,503  65  5  2  2  0
+
+The functional ECO round changes nothing at this level and passes the database on. The
+shift round, on the extracted routes and the fast corner alone, found 26 endpoints under
+its 5 ps margin (worst -0.5 ps, ``cfg_addr[1]`` to ``u_login_table.cfg_addr_q[1]``),
+added 26 hold buffers with the rest of the cells locked, and routed all 34,932 signal nets
+again from the global routes in 25 minutes::
+
+    eco: shift mode, 26 cells added, 0 moved or resized, 52 nets changed, 34932 nets routed again
+    violations after each pass   12,664  1,869  1,484  31  2  1  1  0
+
+The sign-off run on this layout (``signoff run signoff/fcb_port.toml -j 8 --record``, 14
+minutes) passed every check, and failed only on the pending row of the old hold miss
+(``nothing fails under the pending row fcb_port:slack:hold/*: remove the row``), which was
+removed. Every mode and corner meets hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass
+     - fourth pass
+   * - setup, func SS / TT / FF (ps)
+     - +107.3 / +228.6 / +276.4
+     - +101.6 / +225.6 / +274.3
+   * - hold, func SS / TT / FF (ps)
+     - +20.7 / +12.8 / +5.5
+     - +21.5 / +12.8 / +6.3
+   * - hold, shift SS / TT / FF (ps)
+     - -0.7 / -3.9 / -7.5
+     - +21.5 / +13.3 / +6.3
+   * - hold buffers (``make cell_checks``)
+     - 4.21% (2,723)
+     - 4.30% (2,785)
+   * - core_clk insertion from the pin, mean, skew (``make clock_checks``)
+     - 290.7 / 263.5 / 40.8 ps
+     - 294.6 / 266.3 / 42.4 ps
+   * - FC insertion, skew (``make clock_checks``)
+     - 136.2 / 107.0 ps, 6.6 / 7.9 ps
+     - 135.8 / 107.2 ps, 6.7 / 8.0 ps
+   * - cells, utilization
+     - 34,359, 64.3%
+     - 34,421, 64.3%
+   * - power at TT, IR drop
+     - 9.23 mW, 0.22%
+     - 9.23 mW, 0.22%
+
+The scan shift simulation of the final netlist passes through all 21 chains (4,823 scan
+flops, 59 s), and SLVT is 0.03% of the cells.
+
+With the row removed, the command's full run on the same layout (``signoff run
+signoff/fcb_port.toml -j 8``, 12.6 minutes, its figures compared with those recorded by
+the first) ended::
+
+    SIGNOFF PASS fcb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+``runs/fcb_port_signoff.txt`` holds its check lines.

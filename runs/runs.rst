@@ -264,6 +264,15 @@ standard cells and taps, without macros or partitions.
      - 1 router violation
      - 8,423
      - ``scupper_fcb_route.rst``
+   * - ``fcb_port``, shift repair timing gated registers, shift ECO round, commit ``51dd891``
+     - GDS, full sign-off run: SIGNOFF PASS
+     - +101.6
+     - 0
+     - +6.3 ps (func and shift FF)
+     - 0
+     - 0
+     - 4,716
+     - ``fcb_port_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

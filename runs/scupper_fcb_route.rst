@@ -280,3 +280,45 @@ netlist, and the final netlist's 12 still failed on the bank payload::
 
     fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL at 2994.385 ns:
     m_axis0 port 0: CMD packet does not match the prediction (CMD): payload beat 0 differs
+
+The checks that had not reported were run again on the same layout in a run of their own
+(``signoff run signoff/scupper_fcb.toml --only structure,macros,routing,antenna,drc,lvs,
+clocks,sdc,constrained,exceptions,crossings,levels,frozen,rebuilt,goals,faults,record
+-j 4``), with the byte enables listed under ``[[allow]]``. Its machine was shut down
+before it ended, and with it its logs; the figures below were taken down while it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - structure
+     - pass, with the byte enables listed
+   * - lvs
+     - pass (56 minutes)
+   * - antenna, frozen, rebuilt
+     - N/A
+   * - crossings
+     - fail: 864 crossings with no listed scheme, from 14 outputs of each partition
+       (``cfg_rdata[27]`` to ``[31]``, ``rxd_data[0]`` to ``[4]``, ``[43]``, ``[44]``,
+       ``[59]``, ``[63]``), which are constant zero inside ``fcb_port``, so that its
+       timing view gives them no arc and they reach the top with no clock
+   * - routing, drc, clocks, sdc, constrained, exceptions, macros, levels, goals, faults,
+       record
+     - had not reported
+
+The 14 constant outputs are now listed as a ``static`` crossing, with that reason, in the
+top's configuration; the check has not run again since. The power and IR checks of the
+first run had ended in error, since the power workload runs the final netlist, which read
+wrong payload from the gated SRAM clocks.
+
+The rebuild of the top from its tree
+------------------------------------
+
+The top was then taken again from the tree with the ungated SRAM clock feeds, the slew
+margin and the shift-mode constraints of ``read_shift_constraints`` (``fcb_port_route.rst``).
+The SRAM pins came out of the tree within 55.7 ps of their planned arrival (748.6 ps),
+and shift-mode hold repair, which now sees the registers behind the top's 52 clock gates,
+took 3,219 hold buffers against 1,278 before. Global routing ended with no overflow. That
+run too was lost with its machine, during the hold repair at global routing (856
+endpoints), and nothing of it is in these records but these figures.

@@ -11,53 +11,55 @@ copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 
 ![routed top level](runs/scupper_fcb_layout_small.png)
 
-The design is not signed off. Both levels have been taken from the RTL to GDS. The
-partition routes clean, and its full sign-off run passes every check but one: ten
-functional inputs miss hold in shift mode by up to 7.5 ps at the fast corner. The top
-routes with one short left at a partition's edge. Its sign-off run had not ended when
-this commit was made, and fails so far: the SRAM clock feeds chosen after the tree put
-11 of the 17 SRAM clocks behind clock gates, which the equivalence check and the final
-netlist's simulation find, and its clock tree misses insertion and skew by far. The flow
-now feeds the SRAM clocks from ungated buffers only, but the top has not been rebuilt
-since.
+The port partition `fcb_port` is signed off: built from an empty build folder at commit
+`51dd891`, its full run of the sign-off command ends `SIGNOFF PASS` (27 checks passed,
+the rest not applicable), and the project's own clock, cell and scan shift checks pass.
+The top level is not signed off. Its last complete layout (an earlier flow, routed with
+one short left at a partition's edge) fails equivalence, simulation, slack, slew and the
+clock targets: the SRAM clock feeds chosen after the tree put 11 of the 17 SRAM clocks
+behind clock gates, and its clock tree misses insertion and skew by far. The flow now
+feeds the SRAM clocks from ungated buffers only, repairs slew with a margin and times
+the registers behind clock gates in shift mode; the top is being rebuilt with it on the
+signed-off partition, and has not yet been routed again.
 
 ## Targets and measured results
 
 The RTL was frozen at commit `b8fbb03`; one later change, commit `3a7015b` (a third
 reset synchronizer stage, asked for by the crossings check), is the RTL of every figure
-below. The figures come from layouts built stage by stage with the flow of commit
-`0170d0e` (no clean rebuild of that commit was run): the partition of
-`runs/fcb_port_route.rst` with the sign-off command's full run on it, and the top of
-`runs/scupper_fcb_route.rst` with a run of the command that had not ended, and the
-project's own checks on both. Timing is at the slow
+below. The `fcb_port` figures come from `make fcb_port NUM_THREADS=8` at commit `51dd891`
+from an empty build folder, with the sign-off command's full run and the project's own
+checks on it (the fourth pass of `runs/fcb_port_route.rst`). The `scupper_fcb` figures
+come from a layout built stage by stage with the flow of commit `0170d0e` on the
+partition's third pass (no clean rebuild of that commit was run), with runs of the
+command that did not end (`runs/scupper_fcb_route.rst`), and the project's own checks. Timing is at the slow
 corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% OCV
 derates, the specification's uncertainties and extracted parasitics unless a row says
 otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +107.3 ps (func SS) | -59.0 ps (func SS, 19 endpoints); -61.5 ps flat | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | -7.5 ps (shift FF, 10 endpoints); func +5.5 ps | -14.3 ps (func FF, 121 endpoints), -9.1 ps (shift FF, 89); -18.8 ps flat | `signoff run` slack |
+| setup, every mode and corner | slack >= 0 | +101.6 ps (func SS) | -59.0 ps (func SS, 19 endpoints); -61.5 ps flat | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +6.3 ps (func and shift FF) | -14.3 ps (func FF, 121 endpoints), -9.1 ps (shift FF, 89); -18.8 ps flat | `signoff run` slack |
 | routing | no violation, no open or short | 0 router violations | 1 router violation (an M6 short at the west edge of `u_port0`) | `signoff run` routing |
-| DRC / LVS | kit deck clean beyond stock classes | clean / clean | not reported when this commit was made | `signoff run` drc, lvs |
+| DRC / LVS | kit deck clean beyond stock classes | clean / clean | DRC not reported; LVS clean | `signoff run` drc, lvs |
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 192 pins over 320 ps at SS, worst 425.7 ps | `signoff run` electrical |
-| static IR drop | 1% partition, 2% top | 0.22% | not reported when this commit was made | `signoff run` ir |
-| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,359 routed | 30,323 own at synthesis, 57,733 routed | synthesis, `signoff run` placement |
+| static IR drop | 1% partition, 2% top | 0.22% | not reported: the power check ended in error on the gated SRAM clocks | `signoff run` ir |
+| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,421 routed | 30,323 own at synthesis, 57,733 routed | synthesis, `signoff run` placement |
 | utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 54.7% routed | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
-| scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through | 48 chains of 234 to 235; all 216 chains of both levels shift through | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 290.7 ps from its pin (mean 263.5 ps) | 986.6 ps (flop mean 831.7 ps) | `make clock_checks` |
-| FC clock insertion | <= 350 ps | 136.2 / 107.0 ps from the pins | 137.8 / 108.5 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 40.8 ps | 318.8 ps | `make clock_checks` |
-| FC clock skew | <= 80 ps | 6.6 / 7.9 ps | - | `make clock_checks` |
+| scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through | `make scan_shift`, `make check_floorplan` |
+| core_clk insertion | <= 600 ps from the corner | 294.6 ps from its pin (mean 266.3 ps) | 986.6 ps (flop mean 831.7 ps) | `make clock_checks` |
+| FC clock insertion | <= 350 ps | 135.8 / 107.2 ps from the pins | 137.8 / 108.5 ps from the ports | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 42.4 ps | 318.8 ps | `make clock_checks` |
+| FC clock skew | <= 80 ps | 6.7 / 8.0 ps | - | `make clock_checks` |
 | useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 5 of 17 SRAM pins outside 20 ps of the planned -100 ps, farthest -155.1 ps | `make clock_checks` |
-| hold buffers | < 8% / < 10% of cell area | 4.21% (2,723) | 8.63% (9,972) | `make cell_checks` |
+| hold buffers | < 8% / < 10% of cell area | 4.30% (2,785) | 8.63% (9,972) | `make cell_checks` |
 | SLVT share | <= 28% of cells | 0.03% | 0.52% | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 26 / 18 | 28 / 17 | `signoff run` mutants |
-| power, workload at TT | - | 9.23 mW | not reported when this commit was made | `signoff run` power |
+| power, workload at TT | - | 9.23 mW | not reported: the workload fails on the gated SRAM clocks | `signoff run` power |
 | flat timing, both modes, SS and FF | slack >= 0 | - | setup -61.5 ps (SS), hold -18.8 ps (FF), shift hold -10.9 ps | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
@@ -79,9 +81,10 @@ Closed:
   coverage and mutants over their bars, all in CI.
 - The four-state reset simulation (`scripts/reset_xprop.sh`).
 - The partition from synthesis to GDS, abstract and timing views (each corner in a
-  session of its own): clock trees, timing repair in both modes at both corners, a
-  clean detailed route, fill, and every sign-off check but shift-mode hold; its own
-  clock, cell and scan shift checks pass.
+  session of its own), from an empty build folder: clock trees, timing repair in both
+  modes at both corners, a clean detailed route, a shift-mode hold ECO on the routed
+  database, fill, and `SIGNOFF PASS` from the command's full run; its own clock, cell
+  and scan shift checks pass.
 - The top from synthesis to GDS on the partition's abstract: its clock trunk and tree,
   chains ordered by clock arrival, a scan_clk trunk, repair in both modes, a global
   route without overflow and a detailed route with one violation left. The scan shift
@@ -92,9 +95,6 @@ Closed:
   timing and the floorplan and scan check.
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure):
-- The partition misses hold in shift mode on ten functional inputs into the receive
-  path's gated registers, by up to 7.5 ps at FF. The flow's estimate at global routing
-  sees 8 ps to spare on them, and the cause of the difference was not found.
 - The top's equivalence and the final netlist's simulation fail: the SRAM clock feeds,
   chosen after the tree among buffers within 150 um, put 11 SRAM clocks behind clock
   gates. The flow is fixed, and the top must be rebuilt from its tree.
@@ -104,14 +104,20 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   functional, -10.9 ps shift), where the partitions' registers arrive 809 to 886 ps after
   the corner and the top's own from 668 to 987 ps.
 - The top's detailed route ends with one short on M6 at the west edge of `u_port0`.
-- The top's sign-off run had not ended when this commit was made. Lock, size, design,
-  bench, coverage, mutants, grid, placement, parasitics and corners had passed.
-  Structure had failed on the unread inbound byte enables (now listed, with the reason,
-  under `[[allow]]`), equiv and rtl on the 11 gated SRAM clocks, gatesim on all 24 runs
-  (the synthesised netlist's 12 from a bench fault since mended, the final netlist's 12
-  from the SRAM clocks), slack as in the table, and electrical on 192 pins over the
-  320 ps slew limit at SS (worst 425.7 ps). Routing, clocks, sdc, power, IR, DRC, LVS,
-  crossings and the level check had not reported.
+- No run of the sign-off command on the top has ended. On the last top layout, lock,
+  size, design, bench, coverage, mutants, grid, placement, parasitics, corners, LVS
+  and structure (once the unread inbound byte enables were listed under `[[allow]]`)
+  passed. Equiv and rtl failed on the 11 gated SRAM clocks, gatesim on all 24 runs (the
+  synthesised netlist's 12 from a bench fault since mended, the final netlist's 12 from
+  the SRAM clocks), power and IR in error on the same fault, slack as in the table,
+  electrical on 192 pins over the 320 ps slew limit at SS (worst 425.7 ps), and
+  crossings on the 14 outputs that are constant inside every partition (now listed as a
+  static crossing). Routing, clocks, sdc, constrained, exceptions, macros, DRC, the
+  level check, goals, faults and record never reported: the machine of that run was
+  shut down.
+- The top's rebuild with the current flow (ungated SRAM clock feeds, slew margin,
+  shift-mode timing of gated registers) on the signed-off partition has not been routed
+  yet.
 
 ## Building and testing
 
