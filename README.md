@@ -167,4 +167,4 @@ under `$FLOW_HOME/platforms/asap7` (read in place), and Debian's `rumur` for the
 | `signoff/` | sign-off configurations, the specification's locked limits, open items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, review table, models, integration notes |
-| `runs/` | run table, run records, layout pictures and report excerpts |
+| `runs/` | run table, run records, layout pictures and report excerpts (`*_slack.txt`: the worst path of each check, mode and corner, by `scripts/slack_excerpt.py`) |
