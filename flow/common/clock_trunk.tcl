@@ -198,7 +198,10 @@ proc balance_partition_taps {partition internal buffer {trunk clock_trunk} {cloc
 }
 
 # SRAM clock pins leave the net before the tree is built, so that the tree builder does not balance them
-# with the registers; they return at their offset afterwards.
+# with the registers; they return at their offset afterwards. An SRAM whose clock comes from a clock gate of
+# its own (the staging banks, gated by bank_ctrl's u_bank_gate) keeps that gate: the gate's clock pin leaves
+# the tree instead, and is fed at the SRAM's offset. Each item is the pin to feed, its net before the tree,
+# and the SRAM pin whose arrival is measured.
 proc detach_macro_clocks {masters} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -207,8 +210,17 @@ proc detach_macro_clocks {masters} {
     if {$iterm eq "NULL"} {
       set iterm [$inst findITerm CLK]
     }
-    lappend detached [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] && [llength $loads] == 1} {
+      set gate [[$driver getInst] findITerm CLK]
+      lappend detached [list $gate [$gate getNet] $iterm]
+      $gate disconnect
+    } else {
+      lappend detached [list $iterm $net $iterm]
+      $iterm disconnect
+    }
   }
   return $detached
 }
@@ -265,12 +277,14 @@ proc ungated_buffers {nets} {
   return $found
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, fed from a buffer of the top's tree within 150 um
-# whose arrival gives the planned offset before the registers' mean. Only buffers on the SRAM's own clock,
-# ahead of every clock gate, may feed it: a feed behind a gate had gated 11 SRAM clocks, which the sign-off
-# equivalence check found (runs/scupper_fcb_route.rst). The feed's arrival, the wire to the
-# SRAM's buffer at 0.5 ps a micron and the buffer itself are predicted; after each pass the arrivals are
-# measured, the buffer's share is taken from the measurement, and the feed is chosen again.
+# Each SRAM clock pin (or its own clock gate's clock pin) gets a buffer of its own beside it, fed from a buffer
+# of the top's tree within 150 um whose arrival gives the planned offset at the SRAM before the registers'
+# mean. Only buffers that the pin's own net before the tree reaches through buffers alone may feed it, each
+# pin its own: a feed behind another gate had gated 11 SRAM clocks, and feeds taken from the ungated tree for
+# every SRAM had bypassed the staging banks' own gates, which the sign-off equivalence check found both times
+# (runs/scupper_fcb_route.rst). The feed's arrival, the wire to the buffer at 0.5 ps a micron and the buffer
+# (with the gate, where there is one) are predicted; after each pass the arrivals at the SRAM pins are
+# measured, the share is taken from the measurement, and the feed is chosen again.
 proc attach_macro_clocks {detached offset buffer} {
   set block [ord::get_db_block]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
@@ -278,7 +292,15 @@ proc attach_macro_clocks {detached offset buffer} {
   set feeds {}
   set index 0
   foreach item $detached {
-    lassign $item iterm
+    lassign $item iterm own measured
+    if {$measured ne $iterm} {
+      # the SRAM's own clock gate moves beside the SRAM's clock pin, so that its output wire is short;
+      # legalization follows in the stage
+      set sram_pin [$measured getBBox]
+      set gate [$iterm getInst]
+      $gate setLocation [expr {[$sram_pin xMin] - round(4.0 * $scale)}] [$sram_pin yMin]
+      $gate setPlacementStatus PLACED
+    }
     set pin [$iterm getBBox]
     set x [expr {[$pin xMin] - round(3.0 * $scale)}]
     set y [$pin yMin]
@@ -290,25 +312,29 @@ proc attach_macro_clocks {detached offset buffer} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm Y] connect $local
-    lappend feeds [list $inst $iterm 25.0]
+    set allowed [ungated_buffers [list $own]]
+    if {![dict size $allowed]} {
+      error "clock: no tree buffer on the clock of [[$measured getInst] getName] ([$own getName])"
+    }
+    lappend feeds [list $inst $measured 25.0 $allowed]
     incr index
   }
 
-  set ungated [ungated_buffers [lsort -unique [lmap item $detached {lindex $item 1}]]]
   for {set pass 0} {$pass < 4} {incr pass} {
     set candidates {}
     foreach inst [$block getInsts] {
-      if {![string match clkbuf* [$inst getName]] || ![dict exists $ungated [$inst getName]]} continue
-      lappend candidates [list [[$inst findITerm Y] getNet] [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
-        {*}[$inst getOrigin]]
+      if {![string match clkbuf* [$inst getName]]} continue
+      lappend candidates [list [$inst getName] [[$inst findITerm Y] getNet] \
+        [get_property [get_pins [$inst getName]/Y] arrival_max_rise] {*}[$inst getOrigin]]
     }
     set next {}
     foreach feed $feeds {
-      lassign $feed inst iterm share
+      lassign $feed inst measured share allowed
       lassign [$inst getOrigin] x y
       set best ""
       foreach candidate $candidates {
-        lassign $candidate net arrival bx by
+        lassign $candidate name net arrival bx by
+        if {![dict exists $allowed $name]} continue
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / $scale}]
         if {$distance > 150.0} continue
         set cost [expr {abs($arrival + 0.5 * $distance + $share - $target)}]
@@ -317,6 +343,9 @@ proc attach_macro_clocks {detached offset buffer} {
           set best_cost $cost
         }
       }
+      if {$best eq ""} {
+        error "clock: no tree buffer of its own clock within 150 um of [$inst getName] for [[$measured getInst] getName]"
+      }
       set input [$inst findITerm A]
       if {[$input getNet] ne $best} {
         if {[$input getNet] ne "NULL"} {
@@ -324,25 +353,25 @@ proc attach_macro_clocks {detached offset buffer} {
         }
         $input connect $best
       }
-      lappend next [list $inst $iterm $share]
+      lappend next [list $inst $measured $share $allowed]
     }
     estimate_parasitics -placement
 
-    # the buffer's share, measured
+    # the share of the buffer (and gate), measured at the SRAM pin
     set feeds {}
     set worst 0.0
     foreach feed $next {
-      lassign $feed inst iterm share
+      lassign $feed inst measured share allowed
       set driver [[[$inst findITerm A] getNet] getFirstOutput]
       lassign [$inst getOrigin] x y
       lassign [[$driver getInst] getOrigin] bx by
       set from [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-      set to [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set to [get_property [get_pins [[$measured getInst] getName]/[[$measured getMTerm] getName]] arrival_max_rise]
       set worst [expr {max($worst, abs($to - $target))}]
       if {$pass == 3} {
-        puts [format "clock: %s at %.1f ps from %s at %.1f ps" [[$iterm getInst] getName] $to [[$driver getInst] getName] $from]
+        puts [format "clock: %s at %.1f ps from %s at %.1f ps" [[$measured getInst] getName] $to [[$driver getInst] getName] $from]
       }
-      lappend feeds [list $inst $iterm [expr {$to - $from - 0.5 * (abs($bx - $x) + abs($by - $y)) / $scale}]]
+      lappend feeds [list $inst $measured [expr {$to - $from - 0.5 * (abs($bx - $x) + abs($by - $y)) / $scale}] $allowed]
     }
     puts [format "clock: SRAM clock pass %d, worst error %.1f ps against %.1f ps" $pass $worst $target]
   }
