@@ -273,6 +273,15 @@ standard cells and taps, without macros or partitions.
      - 0
      - 4,716
      - ``fcb_port_route.rst``
+   * - ``scupper_fcb``, rebuilt on the signed-off partition, commit ``51dd891``
+     - GDS, flat timing, sign-off run without DRC
+     - -86.2
+     - -969.0
+     - -5.6 ps func FF (16 endpoints); -32.4 ps shift SS flat
+     - 0
+     - 1 router violation
+     - 9,001
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -322,3 +322,125 @@ and shift-mode hold repair, which now sees the registers behind the top's 52 clo
 took 3,219 hold buffers against 1,278 before. Global routing ended with no overflow. That
 run too was lost with its machine, during the hold repair at global routing (856
 endpoints), and nothing of it is in these records but these figures.
+
+Second rebuild, on the signed-off partition
+-------------------------------------------
+
+The machine was then replaced, with the build folder. ``make scupper_fcb`` at commit
+``51dd891`` rebuilt the top from synthesis on the views of the signed-off partition
+(``fcb_port_route.rst``, fourth pass), with ``NUM_THREADS=10`` up to global routing and
+14 from the detailed route on (the make was stopped as the route began and started again
+with more threads; the stages before it were not redone). The floorplan is unchanged
+(die 607.392 x 312.120 um, 53.0% of the core at synthesis), and placement ended at
++11.7 ps of setup on ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (the stage's own report)
+   * - ``cts``
+     - trunk with 8 partition taps; 238 and then 132 leaves padded to 836 ps; SRAM pins
+       within 75.4 ps of their planned 763.4 ps; latency 591.1 to 986.4 ps (395.3 ps of
+       skew, placement parasitics)
+   * - ``cts_repair``
+     - setup -214.4 ps (12 endpoints), 8,657 hold buffers for 2,860 endpoints
+   * - ``shift_hold``
+     - 6,351 hold buffers for 1,678 endpoints (3,219 in the lost rebuild, 1,278 before the
+       gated registers were timed), worst shift hold after it +3.9 ps
+   * - ``grt``
+     - no overflow (28.31% of the resources), 300 buffers for 382 slew misses under the
+       20% margin, 114 setup endpoints repaired, then 971 hold buffers for 894
+       endpoints; setup -94.2 ps (14 endpoints), hold +7.9 ps
+
+The worst setup path after global routing runs from the reset synchronizer's last stage
+(clock at 909 ps) through seven hold buffers on its shared output, an OR gate and a
+buffer tree of fanout 21, to the enable of ``u_bank_ctrl5.u_tx_gate.u_icg``, whose clock
+pin arrives at 528 ps: the tree puts the top's clock gates near its root and pads the
+branches below them to the registers' arrival, so an enable path loses about 380 ps of
+the cycle, and hold repair for the late registers on the same net lengthened it.
+
+The detailed route took 54 minutes on 14 threads and ended with one violation, again a
+short on M6 at the west edge of ``u_port0`` (at 5.13 um, 228.67 um, between ``VDD`` and
+``net60639``, a net into one of that partition's west-edge pins)::
+
+    violations after each pass   20,208  1,990  569  16  10  10  4 ... 4  2  2  2  1 ... 1
+
+``final`` placed 2,458,840 fillers and read, on its own extraction, setup -86.2 ps (TNS
+-969.0 ps at 39 endpoints, ``u_port6/cfg_rvalid`` to ``rsp_data[64]``) and hold -5.6 ps.
+The worst setup path leaves the partition at 1,005.8 ps (its clock pin at 609.2 ps and
+396.6 ps inside) and ends at a top register clocked at 765.0 ps: the top's registers
+still spread over 300 ps, and the early ones capture from the partitions.
+
+The project's own checks on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan_shift LEVEL=scupper_fcb``
+     - PASS: 216 chains of 93 to 240 flops, 49,818 scan flops, with the partition's final
+       netlist (468 s)
+   * - ``make clock_checks LEVEL=scupper_fcb``
+     - MISS: core_clk insertion 946.9 ps from the port (flop mean 837.5 ps), skew 309.6 ps
+       (from ``u_bank0.u_macro/clk`` at 637.2 ps to ``txd_data[236]`` at 946.9 ps); 6 of
+       17 SRAM pins outside 20 ps of their planned offset, farthest
+       ``u_bank0`` at -182.5 ps (``runs/scupper_fcb_skew_schedule.txt``); every FC clock
+       within its limits (137.4 ps, skew 6.7 ps; 109.1 ps, skew 8.0 ps)
+   * - ``make cell_checks LEVEL=scupper_fcb``
+     - MISS: hold buffers 12.94% of the cell area (15,976 buffers, against 8.63% and 9,972
+       before the shift-mode repair saw the gated registers); SLVT 0.48%; utilization 55.1%
+   * - ``make flat_timing``
+     - FAIL: func SS setup -88.4 ps (40 endpoints, ``u_port6/cfg_rvalid`` to
+       ``rsp_data[64]``); func FF hold -5.6 ps (16, ``push_data[345]`` to
+       ``cfg_wdata[25]``); shift SS hold -32.4 ps (337, ``u_ctx3.u_macro/rd_out[24]`` to
+       ``u_port3/u_ctx_engine.rdata_q[24]``, the context SRAMs' early clocks in shift
+       mode); shift FF hold -16.3 ps (8)
+
+The sign-off command on the rebuilt top: every check but DRC in one run (``signoff run
+signoff/scupper_fcb.toml --only`` all the others ``-j 6 --record --out build/sig_top_a``)
+and DRC in a run of its own (``--only drc -j 2``), side by side with the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, design, bench (32 runs), coverage, grid, placement, mutants,
+       power, lvs (22 minutes), parasitics, corners, ir
+     - pass; IR drop 0.86% on VDD and 0.81% on VSS, fed over the 28 pin shapes on M9
+   * - gatesim
+     - all 24 runs pass, the final netlist's 12 too; failed only on the pending row of
+       their earlier failure (``nothing fails under the pending row
+       scupper_fcb:gatesim:final/*: remove the row``), which was removed
+   * - equiv, rtl
+     - open: ``8 of 7749 macro inputs differ from the synthesised netlist:
+       u_bank7.u_macro/clk, u_bank6.u_macro/clk, ...``, the staging banks only; rtl leaves
+       the 5 registers of ``u_cfg_decode.malformed_count`` undecided again
+   * - crossings
+     - open: the static entry's patterns ``rxd_data[0]`` to ``[4]`` match no crossing at the
+       top; with them taken out, ``--only crossings`` passed every item and failed only on
+       the pending row, which was removed
+   * - slack
+     - open: setup -86.2 ps at func SS (39 endpoints); hold -5.6 ps at func FF (16), -5.6
+       ps at shift FF (19), -1.8 ps at shift SS (2), -1.0 ps at shift TT (1)
+   * - electrical
+     - open: 37 pins over the 320 ps slew limit at SS, 1 at TT and FF; the worst,
+       ``u_reset_sync.stage1`` D at 2.45 ns at every corner, is driven by the design's only
+       TIELO cell (``hilomap -singleton`` in synthesis, and no stage puts a tie cell beside
+       each load); the next is ``_25036_/Y`` at 389.8 ps
+
+The staging banks' SRAM clocks were the flow's fault again. ``attach_macro_clocks``
+allowed as feeds the buffers that any SRAM's own net reaches, taken over all 17 SRAMs
+together; the context and tag SRAMs hang on the ungated tree, so every buffer of it was
+allowed for the banks as well, whose RTL clock comes from ``bank_ctrl``'s ``u_bank_gate``,
+and the banks' gates were bypassed. The simulation passes, since the SRAM model takes
+its chip enable on every edge, but the netlist is not the RTL. The tree stage now leaves
+each bank on its gate, takes the gate's clock pin out of the tree instead, moves the gate
+beside the SRAM's clock pin and feeds it, like the other SRAMs, only from buffers of its
+own net (commit ``be41c2f``). Run alone on this rebuild's placed database, the tree stage
+traced every bank clock through its own gate and every context and tag SRAM clock through
+none, with the SRAM pins within 106.4 ps of their 750.4 ps target (203.2 ps with the gates
+left where the placer put them, 75.4 ps in the rebuild, whose banks had no gate). The
+gate (ICGx1) and its buffer take 245 to 280 ps there. The top has not been rebuilt with it.

@@ -59,9 +59,8 @@ reason = "the flow swaps every flop for its scan twin after synthesis and stitch
 [[crossing]]
 scheme = "static"
 from = ["u_port*.cfg_rdata[27]", "u_port*.cfg_rdata[28]", "u_port*.cfg_rdata[29]", "u_port*.cfg_rdata[30]", "u_port*.cfg_rdata[31]",
-  "u_port*.rxd_data[0]", "u_port*.rxd_data[1]", "u_port*.rxd_data[2]", "u_port*.rxd_data[3]", "u_port*.rxd_data[4]",
   "u_port*.rxd_data[43]", "u_port*.rxd_data[44]", "u_port*.rxd_data[59]", "u_port*.rxd_data[63]"]
-reason = "constant zero at every port partition: bits 31:27 of every register read, and the descriptor bits that are zero in every descriptor (the low two bits of the byte count, the top bits of its kind and status, and reserved bits); synthesis ties them inside fcb_port, whose timing view gives them no arc"
+reason = "constant zero at every port partition: bits 31:27 of every register read, and the descriptor bits that are zero in every descriptor (the top bits of its kind and status, and reserved bits); synthesis ties them inside fcb_port, whose timing view gives them no arc. The other constant outputs, rxd_data[4:0], start no crossing at the top (the crossings check of the rebuilt top found none)"
 
 [[crossing]]
 scheme = "reset"
