@@ -14,13 +14,14 @@ copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 The port partition `fcb_port` is signed off: built from an empty build folder at commit
 `51dd891`, its full run of the sign-off command ends `SIGNOFF PASS` (27 checks passed,
 the rest not applicable), and the project's own clock, cell and scan shift checks pass.
-The top level is not signed off. Its last complete layout (an earlier flow, routed with
-one short left at a partition's edge) fails equivalence, simulation, slack, slew and the
-clock targets: the SRAM clock feeds chosen after the tree put 11 of the 17 SRAM clocks
-behind clock gates, and its clock tree misses insertion and skew by far. The flow now
-feeds the SRAM clocks from ungated buffers only, repairs slew with a margin and times
-the registers behind clock gates in shift mode; the top is being rebuilt with it on the
-signed-off partition, and has not yet been routed again.
+The top level is not signed off. It was rebuilt from synthesis on the signed-off
+partition at the same commit and routed with one short left at a partition's edge. Its
+final netlist now passes simulation, power, IR drop, LVS and scan shift, but its clock
+tree misses insertion and skew by far (946.9 ps and 309.6 ps against 600 and 100),
+which leaves setup at -86.2 ps and hold at -5.6 ps and takes hold buffers to 12.94% of
+the area, and its staging-bank SRAMs are clocked past their own clock gates, which the
+equivalence check finds. The tree stage has since been changed to keep those gates
+(commit `be41c2f`, tested on the tree stage only); the top has not been rebuilt with it.
 
 ## Targets and measured results
 
@@ -29,38 +30,38 @@ reset synchronizer stage, asked for by the crossings check), is the RTL of every
 below. The `fcb_port` figures come from `make fcb_port NUM_THREADS=8` at commit `51dd891`
 from an empty build folder, with the sign-off command's full run and the project's own
 checks on it (the fourth pass of `runs/fcb_port_route.rst`). The `scupper_fcb` figures
-come from a layout built stage by stage with the flow of commit `0170d0e` on the
-partition's third pass (no clean rebuild of that commit was run), with runs of the
-command that did not end (`runs/scupper_fcb_route.rst`), and the project's own checks. Timing is at the slow
+come from `make scupper_fcb` at the same commit from an empty top build folder, on that
+partition, with a run of the command on every check but DRC and a run on DRC alone, and
+the project's own checks (`runs/scupper_fcb_route.rst`, second rebuild). Timing is at the slow
 corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% OCV
 derates, the specification's uncertainties and extracted parasitics unless a row says
 otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +101.6 ps (func SS) | -59.0 ps (func SS, 19 endpoints); -61.5 ps flat | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | +6.3 ps (func and shift FF) | -14.3 ps (func FF, 121 endpoints), -9.1 ps (shift FF, 89); -18.8 ps flat | `signoff run` slack |
-| routing | no violation, no open or short | 0 router violations | 1 router violation (an M6 short at the west edge of `u_port0`) | `signoff run` routing |
+| setup, every mode and corner | slack >= 0 | +101.6 ps (func SS) | -86.2 ps (func SS, 39 endpoints); -88.4 ps flat | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +6.3 ps (func and shift FF) | -5.6 ps (func FF, 16 endpoints; shift FF, 19); flat -5.6 ps func FF, -32.4 ps shift SS | `signoff run` slack |
+| routing | no violation, no open or short | 0 router violations | 1 router violation (an M6 short at the west edge of `u_port0`); the command's routing check had not reported | `signoff run` routing |
 | DRC / LVS | kit deck clean beyond stock classes | clean / clean | DRC not reported; LVS clean | `signoff run` drc, lvs |
-| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 192 pins over 320 ps at SS, worst 425.7 ps | `signoff run` electrical |
-| static IR drop | 1% partition, 2% top | 0.22% | not reported: the power check ended in error on the gated SRAM clocks | `signoff run` ir |
-| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,421 routed | 30,323 own at synthesis, 57,733 routed | synthesis, `signoff run` placement |
-| utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 54.7% routed | floorplan, `make cell_checks` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 37 pins over 320 ps at SS: a single tie cell's 2.45 ns, the rest up to 389.8 ps | `signoff run` electrical |
+| static IR drop | 1% partition, 2% top | 0.22% | 0.86% (VDD), 0.81% (VSS) | `signoff run` ir |
+| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,421 routed | 30,323 own at synthesis, 65,220 routed | synthesis, `signoff run` placement |
+| utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.1% routed | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 294.6 ps from its pin (mean 266.3 ps) | 986.6 ps (flop mean 831.7 ps) | `make clock_checks` |
-| FC clock insertion | <= 350 ps | 135.8 / 107.2 ps from the pins | 137.8 / 108.5 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 42.4 ps | 318.8 ps | `make clock_checks` |
-| FC clock skew | <= 80 ps | 6.7 / 8.0 ps | - | `make clock_checks` |
-| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 5 of 17 SRAM pins outside 20 ps of the planned -100 ps, farthest -155.1 ps | `make clock_checks` |
-| hold buffers | < 8% / < 10% of cell area | 4.30% (2,785) | 8.63% (9,972) | `make cell_checks` |
-| SLVT share | <= 28% of cells | 0.03% | 0.52% | `make cell_checks` |
+| core_clk insertion | <= 600 ps from the corner | 294.6 ps from its pin (mean 266.3 ps) | 946.9 ps (flop mean 837.5 ps) | `make clock_checks` |
+| FC clock insertion | <= 350 ps | 135.8 / 107.2 ps from the pins | 137.4 / 109.1 ps from the ports | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 42.4 ps | 309.6 ps | `make clock_checks` |
+| FC clock skew | <= 80 ps | 6.7 / 8.0 ps | 6.7 / 8.0 ps | `make clock_checks` |
+| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 6 of 17 SRAM pins outside 20 ps of the planned -100 ps, farthest -182.5 ps | `make clock_checks` |
+| hold buffers | < 8% / < 10% of cell area | 4.30% (2,785) | 12.94% (15,976) | `make cell_checks` |
+| SLVT share | <= 28% of cells | 0.03% | 0.48% | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 26 / 18 | 28 / 17 | `signoff run` mutants |
-| power, workload at TT | - | 9.23 mW | not reported: the workload fails on the gated SRAM clocks | `signoff run` power |
-| flat timing, both modes, SS and FF | slack >= 0 | - | setup -61.5 ps (SS), hold -18.8 ps (FF), shift hold -10.9 ps | `make flat_timing` |
+| power, workload at TT | - | 9.23 mW | passed; the figure is in the run's report, not written when this commit was made | `signoff run` power |
+| flat timing, both modes, SS and FF | slack >= 0 | - | setup -88.4 ps (SS), hold -5.6 ps (FF), shift hold -32.4 ps (SS), -16.3 ps (FF) | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
 um (7,786 um2), eight of them 62,287 um2; the 17 macros take 31,349 um2 (eight 33.25 x
@@ -85,39 +86,39 @@ Closed:
   modes at both corners, a clean detailed route, a shift-mode hold ECO on the routed
   database, fill, and `SIGNOFF PASS` from the command's full run; its own clock, cell
   and scan shift checks pass.
-- The top from synthesis to GDS on the partition's abstract: its clock trunk and tree,
-  chains ordered by clock arrival, a scan_clk trunk, repair in both modes, a global
-  route without overflow and a detailed route with one violation left. The scan shift
-  simulation passes through all 216 chains of both final netlists, and flat timing has
-  run on both levels' routed netlists.
+- The top from synthesis to GDS on the signed-off partition's abstract and views, from
+  an empty top build folder: its clock trunk and tree, chains ordered by clock arrival,
+  a scan_clk trunk, repair in both modes, a global route without overflow and a
+  detailed route with one violation left. Its final netlist passes the bench (the
+  command's gatesim, all 24 runs), power, IR drop, LVS, crossings, structure, sdc,
+  constrained, exceptions and macros, and the scan shift simulation passes through all
+  216 chains of both final netlists.
 - The project's own checks, each seen to fail on a bad input: the scan shift
   simulation, clock insertion, skew and schedule, hold-buffer and SLVT shares, flat
   timing and the floorplan and scan check.
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure):
-- The top's equivalence and the final netlist's simulation fail: the SRAM clock feeds,
-  chosen after the tree among buffers within 150 um, put 11 SRAM clocks behind clock
-  gates. The flow is fixed, and the top must be rebuilt from its tree.
-- The top's clock tree misses its targets after routing: 986.6 ps of insertion against
-  600 ps, 318.8 ps of skew against 100 ps, 5 of 17 SRAM pins outside 20 ps of their
-  offset. Flat timing fails across the partition pins (setup -61.5 ps, hold -18.8 ps
-  functional, -10.9 ps shift), where the partitions' registers arrive 809 to 886 ps after
-  the corner and the top's own from 668 to 987 ps.
-- The top's detailed route ends with one short on M6 at the west edge of `u_port0`.
-- No run of the sign-off command on the top has ended. On the last top layout, lock,
-  size, design, bench, coverage, mutants, grid, placement, parasitics, corners, LVS
-  and structure (once the unread inbound byte enables were listed under `[[allow]]`)
-  passed. Equiv and rtl failed on the 11 gated SRAM clocks, gatesim on all 24 runs (the
-  synthesised netlist's 12 from a bench fault since mended, the final netlist's 12 from
-  the SRAM clocks), power and IR in error on the same fault, slack as in the table,
-  electrical on 192 pins over the 320 ps slew limit at SS (worst 425.7 ps), and
-  crossings on the 14 outputs that are constant inside every partition (now listed as a
-  static crossing). Routing, clocks, sdc, constrained, exceptions, macros, DRC, the
-  level check, goals, faults and record never reported: the machine of that run was
-  shut down.
-- The top's rebuild with the current flow (ungated SRAM clock feeds, slew margin,
-  shift-mode timing of gated registers) on the signed-off partition has not been routed
-  yet.
+- The top's clock tree misses its targets after routing: 946.9 ps of insertion against
+  600 ps, 309.6 ps of skew against 100 ps, 6 of 17 SRAM pins outside 20 ps of their
+  offset, 1,508 clock pins over the 60 ps clock slew limit at TT and port registers up to
+  113.5 ps off the mean (the command's clocks check). The top's clock gates sit near the
+  root of its tree (about 530 ps against 900 ps at the registers), so enable paths lose
+  about 380 ps of the cycle. The spread drives the setup miss (-86.2 ps, partition
+  outputs into early top registers), the hold misses (-5.6 ps; flat, -32.4 ps in shift
+  mode from the context SRAMs' early clocks) and the hold buffers (12.94% against 10%).
+- The top's equivalence and rtl checks fail on the eight staging banks' SRAM clocks,
+  which the tree stage fed past their own clock gates. The stage now keeps the gates
+  (commit `be41c2f`, tested on the tree stage alone); the top must be rebuilt from its
+  tree. rtl also leaves 5 registers of `u_cfg_decode.malformed_count` undecided.
+- 37 pins over the 320 ps slew limit at SS; the worst (2.45 ns) is a synchronizer input
+  driven by the design's only TIELO cell, since synthesis maps each constant to one tie
+  cell and no stage places a tie beside each load.
+- The top's detailed route ends with one short on M6 at the west edge of `u_port0`, as
+  in the route before it.
+- The top's routing, level, goals, faults and record checks and its DRC run had not
+  ended when this commit was made; no run of the command on the top has ended with a
+  verdict. Coverage and mutants passed in this run; the top's figures for them in the
+  table are from the earlier run on the same RTL.
 
 ## Building and testing
 
