@@ -201,3 +201,24 @@ partition pins, where the top reads the partition's timing views: the partitions
 registers arrive 809 to 886 ps after the corner, against a top tree balanced to 268.2 ps
 behind each partition pin, and the top's registers that feed them spread from 668 to
 987 ps (``make clock_checks``).
+
+Rebuilt top on the signed-off partition
+---------------------------------------
+
+``make flat_timing NUM_THREADS=2`` on the final netlists and SPEF of the partition's
+fourth pass (``fcb_port_route.rst``) and the top's second rebuild
+(``scupper_fcb_route.rst``), both from commit ``51dd891``, ran beside the top's sign-off
+run and failed on negative slack::
+
+    func slow: result: func slow, setup WNS -88.4 ps, hold WNS 1.3 ps, 464 s
+    func fast: result: func fast, setup WNS 267.6 ps, hold WNS -5.6 ps, 485 s
+    shift slow: result: shift slow, setup WNS 331.2 ps, hold WNS -32.4 ps, 345 s
+    shift fast: result: shift fast, setup WNS 657.3 ps, hold WNS -16.3 ps, 349 s
+
+Setup fails on 40 endpoints, partition outputs (``cfg_rvalid``, ``tag_req``) into the
+top's early registers; functional hold at FF on 16 top endpoints (``push_data[345]`` to
+``cfg_wdata[25]``). In shift mode at SS, 337 endpoints miss hold, reads of the context
+SRAMs into the partitions' ``u_ctx_engine.rdata_q`` registers (-32.4 ps, ``u_ctx3`` into
+port 3), whose SRAMs are clocked ahead of the registers by the plan. The sign-off command,
+which times the partitions by their views, reads -1.8 ps at most in shift mode at SS; the
+difference was not traced.
