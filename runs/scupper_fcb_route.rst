@@ -444,3 +444,17 @@ traced every bank clock through its own gate and every context and tag SRAM cloc
 none, with the SRAM pins within 106.4 ps of their 750.4 ps target (203.2 ps with the gates
 left where the placer put them, 75.4 ps in the rebuild, whose banks had no gate). The
 gate (ICGx1) and its buffer take 245 to 280 ps there. The top has not been rebuilt with it.
+
+The run of every check but DRC took 96 minutes and ended::
+
+    SIGNOFF FAIL scupper_fcb (not signed off): 20 passed; failed: gatesim, routing, clocks; open: equiv, rtl, crossings, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+with sdc, constrained, exceptions, macros, levels and goals passing, the routing check
+failing on the one short (``fail rules/Short/M6: 1 ... inst:u_port0 and net60639 at 5.238
+235.344 um``), and the clocks check failing on the tree: 1,508 of 11,237 clock pins over
+the 60 ps slew limit at TT (worst 164.4 ps at ``txd_data[370]``), and port registers off
+the core_clk mean by up to 113.5 ps at SS (``u_bank_ctrl3.credit_owed[0]``). Power on
+the workload at TT is 225.9 mW; coverage 97.84% of lines and 96.46% of branches; mutants
+28 of 30 and 17 of 20. Its figures are recorded in ``runs/signoff.csv``, and the worst
+path of each check, mode and corner in ``runs/scupper_fcb_slack.txt``. The DRC run had
+not ended when these records were written.

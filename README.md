@@ -41,7 +41,7 @@ otherwise. `runs/runs.rst` lists every run.
 |---|---|---|---|---|
 | setup, every mode and corner | slack >= 0 | +101.6 ps (func SS) | -86.2 ps (func SS, 39 endpoints); -88.4 ps flat | `signoff run` slack |
 | hold, every mode and corner | slack >= 0 | +6.3 ps (func and shift FF) | -5.6 ps (func FF, 16 endpoints; shift FF, 19); flat -5.6 ps func FF, -32.4 ps shift SS | `signoff run` slack |
-| routing | no violation, no open or short | 0 router violations | 1 router violation (an M6 short at the west edge of `u_port0`); the command's routing check had not reported | `signoff run` routing |
+| routing | no violation, no open or short | 0 router violations | 1 router violation: an M6 short at the west edge of `u_port0` (the command's routing check) | `signoff run` routing |
 | DRC / LVS | kit deck clean beyond stock classes | clean / clean | DRC not reported; LVS clean | `signoff run` drc, lvs |
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 37 pins over 320 ps at SS: a single tie cell's 2.45 ns, the rest up to 389.8 ps | `signoff run` electrical |
 | static IR drop | 1% partition, 2% top | 0.22% | 0.86% (VDD), 0.81% (VSS) | `signoff run` ir |
@@ -60,7 +60,7 @@ otherwise. `runs/runs.rst` lists every run.
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 26 / 18 | 28 / 17 | `signoff run` mutants |
-| power, workload at TT | - | 9.23 mW | passed; the figure is in the run's report, not written when this commit was made | `signoff run` power |
+| power, workload at TT | - | 9.23 mW | 225.9 mW | `signoff run` power |
 | flat timing, both modes, SS and FF | slack >= 0 | - | setup -88.4 ps (SS), hold -5.6 ps (FF), shift hold -32.4 ps (SS), -16.3 ps (FF) | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
@@ -115,10 +115,11 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   cell and no stage places a tie beside each load.
 - The top's detailed route ends with one short on M6 at the west edge of `u_port0`, as
   in the route before it.
-- The top's routing, level, goals, faults and record checks and its DRC run had not
-  ended when this commit was made; no run of the command on the top has ended with a
-  verdict. Coverage and mutants passed in this run; the top's figures for them in the
-  table are from the earlier run on the same RTL.
+- The command's run of every check but DRC on the rebuilt top ended `SIGNOFF FAIL`:
+  20 passed (the level check among them); failed routing (the short) and clocks, and
+  gatesim and crossings only on pending rows that have since been removed; open equiv,
+  rtl, slack and electrical. Its run of DRC alone had not ended when this commit was
+  made.
 
 ## Building and testing
 
