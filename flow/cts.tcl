@@ -1,5 +1,5 @@
 source flow/common/open.tcl
-source flow/common/clock_trunk.tcl
+source flow/common/clock_mux.tcl
 source flow/common/scan.tcl
 
 open_stage $out/3_place_dp.odb slow
@@ -18,17 +18,9 @@ foreach clock [all_clocks] {
 }
 upsize_clock_muxes $clock_ports
 if {[info exists partition]} {
-  # the top's tree below its clock mux, then the designed core_clk trunk to the mux and the partitions
-  set detached [detach_macro_clocks $synth_macros]
-  prepare_core_trunk $partition
-  clock_tree_synthesis {*}$tree_options
-  build_core_trunk $partition $trunk_buffer $trunk_step
-  set_propagated_clock [all_clocks]
-  pad_early_leaves $delay_buffer $leaf_window
-  balance_partition_taps $partition $partition_clock_latency $delay_buffer
-  estimate_parasitics -placement
-  attach_macro_clocks $detached $macro_clock_offset $macro_clock_buffer
-  order_chains_by_clock
+  # the top's own steps (flow/common/top.tcl): tie cells, its tree, the trunk, the SRAM clock offsets
+  source flow/common/top.tcl
+  build_top_tree $tree_options
 } else {
   clock_tree_synthesis {*}$tree_options
 }

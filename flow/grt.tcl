@@ -9,6 +9,10 @@ set_dont_use $dont_use
 
 # global route
 set_level_routing_layers
+if {[info exists partition]} {
+  source flow/common/top.tcl
+  block_partition_edges $partition $partition_edge_strip
+}
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 tee -quiet -variable log [list global_route -congestion_iterations $route_iterations -allow_congestion \
   -congestion_report_file $out/reports/5_1_grt_congestion.rpt -verbose]

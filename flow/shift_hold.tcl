@@ -11,7 +11,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 if {[info exists partition]} {
-  source flow/common/clock_trunk.tcl
+  source flow/common/top.tcl
   build_scan_trunk $partition $trunk_buffer $trunk_step
   set_propagated_clock [all_clocks]
   balance_partition_taps $partition $partition_clock_latency $delay_buffer scan_trunk scan_clk

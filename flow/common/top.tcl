@@ -1,3 +1,49 @@
+# The top level's own steps, sourced by the tree stage, the shift-mode stage and global routing at the top.
+
+# The tree stage at the top. Synthesis maps each constant to one tie cell for the whole level, and the top's
+# TIELO drove 57 loads across the die (the reset synchronizer's first stage D at a 2.45 ns slew on the routed
+# top, runs/scupper_fcb_route.rst): each load gets a tie cell of its own beside it first. Then the tree below
+# the top's clock mux, the designed core_clk trunk to the mux and the partitions, the delay buffers that
+# balance them, and the SRAM clocks at their offset.
+proc build_top_tree {tree_options} {
+  global synth_macros partition trunk_buffer trunk_step delay_buffer leaf_window partition_clock_latency \
+    macro_clock_offset macro_clock_buffer macro_clock_gate
+  foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 1.0 $tie
+  }
+  set detached [detach_macro_clocks $synth_macros]
+  prepare_core_trunk $partition
+  clock_tree_synthesis {*}$tree_options
+  build_core_trunk $partition $trunk_buffer $trunk_step
+  set_propagated_clock [all_clocks]
+  pad_early_leaves $delay_buffer $leaf_window
+  balance_partition_taps $partition $partition_clock_latency $delay_buffer
+  estimate_parasitics -placement
+  attach_macro_clocks $detached $macro_clock_offset $macro_clock_buffer $macro_clock_gate
+  order_chains_by_clock
+}
+
+# Global routing at the top. A signal wire into a partition's west-edge M6 pin was taken up to M7 and
+# back down over the partition's edge, and the M6 end of that via shorted the partition's M6 obstruction
+# (u_port0 in both routes of the rebuilt top, runs/scupper_fcb_route.rst). M7 is kept clear of a strip
+# along the west and east edges of each partition, where its M6 pins are, so that they are reached on M6
+# from the channel.
+proc block_partition_edges {partition width} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M7]
+  set strip [dbu $width]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    set box [$inst getBBox]
+    foreach {x0 x1} [list [$box xMin] [expr {[$box xMin] + $strip}] [expr {[$box xMax] - $strip}] [$box xMax]] {
+      odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+      incr count
+    }
+  }
+  puts "route: $count M7 strips of $width um along the partitions' pin edges"
+}
+
 # The top's core_clk trunk: from the port at the southwest corner north to the channel between the macro
 # row and the partition row, east to the middle of the row, then a binary tree of equal branches to one tap
 # for each column, at the partition's clock pin. Every column sits at the same depth and wire length, so the
@@ -46,20 +92,6 @@ proc trunk_branch {name master net from columns y step} {
   return [concat \
     [trunk_branch ${name}0 $master $output [list $center $y] [lrange $columns 0 [expr {$half - 1}]] $y $step] \
     [trunk_branch ${name}1 $master $output [list $center $y] [lrange $columns $half end] $y $step]]
-}
-
-# the only cell other than a partition that the net drives: its input pin and its output net
-proc clock_mux_on {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [$iterm isOutputSignal]} continue
-    foreach pin [$inst getITerms] {
-      if {[$pin isOutputSignal]} {
-        return [list $inst $iterm [$pin getNet]]
-      }
-    }
-  }
-  error "no clock mux on [$net getName]"
 }
 
 # the columns at the partitions' clock pins west to east, the lane between the macros and the partition row,
@@ -225,23 +257,6 @@ proc detach_macro_clocks {masters} {
   return $detached
 }
 
-# The clock muxes map to the weakest AND-OR cell, which drove the root of the tree with a 150 ps slew.
-# Each one takes the next drive strength of its cell, with the same function and pins.
-proc upsize_clock_muxes {ports} {
-  set block [ord::get_db_block]
-  foreach name $ports {
-    if {[catch {clock_mux_on [[$block findBTerm $name] getNet]} found]} continue
-    set mux [lindex $found 0]
-    set master [$mux getMaster]
-    if {![regsub {x1(_ASAP7_75t_)[A-Z]+$} [$master getName] {x2\1L} stronger]} continue
-    set found [[ord::get_db] findMaster $stronger]
-    if {$found ne "NULL"} {
-      $mux swapMaster $found
-      puts "clock: [$mux getName] on $name from [$master getName] to $stronger"
-    }
-  }
-}
-
 # mean late arrival of the level's own registers
 proc register_mean_arrival {} {
   set sum 0.0
@@ -285,7 +300,8 @@ proc ungated_buffers {nets} {
 # (runs/scupper_fcb_route.rst). The feed's arrival, the wire to the buffer at 0.5 ps a micron and the buffer
 # (with the gate, where there is one) are predicted; after each pass the arrivals at the SRAM pins are
 # measured, the share is taken from the measurement, and the feed is chosen again.
-proc attach_macro_clocks {detached offset buffer} {
+proc attach_macro_clocks {detached offset buffer gate_master} {
+  global delay_buffer
   set block [ord::get_db_block]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
   set target [expr {[register_mean_arrival] - $offset}]
@@ -300,6 +316,9 @@ proc attach_macro_clocks {detached offset buffer} {
       set gate [$iterm getInst]
       $gate setLocation [expr {[$sram_pin xMin] - round(4.0 * $scale)}] [$sram_pin yMin]
       $gate setPlacementStatus PLACED
+      # the gate drives the SRAM's clock pin alone, in place of a tree buffer; ICGx1 and the buffer ahead
+      # of it took 245 to 280 ps, and left the staging banks up to 106 ps off their offset (be41c2f's tree)
+      $gate swapMaster [[ord::get_db] findMaster $gate_master]
     }
     set pin [$iterm getBBox]
     set x [expr {[$pin xMin] - round(3.0 * $scale)}]
@@ -320,6 +339,7 @@ proc attach_macro_clocks {detached offset buffer} {
     incr index
   }
 
+  set kept [dict create]
   for {set pass 0} {$pass < 4} {incr pass} {
     set candidates {}
     foreach inst [$block getInsts] {
@@ -337,7 +357,9 @@ proc attach_macro_clocks {detached offset buffer} {
         if {![dict exists $allowed $name]} continue
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / $scale}]
         if {$distance > 150.0} continue
-        set cost [expr {abs($arrival + 0.5 * $distance + $share - $target)}]
+        # a feed that would come late costs three times as much, since an early one can be padded
+        set error [expr {$arrival + 0.5 * $distance + $share - $target}]
+        set cost [expr {$error > 5.0 ? 3.0 * $error : abs($error)}]
         if {$best eq "" || $cost < $best_cost} {
           set best $net
           set best_cost $cost
@@ -368,13 +390,75 @@ proc attach_macro_clocks {detached offset buffer} {
       set from [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
       set to [get_property [get_pins [[$measured getInst] getName]/[[$measured getMTerm] getName]] arrival_max_rise]
       set worst [expr {max($worst, abs($to - $target))}]
-      if {$pass == 3} {
-        puts [format "clock: %s at %.1f ps from %s at %.1f ps" [[$measured getInst] getName] $to [[$driver getInst] getName] $from]
-      }
       lappend feeds [list $inst $measured [expr {$to - $from - 0.5 * (abs($bx - $x) + abs($by - $y)) / $scale}] $allowed]
+      # the best feed of all passes: late by the least, or early, which delay buffers mend
+      set miss [expr {$to > $target ? $to - $target : 0.2 * ($target - $to)}]
+      if {![dict exists $kept $inst] || $miss < [lindex [dict get $kept $inst] 1]} {
+        dict set kept $inst [list [[$inst findITerm A] getNet] $miss]
+      }
     }
     puts [format "clock: SRAM clock pass %d, worst error %.1f ps against %.1f ps" $pass $worst $target]
   }
+  dict for {inst item} $kept {
+    set input [$inst findITerm A]
+    if {[$input getNet] ne [lindex $item 0]} {
+      $input disconnect
+      $input connect [lindex $item 0]
+    }
+  }
+  estimate_parasitics -placement
+
+  # The feeds' arrivals come in steps of the tree's buffers, so a pin still early by more than 10 ps gets
+  # delay buffers ahead of its own buffer, in two passes: the first counts 25 ps a buffer, which no pin
+  # overshoots, and the second takes each pin's own step, measured in the first.
+  set added 0
+  set steps [dict create]
+  foreach pass {0 1} {
+    # every pin is measured before any is changed, since a new net has no parasitics until the next estimate
+    set before [dict create]
+    foreach feed $feeds {
+      lassign $feed inst measured
+      set pin [get_pins [[$measured getInst] getName]/[[$measured getMTerm] getName]]
+      set to [get_property $pin arrival_max_rise]
+      set step [expr {[dict exists $steps $inst] ? [dict get $steps $inst] : 25.0}]
+      set count [expr {$pass == 0 ? int(($target - $to) / $step) : int(($target - $to) / $step + 0.5)}]
+      if {$target - $to < 10.0 || $count < 1} continue
+      dict set before $inst [list $pin $to $count]
+    }
+    dict for {inst item} $before {
+      lassign $item pin to count
+      set input [$inst findITerm A]
+      set feed_net [$input getNet]
+      $input disconnect
+      for {set index 0} {$index < $count} {incr index} {
+        set name clock_sram_delay$added
+        set output [odb::dbNet_create $block ${name}_y]
+        $output setSigType CLOCK
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+        $delay setLocation {*}[$inst getOrigin]
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect $feed_net
+        [$delay findITerm Y] connect $output
+        set feed_net $output
+        incr added
+      }
+      $input connect $feed_net
+    }
+    estimate_parasitics -placement
+    dict for {inst item} $before {
+      lassign $item pin to count
+      dict set steps $inst [expr {max(5.0, ([get_property $pin arrival_max_rise] - $to) / $count)}]
+      puts [format "clock: %s %d delay buffers from %.1f to %.1f ps" [get_full_name $pin] $count $to [get_property $pin arrival_max_rise]]
+    }
+  }
+  set worst 0.0
+  foreach feed $feeds {
+    lassign $feed inst measured
+    set to [get_property [get_pins [[$measured getInst] getName]/[[$measured getMTerm] getName]] arrival_max_rise]
+    set worst [expr {max($worst, abs($to - $target))}]
+    puts [format "clock: %s at %.1f ps, %+.1f ps off the offset" [[$measured getInst] getName] $to [expr {$to - $target}]]
+  }
+  puts [format "clock: %d SRAM delay buffers, worst error %.1f ps against %.1f ps" $added $worst $target]
 }
 
 # The tree builder leaves some leaves of the top's tree well ahead of the rest (the inbound channels' gated
