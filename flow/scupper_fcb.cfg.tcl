@@ -69,8 +69,8 @@ set scan_chain_limit 250
 # clock tree, LVT buffers as the flops' flavour
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 50
+set clock_cluster_size 16
+set clock_cluster_diameter 40
 set hold_margin 8
 set scan_input_hold_margin 60
 # The routed database's last misses, repaired on its extracted parasitics by mode (flow/common/eco.tcl). The

@@ -7,7 +7,7 @@
 # balance them, and the SRAM clocks at their offset.
 proc build_top_tree {tree_options} {
   global synth_macros partition trunk_buffer trunk_step delay_buffer leaf_window partition_clock_latency \
-    macro_clock_offset macro_clock_buffer macro_clock_gate
+    macro_clock_offset macro_clock_buffer macro_clock_gate clock_buffers
   foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
     repair_tie_fanout -separation 1.0 $tie
   }
@@ -16,7 +16,7 @@ proc build_top_tree {tree_options} {
   clock_tree_synthesis {*}$tree_options
   build_core_trunk $partition $trunk_buffer $trunk_step
   set_propagated_clock [all_clocks]
-  pad_early_leaves $delay_buffer $leaf_window
+  pad_early_leaves $delay_buffer $leaf_window $clock_buffers
   balance_partition_taps $partition $partition_clock_latency $delay_buffer
   estimate_parasitics -placement
   attach_macro_clocks $detached $macro_clock_offset $macro_clock_buffer $macro_clock_gate
@@ -293,7 +293,7 @@ proc ungated_buffers {nets} {
 }
 
 # Each SRAM clock pin (or its own clock gate's clock pin) gets a buffer of its own beside it, fed from a buffer
-# of the top's tree within 150 um whose arrival gives the planned offset at the SRAM before the registers'
+# of the top's tree within 300 um whose arrival gives the planned offset at the SRAM before the registers'
 # mean. Only buffers that the pin's own net before the tree reaches through buffers alone may feed it, each
 # pin its own: a feed behind another gate had gated 11 SRAM clocks, and feeds taken from the ungated tree for
 # every SRAM had bypassed the staging banks' own gates, which the sign-off equivalence check found both times
@@ -356,7 +356,7 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
         lassign $candidate name net arrival bx by
         if {![dict exists $allowed $name]} continue
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / $scale}]
-        if {$distance > 150.0} continue
+        if {$distance > 300.0} continue
         # a feed that would come late costs three times as much, since an early one can be padded
         set error [expr {$arrival + 0.5 * $distance + $share - $target}]
         set cost [expr {$error > 5.0 ? 3.0 * $error : abs($error)}]
@@ -366,7 +366,7 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
         }
       }
       if {$best eq ""} {
-        error "clock: no tree buffer of its own clock within 150 um of [$inst getName] for [[$measured getInst] getName]"
+        error "clock: no tree buffer of its own clock within 300 um of [$inst getName] for [[$measured getInst] getName]"
       }
       set input [$inst findITerm A]
       if {[$input getNet] ne $best} {
@@ -467,7 +467,7 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
 # passes. Where the leaf's driver drives only registers, the buffers go ahead of its input; where it also
 # drives further clock buffers or gates, the early registers move to a chain of their own, since a buffer
 # ahead of that driver would delay every leaf below it as well.
-proc pad_early_leaves {buffer window} {
+proc pad_early_leaves {buffer window last_buffers} {
   set block [ord::get_db_block]
   set added 0
   for {set pass 0} {$pass < 2} {incr pass} {
@@ -520,7 +520,12 @@ proc pad_early_leaves {buffer window} {
         set name clock_pad$added
         set output [odb::dbNet_create $block ${name}_y]
         $output setSigType CLOCK
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+        # the last buffer of a chain that drives registers split from their driver is a clock buffer (the
+        # second size for more than eight): BUFx2 there drove its registers with up to 100 ps of slew at TT,
+        # against 60
+        set master [expr {$only_registers || $index < $count - 1 ? $buffer : \
+          ([llength $sinks] > 8 ? [lindex $last_buffers 1] : [lindex $last_buffers 0])}]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         $inst setLocation {*}$location
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $feed
