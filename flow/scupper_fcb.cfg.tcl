@@ -69,8 +69,8 @@ set scan_chain_limit 250
 # clock tree, LVT buffers as the flops' flavour
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_cluster_size 16
-set clock_cluster_diameter 40
+set clock_cluster_size 20
+set clock_cluster_diameter 50
 set hold_margin 8
 set scan_input_hold_margin 60
 # The routed database's last misses, repaired on its extracted parasitics by mode (flow/common/eco.tcl). The
@@ -90,8 +90,6 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 80.0
 set macro_clock_offset 100.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-# the staging banks' own clock gates, each beside its SRAM's clock pin
-set macro_clock_gate ICGx3_ASAP7_75t_L
 # the partition's mean register latency behind its clock pin, from its own clock check
 set partition_clock_latency 268.2
 set delay_buffer BUFx2_ASAP7_75t_L
@@ -104,7 +102,5 @@ set leaf_window 25.0
 # M7, 35 ps later with the same spread (runs/scupper_fcb_route.rst).
 set clock_layers M5-M7
 set route_adjustment 0.25
-# M7 kept clear along the partitions' west and east edges, where their M6 pins are
-set partition_edge_strip 0.5
 # eight congestion passes left seven gcells one track over in the band under the partition row
 set route_iterations 20

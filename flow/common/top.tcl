@@ -1,5 +1,17 @@
 # The top level's own steps, sourced by the tree stage, the shift-mode stage and global routing at the top.
 
+# Settings of these steps. They stand here rather than in the level's configuration, which every stage reads,
+# so that a change to them reruns the stages from the tree on, not the whole level.
+# Leaf clusters of the top's own tree, smaller than the level's default of 20 within 50 um: with it, 665 clock
+# pins were over the 60 ps slew limit at TT at the tree stage, 74 with these and the clock buffers that end
+# the split leaves' delay chains.
+set top_cluster_size 16
+set top_cluster_diameter 40
+# the staging banks' own clock gates, each beside its SRAM's clock pin
+set macro_clock_gate ICGx3_ASAP7_75t_L
+# M7 kept clear along the partitions' west and east edges, where their M6 pins are
+set partition_edge_strip 0.5
+
 # The tree stage at the top. Synthesis maps each constant to one tie cell for the whole level, and the top's
 # TIELO drove 57 loads across the die (the reset synchronizer's first stage D at a 2.45 ns slew on the routed
 # top, runs/scupper_fcb_route.rst): each load gets a tie cell of its own beside it first. Then the tree below
@@ -8,6 +20,11 @@
 proc build_top_tree {tree_options} {
   global synth_macros partition trunk_buffer trunk_step delay_buffer leaf_window partition_clock_latency \
     macro_clock_offset macro_clock_buffer macro_clock_gate clock_buffers
+  global top_cluster_size top_cluster_diameter
+  set at [lsearch $tree_options -sink_clustering_size]
+  lset tree_options [expr {$at + 1}] $top_cluster_size
+  set at [lsearch $tree_options -sink_clustering_max_diameter]
+  lset tree_options [expr {$at + 1}] $top_cluster_diameter
   foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
     repair_tie_fanout -separation 1.0 $tie
   }
