@@ -456,5 +456,14 @@ the 60 ps slew limit at TT (worst 164.4 ps at ``txd_data[370]``), and port regis
 the core_clk mean by up to 113.5 ps at SS (``u_bank_ctrl3.credit_owed[0]``). Power on
 the workload at TT is 225.9 mW; coverage 97.84% of lines and 96.46% of branches; mutants
 28 of 30 and 17 of 20. Its figures are recorded in ``runs/signoff.csv``, and the worst
-path of each check, mode and corner in ``runs/scupper_fcb_slack.txt``. The DRC run had
-not ended when these records were written.
+path of each check, mode and corner in ``runs/scupper_fcb_slack.txt``.
+
+The DRC run of that layout did not end in its session. It was run again on a copy of the
+same final database and GDS (``--only drc -j 4``, 73 minutes) and passed::
+
+    PASS  drc          3 of 3 items passed, 4384 s
+            note: the deck ran on 391 of the die's 1952 windows; --seed draws others
+            note: 154496 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The deck ran on a fifth of the die's windows, as the command draws them; the rest were
+not checked. With it, every check of the command has run once on the rebuilt top.

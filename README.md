@@ -42,7 +42,7 @@ otherwise. `runs/runs.rst` lists every run.
 | setup, every mode and corner | slack >= 0 | +101.6 ps (func SS) | -86.2 ps (func SS, 39 endpoints); -88.4 ps flat | `signoff run` slack |
 | hold, every mode and corner | slack >= 0 | +6.3 ps (func and shift FF) | -5.6 ps (func FF, 16 endpoints; shift FF, 19); flat -5.6 ps func FF, -32.4 ps shift SS | `signoff run` slack |
 | routing | no violation, no open or short | 0 router violations | 1 router violation: an M6 short at the west edge of `u_port0` (the command's routing check) | `signoff run` routing |
-| DRC / LVS | kit deck clean beyond stock classes | clean / clean | DRC not reported; LVS clean | `signoff run` drc, lvs |
+| DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean on the 391 of 1,952 windows that the command drew / clean | `signoff run` drc, lvs |
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 37 pins over 320 ps at SS: a single tie cell's 2.45 ns, the rest up to 389.8 ps | `signoff run` electrical |
 | static IR drop | 1% partition, 2% top | 0.22% | 0.86% (VDD), 0.81% (VSS) | `signoff run` ir |
 | cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,421 routed | 30,323 own at synthesis, 65,220 routed | synthesis, `signoff run` placement |
@@ -118,8 +118,8 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
 - The command's run of every check but DRC on the rebuilt top ended `SIGNOFF FAIL`:
   20 passed (the level check among them); failed routing (the short) and clocks, and
   gatesim and crossings only on pending rows that have since been removed; open equiv,
-  rtl, slack and electrical. Its run of DRC alone had not ended when this commit was
-  made.
+  rtl, slack and electrical. Its run of DRC alone passed, on the 391 of the die's 1,952
+  windows that the command drew.
 
 ## Building and testing
 
