@@ -507,3 +507,40 @@ the first) ended::
     SIGNOFF PASS fcb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 ``runs/fcb_port_signoff.txt`` holds its check lines.
+
+Fifth pass: the flow's later tree stage
+---------------------------------------
+
+The top's own tree steps later moved out of the file that both levels' tree stages read
+(``flow/common/top.tcl`` and ``flow/common/clock_mux.tcl``, commit ``09fcd16``), which made
+the partition's tree stage stale. The partition was built again from its placed database
+with those files (``make fcb_port NUM_THREADS=8`` in a separate build folder), and the
+command's full run was repeated on that layout (``-j 4``, 22 minutes).
+
+The tree stage's database came out byte for byte the same as the fourth pass's. The next
+stage's did not: detailed placement's mirroring turned 12,795 cells against 12,794, with
+the same timing reports, and every later stage differs from there on. The abstract is
+the same file, and the timing views differ by fractions of a picosecond to a few
+picoseconds. That step did not repeat itself exactly, at the same eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass (``51dd891``)
+     - fifth pass (``09fcd16``)
+   * - verdict
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 26 passed (``record`` not applicable)
+   * - setup, func SS / TT / FF (ps)
+     - +101.6 / +225.6 / +274.3
+     - +107.3 / +245.3 / +287.7
+   * - hold, func and shift FF (ps)
+     - +6.3
+     - +4.5
+   * - cell area (um2)
+     - 4,716.4
+     - 4,716.2
+
+The top of this session stays on the fourth pass's layout and views, which its levels
+check reads. Its ``runs/signoff.csv`` rows are the fourth pass's.

@@ -274,7 +274,7 @@ standard cells and taps, without macros or partitions.
      - 4,716
      - ``fcb_port_route.rst``
    * - ``scupper_fcb``, rebuilt on the signed-off partition, commit ``51dd891``
-     - GDS, flat timing, sign-off run without DRC
+     - GDS, flat timing, every sign-off check (DRC in a run of its own)
      - -86.2
      - -969.0
      - -5.6 ps func FF (16 endpoints); -32.4 ps shift SS flat
