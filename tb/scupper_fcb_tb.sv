@@ -611,6 +611,9 @@ module scupper_fcb_tb;
       if (meas_frames[d] < 4) begin
         bench::fail($sformatf("%s port %0d carried only %0d frames in the window", d < 8 ? "receive" : "transmit", d % 8, meas_frames[d]));
       end
+      if (meas_need[d] < meas_last[d] - meas_first[d]) begin
+        bench::fail($sformatf("%s port %0d below line rate: %0d cycles taken for frames that need %0d", d < 8 ? "receive" : "transmit", d % 8, meas_last[d] - meas_first[d], meas_need[d]));
+      end
       if (r < worst) begin
         worst = r;
       end
@@ -1005,7 +1008,93 @@ module scupper_fcb_tb;
       rx_os_queue[p].push_back(OS_R_RDY);
     end
     cycles(100);
+    long_bb_sc_periods();
     check_counters();
+  endtask
+
+  // BB_SC periods of 2^8 and 2^12 on every port, where the counts need their upper bits. A BB_SCs
+  // right after the write that sets bb_sc_n finds no frame lost. Then 2,048 R_RDYs arrive with the
+  // credit at its limit, one frame goes out whose R_RDY the peer holds, and a BB_SCr follows: 2,048
+  // R_RDYs count as lost, which brings the credit back to its limit and counts once in BBSC_TX.
+  task automatic long_bb_sc_periods();
+    int x [8];
+    logic [38:0] v;
+    for (int p = 0; p < 8; p++) begin
+      agent::cfg_write(p / 4, p, REG_CONTROL, {7'h0, agent::control_word(1, 8, tx_credit[p])});
+      peer_bb_sc_n[p] = 8;
+      peer_restart[p] = 1;
+    end
+    sync_config();
+    for (int p = 0; p < 8; p++) begin
+      rx_os_queue[p].push_back(OS_BB_SCS);
+    end
+    cycles(200);
+
+    for (int p = 0; p < 8; p++) begin
+      agent::cfg_write(p / 4, p, REG_CONTROL, {7'h0, agent::control_word(1, 12, tx_credit[p])});
+      peer_bb_sc_n[p] = 12;
+      peer_restart[p] = 1;
+    end
+    sync_config();
+    for (int p = 0; p < 8; p++) begin
+      x[p] = agent::start_exchange(p, 0, 0, 4096, 0, 512, 2048, 32, 0);
+      bx[x[p]].manual = 1;
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_rx_id(x[p]);
+    end
+    for (int p = 0; p < 8; p++) begin
+      repeat (2048) rx_os_queue[p].push_back(OS_R_RDY);
+    end
+    wait_os_sent(4000);
+    for (int p = 0; p < 8; p++) begin
+      rrdy_hold[p] = 1;
+      agent::send_packet(agent::make_packet(p, IN_DATA, bx[x[p]].rx_id, 64, 0, 0, 0));
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_outstanding(p, 1, 4000);
+    end
+    cycles(40);
+    for (int p = 0; p < 8; p++) begin
+      cfg_rd(p / 4, p, REG_STATUS, v);
+      if (v[7:0] != tx_credit_now[p] - 1) begin
+        bench::fail($sformatf("port %0d STATUS credit %0d with one frame unanswered (expected %0d)", p, v[7:0], tx_credit_now[p] - 1));
+      end
+      rx_os_queue[p].push_back(OS_BB_SCR);
+      model::count(p, CNT_BBSC_TX);
+    end
+    wait_os_sent(400);
+    cycles(40);
+    for (int p = 0; p < 8; p++) begin
+      cfg_rd(p / 4, p, REG_STATUS, v);
+      if (v[7:0] != tx_credit_now[p]) begin
+        bench::fail($sformatf("port %0d STATUS credit %0d after a BB_SCr that ends a period of 4,096 with 2,048 R_RDYs received (expected %0d)", p, v[7:0], tx_credit_now[p]));
+      end
+      rrdy_hold[p] = 0;
+      manual_rsp(x[p]);
+    end
+    settle(8000);
+  endtask
+
+  // every ordered set queued for the receive links has left the driver
+  task automatic wait_os_sent(int limit);
+    int n;
+    bit waiting;
+    n = 0;
+    do begin
+      waiting = 0;
+      for (int p = 0; p < 8; p++) begin
+        waiting |= rx_os_queue[p].size() > 0;
+      end
+      if (waiting) begin
+        cycles(8);
+        n += 8;
+      end
+    end while (waiting && n < limit);
+    if (waiting) begin
+      bench::fail($sformatf("bench: ordered sets still queued for the receive links after %0d cycles", n));
+    end
+    cycles(20);
   endtask
 
   // A write that changes bb_sc_n restarts all four BB_SC counts. The peer's frames are held so that none
