@@ -612,7 +612,7 @@ module scupper_fcb_tb;
         bench::fail($sformatf("%s port %0d carried only %0d frames in the window", d < 8 ? "receive" : "transmit", d % 8, meas_frames[d]));
       end
       if (meas_need[d] < meas_last[d] - meas_first[d]) begin
-        bench::fail($sformatf("%s port %0d below line rate: %0d cycles taken for frames that need %0d", d < 8 ? "receive" : "transmit", d % 8, meas_last[d] - meas_first[d], meas_need[d]));
+        bench::fail($sformatf("%s port %0d below line rate: %0d %s taken for frames that need %0d", d < 8 ? "receive" : "transmit", d % 8, meas_last[d] - meas_first[d], d < 8 ? "words" : "cycles", meas_need[d]));
       end
       if (r < worst) begin
         worst = r;
