@@ -118,3 +118,75 @@ the MAC word of one port; an ordered set inside a frame only ever lands in one h
 the word on that port, so a test with an R_RDY inside a frame in both halves would catch
 it, and has not been written. These runs took 15 minutes for the partition and 25 for
 the top on a loaded machine.
+
+Longer BB_SC periods and a strict line rate
+-------------------------------------------
+
+The survivors of the runs since then were taken one at a time against the specification.
+The credits run now ends with BB_SC periods of 2^8 and 2^12 on every port: a BB_SCs right
+after the write that sets bb_sc_n to 8 must find no frame lost, and a BB_SCr that ends a
+period of 4,096 with 2,048 R_RDYs received must bring the transmit credit back to its
+limit. The workload run also fails any port direction that falls below line rate, as the
+specification requires, where before it only reported the figure. The bench's time did
+not change measurably (14.0 s for the twelve runs in series, before and after); the
+credits run grows from 28 to 32 us of simulated time.
+
+``signoff run --only bench,mutants -j 2`` on the same draw as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+   * - ``fcb_port``
+     - 26 of 30
+     - 27 of 30
+     - 18 of 20
+     - 19 of 20
+   * - ``scupper_fcb``
+     - 28 of 30
+     - 29 of 30
+     - 17 of 20
+     - 17 of 20
+
+The earlier reading of ``bb_credit.sv:65`` was wrong: that line is the clear on a
+bb_sc_n write, not the reset value, and the BB_SCs right after the write now catches it.
+The top's ``mask[11]`` is caught by the 2^12 period. The control survivor in
+``descriptor_take`` costs one port one FC cycle in the workload (2,935 cycles for frames
+that need 2,934), so the line-rate check catches it, but only by that one cycle.
+
+The survivors left, and why no test can catch them from the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``clock_gate.sv:8``, the receive gate's test enable inverted, and ``rx_decode.sv:246``,
+       ``ev_bb_scs`` stuck at 1 in ``busy``
+     - both only hold the receive-path gate open; its enable already covers every cycle in
+       which a gated register must change, so only power differs
+   * - ``rx_parse`` ``record_other`` bit 1
+     - needs ``frame_overrun``, which cannot occur: payload lanes arrive at most one a
+       cycle and the bank grants the receive write slot every fourth cycle
+   * - ``tx_frame.sv:251``, ``fill[0]``
+     - the top drops DATA and RSP packets whose byte count is not a multiple of 4, so the
+       fill count at the port is always 0
+   * - ``rx_pack.sv:307``, the constant of entry 2 in ``entry_pending``
+     - makes only a stale entry 2 look pending, and a verdict goes to the lowest pending
+       entry, which is the real one below it
+   * - ``tx_frame.sv:152``, the zero-byte term of ``unusable``
+     - a zero-byte DATA or RSP is dropped as malformed at the top and never reaches a port
+   * - ``rx_pack.sv:327``, ``head_words_written``
+     - the receive write slot comes just before the receive read slot and the descriptor
+       path is registered, so a waiting word is always written before the top reads it
+   * - ``tx_frame.sv:520``, ``reset_drop``
+     - differs only when a transmit reset lands while the port is already dropping a
+       descriptor; the interface's reset rules do not say whether OTHER then counts the
+       later frames, so no test follows until the specification states the outcome
+
+These reasons come from reading the RTL and from probes on copies of it; the tool proved
+none of them equivalent.
