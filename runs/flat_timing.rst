@@ -222,3 +222,27 @@ SRAMs into the partitions' ``u_ctx_engine.rdata_q`` registers (-32.4 ps, ``u_ctx
 port 3), whose SRAMs are clocked ahead of the registers by the plan. The sign-off command,
 which times the partitions by their views, reads -1.8 ps at most in shift mode at SS; the
 difference was not traced.
+
+Third rebuild of the top
+------------------------
+
+``make flat_timing NUM_THREADS=2`` on the final netlists and SPEF of the partition's fourth
+pass and the top's third rebuild (``scupper_fcb_route.rst``), beside the top's sign-off
+run, failed on negative slack::
+
+    func slow: result: func slow, setup WNS -125.5 ps, hold WNS -2.1 ps, 501 s
+    func fast: result: func fast, setup WNS 255.0 ps, hold WNS -2.4 ps, 509 s
+    shift slow: result: shift slow, setup WNS 331.4 ps, hold WNS 6.9 ps, 345 s
+    shift fast: result: shift fast, setup WNS 675.0 ps, hold WNS -18.9 ps, 354 s
+
+Setup fails on 38 endpoints, the partitions' ``cfg_rvalid`` and ``tag_req`` into the top's
+response registers (-125.5 ps from ``u_port6``). Shift-mode hold at SS now passes; at FF it
+fails on 12 endpoints, ``u_bank_ctrl7.txb_rvalid`` into ``u_port7/lane_valid``.
+
+The difference from the sign-off command in shift mode was traced this time. The command
+times each partition by the Liberty views named in its ``[[macro]]``, one a corner, and
+those are the functional views; in shift mode it therefore judges the partition's pins by
+their functional arcs, and the -32.4 ps of the second rebuild (context SRAM reads into
+``rdata_q``) was seen only here. Those checks are on the functional D pins of scan flops,
+whose mux selects the scan input in shift mode. Flat timing stays the check of the
+partitions' pins in shift mode.

@@ -282,6 +282,15 @@ standard cells and taps, without macros or partitions.
      - 1 router violation
      - 9,001
      - ``scupper_fcb_route.rst``
+   * - ``scupper_fcb``, third rebuild from the tree stage (tie cells, bank gates, SRAM feeds, leaf clusters, M7 edge strips), commit ``ad6c950``
+     - GDS, flat timing, every sign-off check (DRC in a run of its own)
+     - -123.0
+     - -1,823.0
+     - -34.4 ps shift SS (60 endpoints), -2.4 ps func FF (8); flat -18.9 ps shift FF
+     - 0
+     - 1 router violation (an M6 short to VDD)
+     - 9,046
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -467,3 +467,149 @@ same final database and GDS (``--only drc -j 4``, 73 minutes) and passed::
 
 The deck ran on a fifth of the die's windows, as the command draws them; the rest were
 not checked. With it, every check of the command has run once on the rebuilt top.
+
+Third rebuild, from the tree stage
+----------------------------------
+
+The top was built again from its placed database (unchanged since the second rebuild) with
+the tree stage's fixes, at commit ``ad6c950`` with ``NUM_THREADS=12``, on the same partition
+layout and views. The changes, all in the top's own steps (``flow/common/top.tcl``):
+
+- each of the 57 loads of the design's TIELO and the 5 of its TIEHI gets a tie cell of its
+  own (``repair_tie_fanout``), ahead of the tree
+- the staging banks keep their own clock gates (commit ``be41c2f``), moved beside the SRAM's
+  clock pin and swapped to ICGx3
+- each SRAM's feed is the best of the four passes, late feeds cost three times early ones,
+  feeds may come from 300 um away, and a pin still early gets delay buffers, measured
+- the delay chains that split early leaves end on a clock buffer, and the leaf clusters are
+  16 registers within 40 um
+- M7 is kept clear of a 0.5 um strip along each partition's west and east edges, against the
+  short at ``u_port0`` in both earlier routes
+
+Judged at the tree stage on placement parasitics (TT), clock pins over the 60 ps slew limit
+fell from 665 to 74 and the SRAM pins came within 9.4 ps of their offset (106.4 ps with the
+gates kept but nothing else changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - second rebuild
+     - third rebuild
+   * - ``cts``: register latency at SS, SRAM offset error
+     - 591.1 to 986.4 ps; 75.4 ps, gates bypassed
+     - 648.8 to 981.6 ps; 9.4 ps
+   * - ``cts_repair``: hold buffers
+     - 8,657 for 2,860 endpoints
+     - 7,159 for 2,475 endpoints
+   * - ``shift_hold``: hold buffers
+     - 6,351 for 1,678 endpoints
+     - 7,865 for 2,106 endpoints
+   * - ``grt``: overflow, setup, hold
+     - none (28.31%); -94.2 ps; +7.9 ps
+     - none (28.45%); -40.6 ps; +4.3 ps
+   * - ``route``
+     - 54 minutes on 14 threads, 1 short
+     - 50 minutes on 12 threads, 1 short
+   * - ``final``: setup, hold (own extraction)
+     - -86.2 ps (39 endpoints); -5.6 ps
+     - -123.0 ps (42 endpoints); -2.4 ps
+
+The short came back in another form. The router's last violation is on M6 between ``VDD``
+and ``net59151`` at (5.029, 228.672) to (5.140, 228.704) um, which is the height of
+``u_port0``'s west-edge pin ``scan_in[5]``: a top-level VDD strap on M6 runs at that pin's
+height up to the partition's edge. In the second rebuild the router reached the pin from
+M7 and put a via over the partition's edge; with M7 kept clear there, the only way in is
+along M6, where the strap lies. The fix belongs to the top's grid or to the M7 strip, which
+must leave each M6 pin's own access open.
+
+The worst setup path after routing is the one of the second rebuild, longer: ``u_port6``'s
+``cfg_rvalid`` leaves the partition at 997.8 ps and crosses the die to ``rsp_data[64]``,
+whose clock arrives at 742 ps, through buffers that routing left with slews up to 251 ps
+(``_35366_`` AO22x2 driving 30 fF). Global routing had read -40.6 ps on it; the routed
+wires cost another 80 ps. The register tree itself still spreads from 649 to 982 ps.
+
+The sign-off command on the third rebuild, at commit ``cdbd152`` (the same flow, with the
+bench's longer BB_SC periods and strict line rate, ``mutants.rst``): every check but DRC in
+one run (``-j 6 --record``, 105 minutes) and DRC in a run of its own (``-j 5``, 62
+minutes), side by side with the own checks and flat timing. The run of every check but
+DRC ended::
+
+    SIGNOFF FAIL scupper_fcb (not signed off): 21 passed; failed: equiv, rtl, routing, lvs; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second rebuild
+     - third rebuild
+   * - equiv, rtl
+     - 8 staging-bank SRAM clocks differ; 5 registers undecided
+     - every item passes; they failed only on their three pending rows, which were removed
+       (``--only equiv,rtl`` on the same layout then passed)
+   * - routing, lvs
+     - 1 short with the partition's obstruction; LVS clean
+     - ``fail rules/Short/M6: 1 ... VDD and net59151 at 5.085 228.688 um``, and LVS finds
+       the same ``1 shorts: VDD to net59151``
+   * - drc
+     - pass (391 of 1,952 windows)
+     - pass (391 of 1,952 windows)
+   * - slack, setup
+     - -86.2 ps at func SS (39 endpoints)
+     - -123.0 ps at func SS (42 endpoints)
+   * - slack, hold
+     - -5.6 ps func FF (16); -5.6 ps shift FF (19), -1.8 ps shift SS (2)
+     - -2.1 ps func SS (1), -2.4 ps func FF (8); -34.4 ps shift SS (60), -20.0 ps shift
+       TT (77) and FF (205), the stream inputs against the shift-mode port budget
+   * - electrical
+     - 37 pins over 320 ps at SS, worst 2.45 ns (the single TIELO)
+     - 46 pins over at SS and 6 at TT and FF, worst 416.1 ps (``_40949_/Y``)
+   * - clocks
+     - 1,508 clock pins over 60 ps at TT (worst 164.4 ps); port skew 113.5 ps at SS (44
+       registers over)
+     - 83 clock pins over 60 ps at TT (worst 217.5 ps); port skew 104.7 ps at SS (17 over)
+   * - power at TT, IR drop
+     - 225.9 mW; 0.86% / 0.81%
+     - 212.2 mW; 0.85% / 0.88%
+   * - coverage, mutants
+     - 97.84% / 96.46%; 28 of 30, 17 of 20
+     - 97.84% / 96.46%; 29 of 30, 17 of 20
+
+Gatesim (24 runs), crossings, structure, placement, grid, power, IR, macros,
+parasitics, corners, sdc, constrained, exceptions, levels and goals pass. The shift-mode
+hold misses are new in size: the shift-mode repair at the top runs before global routing
+only, and left +3.3 ps on placement parasitics at the stream inputs, whose capture
+registers' clocks came later once routed. The partition's shift-mode repair runs again at
+global routing (``grt_shift``), and the top's does not.
+
+The own checks on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second rebuild
+     - third rebuild
+   * - ``make scan_shift LEVEL=scupper_fcb``
+     - pass, 216 chains
+     - pass, 216 chains of 93 to 240 flops (49,818 scan flops, 485 s)
+   * - ``make clock_checks``: insertion, skew
+     - 946.9 ps, 309.6 ps
+     - 956.3 ps (flop mean 845.9 ps), 250.1 ps
+   * - ``make clock_checks``: SRAM schedule
+     - 6 of 17 outside 20 ps, farthest -182.5 ps
+     - 3 of 17 outside, ``u_bank4`` -120.6, ``u_bank5`` -125.6, ``u_bank6`` -128.6 ps
+   * - ``make cell_checks``: hold buffers, SLVT, utilization
+     - 12.94% (15,976), 0.48%, 55.1%
+     - 12.72% (15,780), 0.63%, 55.1%
+   * - ``make flat_timing``
+     - setup -88.4 ps; hold -5.6 ps func FF, -32.4 ps shift SS, -16.3 ps shift FF
+     - setup -125.5 ps; hold -2.1 ps func SS, -2.4 ps func FF, +6.9 ps shift SS, -18.9 ps
+       shift FF
+
+The three staging banks that miss the schedule arrive 20 to 29 ps earlier once routed than
+the tree stage predicted, where all 17 SRAM pins were within 9.4 ps. The tie cells, the
+gates and the leaf changes did what they were for: equiv and rtl pass, the worst slew is no
+longer a tie net, and clock pins over the clock slew limit fell from 1,508 to 83. The
+setup and shift-mode hold misses, the short and the tree's insertion and spread are the
+next work.

@@ -14,14 +14,15 @@ copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 The port partition `fcb_port` is signed off: built from an empty build folder at commit
 `51dd891`, its full run of the sign-off command ends `SIGNOFF PASS` (27 checks passed,
 the rest not applicable), and the project's own clock, cell and scan shift checks pass.
-The top level is not signed off. It was rebuilt from synthesis on the signed-off
-partition at the same commit and routed with one short left at a partition's edge. Its
-final netlist now passes simulation, power, IR drop, LVS and scan shift, but its clock
-tree misses insertion and skew by far (946.9 ps and 309.6 ps against 600 and 100),
-which leaves setup at -86.2 ps and hold at -5.6 ps and takes hold buffers to 12.94% of
-the area, and its staging-bank SRAMs are clocked past their own clock gates, which the
-equivalence check finds. The tree stage has since been changed to keep those gates
-(commit `be41c2f`, tested on the tree stage only); the top has not been rebuilt with it.
+Rebuilt from its tree stage with the current flow (commit `09fcd16`), it passes again.
+The top level is not signed off. It was rebuilt from its tree stage on the signed-off
+partition with the flow of commit `ad6c950` and routed with one short left at a
+partition's edge. Every check of the command has run on it. Its final netlist passes
+simulation, equivalence with the RTL, power, IR drop, DRC on the windows drawn and scan
+shift, but its clock tree misses insertion and skew by far (956.3 ps and 250.1 ps against
+600 and 100), which leaves setup at -123.0 ps and takes hold buffers to 12.72% of the
+area; shift-mode hold misses by 34.4 ps at the stream inputs, and the short fails
+routing and LVS.
 
 ## Targets and measured results
 
@@ -30,38 +31,41 @@ reset synchronizer stage, asked for by the crossings check), is the RTL of every
 below. The `fcb_port` figures come from `make fcb_port NUM_THREADS=8` at commit `51dd891`
 from an empty build folder, with the sign-off command's full run and the project's own
 checks on it (the fourth pass of `runs/fcb_port_route.rst`). The `scupper_fcb` figures
-come from `make scupper_fcb` at the same commit from an empty top build folder, on that
-partition, with a run of the command on every check but DRC and a run on DRC alone, and
-the project's own checks (`runs/scupper_fcb_route.rst`, second rebuild). Timing is at the slow
-corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% OCV
-derates, the specification's uncertainties and extracted parasitics unless a row says
-otherwise. `runs/runs.rst` lists every run.
+come from the top's third rebuild: its stages from the tree on with `NUM_THREADS=12` at
+commit `ad6c950`, on the placed database of `make scupper_fcb` at `51dd891` and on that
+partition, then a run of the command on every check but DRC and a run on DRC alone at
+commit `cdbd152` (whose bench adds longer BB_SC periods and a strict line rate), and the
+project's own checks (`runs/scupper_fcb_route.rst`, third rebuild). The partition's
+mutant figures come from `signoff run --only bench,mutants` with that bench
+(`runs/mutants.rst`). Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the
+fast corner (FF) for hold, with 5% OCV derates, the specification's uncertainties and
+extracted parasitics unless a row says otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +101.6 ps (func SS) | -86.2 ps (func SS, 39 endpoints); -88.4 ps flat | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | +6.3 ps (func and shift FF) | -5.6 ps (func FF, 16 endpoints; shift FF, 19); flat -5.6 ps func FF, -32.4 ps shift SS | `signoff run` slack |
-| routing | no violation, no open or short | 0 router violations | 1 router violation: an M6 short at the west edge of `u_port0` (the command's routing check) | `signoff run` routing |
-| DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean on the 391 of 1,952 windows that the command drew / clean | `signoff run` drc, lvs |
-| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 37 pins over 320 ps at SS: a single tie cell's 2.45 ns, the rest up to 389.8 ps | `signoff run` electrical |
-| static IR drop | 1% partition, 2% top | 0.22% | 0.86% (VDD), 0.81% (VSS) | `signoff run` ir |
-| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,421 routed | 30,323 own at synthesis, 65,220 routed | synthesis, `signoff run` placement |
+| setup, every mode and corner | slack >= 0 | +101.6 ps (func SS) | -123.0 ps (func SS, 42 endpoints); -125.5 ps flat | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +6.3 ps (func and shift FF) | -34.4 ps (shift SS, 60 endpoints), -20.0 ps (shift TT and FF), -2.4 ps (func FF, 8); flat -2.4 ps func FF, -18.9 ps shift FF | `signoff run` slack |
+| routing | no violation, no open or short | 0 router violations | 1 router violation: an M6 short to VDD at the west edge of `u_port0` | `signoff run` routing |
+| DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean on the 391 of 1,952 windows that the command drew / the same short | `signoff run` drc, lvs |
+| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 46 pins over 320 ps at SS, 6 at TT and FF, worst 416.1 ps | `signoff run` electrical |
+| static IR drop | 1% partition, 2% top | 0.22% | 0.85% (VDD), 0.88% (VSS) | `signoff run` ir |
+| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,421 routed | 30,323 own at synthesis, 65,285 routed | synthesis, `signoff run` placement |
 | utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.1% routed | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 294.6 ps from its pin (mean 266.3 ps) | 946.9 ps (flop mean 837.5 ps) | `make clock_checks` |
-| FC clock insertion | <= 350 ps | 135.8 / 107.2 ps from the pins | 137.4 / 109.1 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 42.4 ps | 309.6 ps | `make clock_checks` |
+| core_clk insertion | <= 600 ps from the corner | 294.6 ps from its pin (mean 266.3 ps) | 956.3 ps (flop mean 845.9 ps) | `make clock_checks` |
+| FC clock insertion | <= 350 ps | 135.8 / 107.2 ps from the pins | 137.4 / 108.7 ps from the ports | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 42.4 ps | 250.1 ps | `make clock_checks` |
 | FC clock skew | <= 80 ps | 6.7 / 8.0 ps | 6.7 / 8.0 ps | `make clock_checks` |
-| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 6 of 17 SRAM pins outside 20 ps of the planned -100 ps, farthest -182.5 ps | `make clock_checks` |
-| hold buffers | < 8% / < 10% of cell area | 4.30% (2,785) | 12.94% (15,976) | `make cell_checks` |
-| SLVT share | <= 28% of cells | 0.03% | 0.48% | `make cell_checks` |
+| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 3 of 17 SRAM pins outside 20 ps of the planned -100 ps, farthest -128.6 ps | `make clock_checks` |
+| hold buffers | < 8% / < 10% of cell area | 4.30% (2,785) | 12.72% (15,780) | `make cell_checks` |
+| SLVT share | <= 28% of cells | 0.03% | 0.63% | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
-| mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 26 / 18 | 28 / 17 | `signoff run` mutants |
-| power, workload at TT | - | 9.23 mW | 225.9 mW | `signoff run` power |
-| flat timing, both modes, SS and FF | slack >= 0 | - | setup -88.4 ps (SS), hold -5.6 ps (FF), shift hold -32.4 ps (SS), -16.3 ps (FF) | `make flat_timing` |
+| mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 27 / 19 | 29 / 17 | `signoff run` mutants |
+| power, workload at TT | - | 9.23 mW | 212.2 mW | `signoff run` power |
+| flat timing, both modes, SS and FF | slack >= 0 | - | setup -125.5 ps (SS), hold -2.4 ps (func FF), +6.9 ps (shift SS), -18.9 ps (shift FF) | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
 um (7,786 um2), eight of them 62,287 um2; the 17 macros take 31,349 um2 (eight 33.25 x
@@ -86,40 +90,55 @@ Closed:
   modes at both corners, a clean detailed route, a shift-mode hold ECO on the routed
   database, fill, and `SIGNOFF PASS` from the command's full run; its own clock, cell
   and scan shift checks pass.
-- The top from synthesis to GDS on the signed-off partition's abstract and views, from
-  an empty top build folder: its clock trunk and tree, chains ordered by clock arrival,
-  a scan_clk trunk, repair in both modes, a global route without overflow and a
-  detailed route with one violation left. Its final netlist passes the bench (the
-  command's gatesim, all 24 runs), power, IR drop, LVS, crossings, structure, sdc,
-  constrained, exceptions and macros, and the scan shift simulation passes through all
-  216 chains of both final netlists.
+- The top from synthesis to GDS on the signed-off partition's abstract and views: its
+  clock trunk and tree, chains ordered by clock arrival, a scan_clk trunk, repair in both
+  modes, a global route without overflow and a detailed route with one violation left.
+  Every check of the command has run on it. Its final netlist passes the bench (the
+  command's gatesim, all 24 runs), equivalence with the synthesized netlist and the RTL,
+  power, IR drop, DRC on the windows drawn, crossings, structure, sdc, constrained,
+  exceptions, macros and the level check, and the scan shift simulation passes through
+  all 216 chains of both final netlists.
+- The top's own tree steps (`flow/common/top.tcl`), which only the top's stages read: a
+  tie cell beside each constant load, the staging banks' SRAM clocks through their own
+  gates, the SRAM feeds at their planned offset, and the leaves padded to the partitions'
+  arrival.
 - The project's own checks, each seen to fail on a bad input: the scan shift
   simulation, clock insertion, skew and schedule, hold-buffer and SLVT shares, flat
   timing and the floorplan and scan check.
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure):
-- The top's clock tree misses its targets after routing: 946.9 ps of insertion against
-  600 ps, 309.6 ps of skew against 100 ps, 6 of 17 SRAM pins outside 20 ps of their
-  offset, 1,508 clock pins over the 60 ps clock slew limit at TT and port registers up to
-  113.5 ps off the mean (the command's clocks check). The top's clock gates sit near the
-  root of its tree (about 530 ps against 900 ps at the registers), so enable paths lose
-  about 380 ps of the cycle. The spread drives the setup miss (-86.2 ps, partition
-  outputs into early top registers), the hold misses (-5.6 ps; flat, -32.4 ps in shift
-  mode from the context SRAMs' early clocks) and the hold buffers (12.94% against 10%).
-- The top's equivalence and rtl checks fail on the eight staging banks' SRAM clocks,
-  which the tree stage fed past their own clock gates. The stage now keeps the gates
-  (commit `be41c2f`, tested on the tree stage alone); the top must be rebuilt from its
-  tree. rtl also leaves 5 registers of `u_cfg_decode.malformed_count` undecided.
-- 37 pins over the 320 ps slew limit at SS; the worst (2.45 ns) is a synchronizer input
-  driven by the design's only TIELO cell, since synthesis maps each constant to one tie
-  cell and no stage places a tie beside each load.
-- The top's detailed route ends with one short on M6 at the west edge of `u_port0`, as
-  in the route before it.
-- The command's run of every check but DRC on the rebuilt top ended `SIGNOFF FAIL`:
-  20 passed (the level check among them); failed routing (the short) and clocks, and
-  gatesim and crossings only on pending rows that have since been removed; open equiv,
-  rtl, slack and electrical. Its run of DRC alone passed, on the 391 of the die's 1,952
-  windows that the command drew.
+- The top's clock tree misses its targets after routing: 956.3 ps of insertion against
+  600 ps, 250.1 ps of skew against 100 ps, 3 of 17 SRAM pins outside 20 ps of their
+  offset (all within 9.4 ps at the tree stage), 83 clock pins over the 60 ps clock slew
+  limit at TT and port registers up to 104.7 ps off the mean (the command's clocks
+  check). Its registers spread from 649 to 982 ps, and the top's clock gates sit near
+  the root of its tree, so enable paths lose part of the cycle. The spread drives the
+  hold buffers (12.72% against 10%).
+- Setup misses by 123.0 ps on 42 endpoints: the partitions' `cfg_rvalid` and `tag_req`
+  cross the die into the top's response registers, through buffers that routing left
+  at up to 251 ps of slew. Global routing read -40.6 ps on the same paths.
+- Shift-mode hold misses by 34.4 ps at SS and 20.0 ps at FF on the stream inputs: the
+  top repairs shift-mode hold before global routing only, and the routed clocks came
+  later. Functional hold misses by 2.4 ps at FF on 8 endpoints; flat timing also reads
+  -18.9 ps in shift mode at FF into `u_port7`.
+- 46 pins over the 320 ps slew limit at SS (worst 416.1 ps) and 6 at TT and FF.
+- The top's detailed route ends with one short on M6 at the west edge of `u_port0`,
+  which the routing and LVS checks fail on: a top-level VDD strap on M6 lies at the
+  height of the partition's pin `scan_in[5]` up to its edge. The M7 strip that kept the
+  router from the partition's edge also closed the pin's access from above.
+- The sign-off command times each partition by its functional views in both modes (one
+  Liberty view a corner), so the partitions' pins in shift mode are judged only by the
+  project's flat timing.
+- The command's last run on the top ended `SIGNOFF FAIL`: 21 passed; failed equiv and
+  rtl only on pending rows that have since been removed, and routing and lvs on the
+  short; open slack, clocks and electrical. Its run of DRC alone passed.
+- The partition's layout of record was built at `51dd891`. The current flow rebuilds
+  it with one cell mirrored differently from the repair stage on (detailed placement did
+  not repeat that step exactly), and that rebuild also passes sign-off; the top still
+  uses the layout of record.
+- Mutants that survive with a reason and no test (`runs/mutants.rst`): one, a transmit
+  reset during a descriptor that is being dropped, needs the specification to state the
+  outcome first.
 
 ## Building and testing
 
@@ -147,8 +166,11 @@ Each stage (`synth`, `scan`, `floorplan`, `tap`, `pdn`, `place`, `place_dp`, `ct
 `cts_repair`, `shift_hold`, `grt`, `grt_shift`, `route`, `eco`, `eco_shift`, `final`, `gds`) saves its database
 under `build/LEVEL/`, and `make do-STAGE LEVEL=...` runs one again from its
 predecessor. A stage is redone when the content of its sources changes. `NUM_THREADS`
-(default 4) pins the thread count of the OpenROAD stages, whose results repeat exactly
-at a fixed count.
+(default 4) pins the thread count of the OpenROAD stages, whose results repeat at a fixed
+count, with one exception seen: detailed placement's mirroring after the partition's
+repair turned one cell differently in one repeat. The top's own tree and routing steps
+are in `flow/common/top.tcl`, which only the top's stages read, so that a change there
+does not make the partition's stages stale.
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS
 counts as signed off), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`,
