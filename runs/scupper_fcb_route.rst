@@ -575,6 +575,12 @@ DRC ended::
      - 97.84% / 96.46%; 28 of 30, 17 of 20
      - 97.84% / 96.46%; 29 of 30, 17 of 20
 
+With the three stale rows removed and rows added for the short and for the new figures,
+``signoff run --only equiv,rtl,lvs,routing,slack,electrical,clocks -j 8`` on the same
+layout (79 minutes) ended::
+
+    SIGNOFF PARTIAL scupper_fcb (not signed off): 2 passed; open: routing, lvs, slack, clocks, electrical; ...
+
 Gatesim (24 runs), crossings, structure, placement, grid, power, IR, macros,
 parasitics, corners, sdc, constrained, exceptions, levels and goals pass. The shift-mode
 hold misses are new in size: the shift-mode repair at the top runs before global routing

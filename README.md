@@ -131,7 +131,9 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   project's flat timing.
 - The command's last run on the top ended `SIGNOFF FAIL`: 21 passed; failed equiv and
   rtl only on pending rows that have since been removed, and routing and lvs on the
-  short; open slack, clocks and electrical. Its run of DRC alone passed.
+  short; open slack, clocks and electrical. Its run of DRC alone passed. A run of
+  equiv, rtl, lvs, routing, slack, electrical and clocks with the updated pending rows
+  then passed equiv and rtl and left the other five open, each miss under its row.
 - The partition's layout of record was built at `51dd891`. The current flow rebuilds
   it with one cell mirrored differently from the repair stage on (detailed placement did
   not repeat that step exactly), and that rebuild also passes sign-off; the top still
