@@ -90,8 +90,8 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 80.0
 set macro_clock_offset 100.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-# the partition's mean register latency behind its clock pin, from its own clock check
-set partition_clock_latency 184.4
+# The partition's mean register latency behind its clock pins, core_clk's and scan_clk's, is measured on the
+# routed partition and read by the tree stages from build/fcb_port/clock_latency.tcl (flow/common/top.tcl).
 set delay_buffer BUFx2_ASAP7_75t_L
 # leaves more than this ahead of the registers' mean arrival are delayed
 set leaf_window 25.0

@@ -19,7 +19,7 @@ if {[info exists partition]} {
   estimate_parasitics -placement
   set target [register_mean_arrival median]
   puts [format "clock: shift-mode registers' median arrival %.1f ps, mean %.1f ps" $target [register_mean_arrival]]
-  if {[catch {balance_taps $partition {} clock_scan $partition_clock_latency $delay_buffer $target} message]} {
+  if {[catch {balance_taps $partition {} clock_scan $partition_shift_latency $delay_buffer $target} message]} {
     puts $::errorInfo
     error $message
   }

@@ -17,6 +17,10 @@ set top_trunk_buffer BUFx12f_ASAP7_75t_L
 set top_trunk_step 120.0
 set tap_band 100.0
 set south_lane 8.0
+# The partition's mean register latency behind its core_clk pin in functional mode and behind its scan_clk pin
+# in shift mode, measured on the routed partition at SS (scripts/partition_latency.tcl, made by make). A figure
+# copied by hand had been the functional one for both modes.
+source build/$partition/clock_latency.tcl
 
 # The tree stage at the top. Synthesis maps each constant to one tie cell for the whole level, and the top's
 # TIELO drove 57 loads across the die (the reset synchronizer's first stage D at a 2.45 ns slew on the routed
