@@ -11,20 +11,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 if {[info exists partition]} {
+  # the top's own steps (flow/common/top.tcl): the partitions' scan_clk trunk, brought with the top's registers
+  # to one target in this mode
   source flow/common/top.tcl
-  # the partitions' scan_clk pins on a trunk of their own, brought to the top's registers in this mode
-  create_trunk_rule
-  build_partition_trunk $partition scan_clk clock_scan $top_trunk_buffer $top_trunk_step -2.0
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set target [register_mean_arrival median]
-  puts [format "clock: shift-mode registers' median arrival %.1f ps, mean %.1f ps" $target [register_mean_arrival]]
-  if {[catch {balance_taps $partition {} clock_scan $partition_shift_latency $delay_buffer $target} message]} {
-    puts $::errorInfo
-    error $message
-  }
-  detailed_placement
-  estimate_parasitics -placement
+  build_shift_trunk
 }
 
 # In shift mode every flop runs on scan_clk through its domain's clock mux, so the paths between the

@@ -594,3 +594,42 @@ That run (``-j 3``, 55 minutes, beside the top's build and a CI run) ended::
 
     SIGNOFF PASS fcb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+
+Sixth pass again, from an empty build folder on another machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was lost with its machine, so ``make fcb_port NUM_THREADS=12`` ran again
+from an empty ``build/`` at commit ``e8f462a`` (synthesis to views in 42 minutes). The
+picture ``runs/fcb_port_layout.png`` came out byte for byte as committed, and the command's
+full run on it (``signoff run signoff/fcb_port.toml -j 3``, beside the top's build) gave
+the recorded figures exactly (power 9.4959 mW, setup +101.89 ps, hold +3.873 ps, cell area
+4,716.9 um2, wire 202,580 um) and ended::
+
+    SIGNOFF PASS fcb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``make scan_shift LEVEL=fcb_port`` on this layout's final netlist passed in 46 s: ``21
+chains of 93 to 240 flops, 4823 scan flops, 21 pass, 0 fail``.
+
+Later edits to ``flow/shift_hold.tcl`` change only its top-level branch, which the partition
+does not run; by the stamps of content they still mark the partition's stages from
+``shift_hold`` on as changed. A make run for the top's latency file started those stages
+again (twice) and was stopped during detailed routing; its ``shift_hold`` and global routing
+databases replaced the first run's, and the routed database and everything after it are
+the first run's. The dates of those files were then set by hand so that make takes them as
+current. The release build, from an empty folder, rebuilds them all.
+
+The partition's mean core_clk register latency, now measured by
+``scripts/partition_latency.tcl`` (``make build/fcb_port/clock_latency.tcl``) on this
+layout at SS over the 3,777 of 4,310 core_clk registers that the rising edge reaches in
+both modes, is 186.2 ps from the core_clk pin and 335.3 ps from the scan_clk pin. The 533
+registers left out sit behind the receive path's clock gate, whose test enable is held at 1
+in shift mode, so that the tool passes no rising edge through it. The top had balanced the
+partitions in shift mode with the functional 184.4 ps. A shift-mode path to one register
+(``u_bb_credit.owed[4]``, 297.5 ps) shows where the 149 ps go: the scan_clk pin at (0,
+14.9) um on the west edge, its input buffer (23.9 ps), the AND gate that combines scan_clk
+with test_mode ahead of the mux (62.0 ps, driving the wire to the mux) and the mux's scan
+input (49.4 ps), where the core_clk pin at (20.4, 0) um stands beside the mux. The
+partition's tree steps move the mux beside the core_clk pin but leave that gate and the
+input buffer where placement put them; moving them beside the mux, as the top does with
+its own, is the partition's next change. It was not made here, since the partition is
+signed off and the top now balances each mode with its measured figure.

@@ -224,3 +224,128 @@ runs' loads on the lane made the latest group 44 ps later before balancing (783.
 against 739.8). Sixteen SRAM runs took 144 delay buffers. The sign-off command's equivalence
 check proves clock gates as enables, so copies should pass it, but no copy has been
 routed or checked.
+
+Sixth tree: a gate copy in each group, SRAM runs from the trunk, each mode at its own latency
+-------------------------------------------------------------------------------------------
+
+The third plan for the tree, after the die-wide family and the fifth tree's taps. It keeps
+the fifth tree's trunk and taps and changes three things (``flow/common/top.tcl``):
+
+- Each top clock gate gets a copy, with the same cell, enable and test inputs, in every tap
+  group that holds at least 16 of its registers, beside them; smaller sets join the copy
+  whose registers' centre is nearest (``copy_clock_gates``). The trial above showed the
+  gated groups' tree falling from about 300 ps to about 200 ps with this.
+- Each SRAM clock is fed by a run of its own from the trunk: a BUFx8 beside a trunk buffer
+  of its own clock (its only load on the trunk), then delay buffers beside the SRAM's own
+  buffer. The feed is chosen in three passes from the measured share behind it, and the
+  delay buffers are measured in three more. In the trial above, feeds from the tree's own
+  buffers came up to 172 ps late once the gates had copies, and runs that started at a
+  lane repeater loaded the lane with their wires.
+- The partition's register latency behind each clock pin is measured on the routed
+  partition (``scripts/partition_latency.tcl``): 186.2 ps from core_clk and 335.3 ps from
+  scan_clk (``runs/fcb_port_route.rst``). The shift-mode stage had balanced the partitions'
+  scan_clk trunk with the functional 184.4 ps, so each partition's registers came about
+  150 ps after the top's in shift mode, and its hold repair took 8,595 buffers in the
+  fourth rebuild. The shift stage now measures the latest partition in that mode; where it
+  comes after the top's registers' median, delay buffers on the top's own scan_clk ahead
+  of its mux (a path that functional mode does not use) bring the top's registers to it,
+  and the partitions' trunk is balanced to that target.
+
+Trial on a placed top
+~~~~~~~~~~~~~~~~~~~~~
+
+In a separate work tree and build folder, the top was placed on partition views written
+from the partition's placed database with a tree built in the session (as CI makes them),
+and the tree, repair and shift stages were run on it with 4 threads. The figures are from
+that top, not the build of record, and its partition views differ from the routed ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - what it showed
+   * - tree, SRAM feeds from the tree's buffers, the taps and their delay chains
+     - 92 copies, 5,133 registers moved; taps 308.0 to 719.3 ps before balancing; SRAM
+       pins up to 157.3 ps late: the groups' ungated trees hold no buffer early enough
+   * - tree, SRAM runs from the trunk
+     - SRAM pins -24.5 to +51.2 ps after the first choice of feeds, +0.0 ps after the
+       second; then a delay count rounded up from a first buffer that added only 5 ps
+       (it lightens the feed's wire) overshot by 40 ps, and a first step of 25 ps left pins
+       24 ps early unpadded; both fixed (18 ps first step, every count rounded down)
+   * - ``make clock_checks DB=4_1_cts.odb``
+     - registers 684.0 to 777.0 ps, mean 722.1 ps; skew 93.0 ps off the schedule
+   * - the taps at SS and FF (own script on the tree database)
+     - each tap's tree, tap to its registers' mean, 105 to 222 ps at SS; the taps' means
+       within 8 ps at SS (tap1 723.1, tap16 731.1) but 67 ps apart at FF (413.2 and
+       479.9): the east taps hang on about 550 um of trunk wire, whose delay does not
+       shrink at FF, and the west taps on delay buffers, whose delay does
+   * - ``cts_repair`` (hold)
+     - 4,471 endpoints, 11,263 hold buffers; before repair the worst at FF were the top's
+       scan inputs into the first flop of a chain (-104.7 ps, ``scan_in[213]`` to
+       ``u_bank_ctrl7.hold_data0[10]`` SI, with the 60 ps advance) and the MAC inputs into
+       the partitions' pins (712 endpoints, mean -55.7 ps, the FC budgets counting from the
+       clock's edge at the port)
+   * - ``shift_hold``
+     - shift-mode median 734.7 ps, latest partition 819.0 ps; 5 delay buffers on the top's
+       scan_clk brought the top to 827.4 ps (one step of 18.5 ps, where 15 was counted:
+       the first step is now 18 ps); partitions 809.1 to 840.0 ps; 2,317 endpoints and
+       3,963 hold buffers, against 8,595 in the fourth rebuild
+
+Tree stage of the build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fcb_port NUM_THREADS=12`` from an empty build folder, then the top placed with
+``make place_dp LEVEL=scupper_fcb NUM_THREADS=8`` and its tree stage run with 8 threads,
+on the routed partition's views, with this flow (the commit that adds this record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (SS, placement parasitics)
+     - fifth tree (fourth rebuild)
+     - sixth tree
+   * - gate copies
+     - none
+     - 95 (5,224 registers moved)
+   * - taps before delay buffers
+     - 335.0 to 764.6 ps
+     - 308.6 to 719.5 ps
+   * - registers (``make clock_checks DB=4_1_cts.odb``)
+     - 718 to 850 ps
+     - 675.3 to 777.9 ps, mean 721.5 ps
+   * - skew off the schedule
+     - 132 ps
+     - 102.5 ps
+   * - SRAM pins off their offset, as the stage measured them
+     - up to 25.5 ps
+     - -17.9 to +4.9 ps against 608.2 ps
+   * - SRAM pins against the clock check's mean
+     - 3 outside 20 ps
+     - 5 outside 20 ps, farthest -131.9 ps (``u_bank3``)
+   * - ``cts_repair`` hold buffers
+     - 8,317
+     - 7,440
+
+The latest registers are now the top's transmit read registers (``txb_rdata``, 777.9 ps)
+rather than a staging bank controller's gated word register. The balance aims at the
+latest item at its first pass (719.5 ps, a partition: its pin on the east end of its trunk
+and 186.2 ps behind it), and the spread inside each tap's tree (up to 50 ps over its mean)
+sets the latest register.
+
+The SRAM pins were placed at 100 ps before the registers' mean as the stage measured it
+(708.2 ps); the stage's legalization and the later steps moved the mean to 721.5 ps, so
+that five pins read 21 to 32 ps early against it. The SRAM step should measure the mean
+again after legalization.
+
+Against the specification's 600 ps the sixth tree is still 178 ps over. The terms, read
+from the trial's trunk at the tree stage: the port, mux and root buffer about 52 ps; the
+north run up the west edge to the lane about 95 ps; the lane east at 63 ps per 100 um in
+the kit's estimate (a repeater and a branch buffer at each of eight columns, 145.8 ps at
+the corner to 510.7 ps at the last branch); a branch and tap buffer about 25 ps; then the
+tap's tree, 175 to 220 ps to its registers' mean, or the partition's 186.2 ps. The
+latest partition therefore reaches about 530 + 186 = 716 ps on the estimate. Two terms are
+left to cut on this floorplan: the lane, whose estimate does not see the trunk's double
+width (the routed figure decides), and the number of repeaters on it, one at each column
+where the budget assumed one every 120 um.

@@ -1,12 +1,13 @@
-# The partition's mean core_clk register latency behind its clock pin, in one mode at SS, from its routed
-# netlist and extracted parasitics. The top's tree stages bring each partition's registers to the top's own
-# through this figure, core_clk's in functional mode and scan_clk's in shift mode, so it is written as a
-# setting that those stages read (build/fcb_port/clock_latency.tcl, made by make from both modes).
+# The partition's mean core_clk register latency behind its clock pins at SS, from its routed netlist and
+# extracted parasitics. The top's tree stages bring each partition's registers to the top's own through these
+# figures, core_clk's in functional mode and scan_clk's in shift mode, so they are written as settings that
+# those stages read (build/fcb_port/clock_latency.tcl, made by make).
 #
-# MODE=func measures the registers that core_clk reaches and lists them in LIST; MODE=shift measures the same
-# registers from scan_clk, which reaches them through the same tree in that mode. The late arrival of the
-# rising edge counts, with the constraints' derates, as the top's stages measure their own registers.
-# A register that the mode's clock does not reach, a missing file or an empty list stops the script.
+# MODE=func lists the registers that core_clk reaches in LIST, each with its arrival; MODE=shift then measures
+# the same registers from scan_clk, which reaches them through the same tree in that mode, and writes both
+# means to OUT. The late arrival of the rising edge counts, with the constraints' derates, as the top's stages
+# measure their own registers. A register that the mode's clock does not reach, a missing file, too short a
+# list or a missing arrival stops the script.
 set level fcb_port
 source flow/common/platform.tcl
 source flow/$level.cfg.tcl
@@ -25,7 +26,6 @@ foreach name {MODE LIST OUT} {
   }
 }
 set mode $::env(MODE)
-set clock [dict get {func core_clk shift scan_clk} $mode]
 foreach path [list build/$level/6_final.v build/$level/6_final.spef constraints/$level.$mode.sdc] {
   if {![file exists $path]} {
     fail "$path is missing"
@@ -46,42 +46,75 @@ set ::clock_tree_built 0
 captured {source constraints/$level.$mode.sdc}
 set_propagated_clock [all_clocks]
 
-if {$mode eq "func"} {
-  set pins {}
-  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
-      lappend pins [get_full_name $pin]
-    }
-  }
-  set stream [open $::env(LIST) w]
-  puts $stream [join $pins \n]
-  close $stream
-} else {
-  set stream [open $::env(LIST)]
-  set pins [split [string trim [read $stream]] \n]
-  close $stream
-}
-if {[llength $pins] < 100} {
-  fail "[llength $pins] core_clk registers"
-}
-
-set sum 0.0
-foreach name $pins {
-  set pin [get_pins $name]
-  set clocks [lmap found [get_property $pin clocks] {get_name $found}]
-  if {$clocks ne [list $clock]} {
-    fail "$name is reached by {$clocks} in $mode mode, not $clock"
-  }
+# The late arrival of the rising edge at a register's clock pin, or "" where none comes.
+proc rise_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    fail "no arrival at $name in $mode mode"
+    return ""
   }
-  set sum [expr {$sum + $arrival}]
+  return $arrival
 }
-set mean [expr {$sum / [llength $pins]}]
-set variable [dict get {func partition_clock_latency shift partition_shift_latency} $mode]
-set stream [open $::env(OUT) w]
-puts $stream [format "# %s mode: mean of %d core_clk registers from the %s pin, SS, routed" $mode [llength $pins] $clock]
-puts $stream [format "set %s %.1f" $variable $mean]
+
+if {$mode eq "func"} {
+  set stream [open $::env(LIST) w]
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    set clocks [lmap found [get_property $pin clocks] {get_name $found}]
+    set arrival [rise_arrival $pin]
+    if {$clocks ne [list core_clk] || $arrival eq ""} {
+      fail "[get_full_name $pin] is reached by {$clocks} with arrival {$arrival} in func mode"
+    }
+    puts $stream "[get_full_name $pin] $arrival"
+    incr count
+  }
+  close $stream
+  if {$count < 100} {
+    fail "$count core_clk registers"
+  }
+  puts "partition_latency: func mode, $count core_clk registers listed with their arrivals"
+  exit 0
+}
+
+# Shift mode. Each register behind a clock gate whose test enable is held at 1 gets no rising edge in this
+# tool (the gate passes none), so the mean counts the registers that the rising edge of scan_clk reaches, and
+# the functional mean is taken over the same registers, so that the two figures compare like with like.
+set stream [open $::env(LIST)]
+set rows [split [string trim [read $stream]] \n]
 close $stream
-puts [format "partition_latency: %s mode, %d registers, mean %.1f ps from %s" $mode [llength $pins] $mean $clock]
+set func_sum 0.0
+set shift_sum 0.0
+set counted 0
+set skipped 0
+foreach row $rows {
+  lassign $row name func_arrival
+  set pin [get_pins $name]
+  set clocks [lmap found [get_property $pin clocks] {get_name $found}]
+  if {$clocks ne [list scan_clk]} {
+    fail "$name is reached by {$clocks} in shift mode, not scan_clk"
+  }
+  set arrival [rise_arrival $pin]
+  if {$arrival eq ""} {
+    if {[get_property $pin arrival_max_fall] eq "" || abs([get_property $pin arrival_max_fall]) > 1e6} {
+      fail "no arrival of either edge at $name in shift mode"
+    }
+    incr skipped
+    continue
+  }
+  set func_sum [expr {$func_sum + $func_arrival}]
+  set shift_sum [expr {$shift_sum + $arrival}]
+  incr counted
+}
+if {$counted < 100 || $counted < $skipped} {
+  fail "$counted registers with a rising scan_clk edge against $skipped without"
+}
+set func_mean [expr {$func_sum / $counted}]
+set shift_mean [expr {$shift_sum / $counted}]
+set stream [open $::env(OUT) w]
+puts $stream [format "# means over the %d of %d core_clk registers that the rising edge reaches in both modes, SS, routed" \
+  $counted [llength $rows]]
+puts $stream [format "set partition_clock_latency %.1f" $func_mean]
+puts $stream [format "set partition_shift_latency %.1f" $shift_mean]
+close $stream
+puts [format "partition_latency: %d registers (%d behind a held clock gate left out), mean %.1f ps from core_clk, %.1f ps from scan_clk" \
+  $counted $skipped $func_mean $shift_mean]

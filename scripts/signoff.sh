@@ -19,13 +19,18 @@ step() {
   fi
 }
 
-# the partition first, since the top's levels check needs its whole run
+# The partition first. Its sign-off run and scan shift simulation then go beside the top's build, on three
+# cores of their own; the top's run comes after both, since its levels check needs the partition's whole run.
+side=3
 step build_fcb_port make fcb_port NUM_THREADS="$threads"
-step signoff_fcb_port signoff run signoff/fcb_port.toml -j "$threads"
+{
+  step signoff_fcb_port signoff run signoff/fcb_port.toml -j "$side"
+  step scan_shift_fcb_port make scan_shift LEVEL=fcb_port
+} &
 step build_scupper_fcb make scupper_fcb NUM_THREADS="$threads"
+wait
 step signoff_scupper_fcb signoff run signoff/scupper_fcb.toml -j "$threads"
 
-step scan_shift_fcb_port make scan_shift LEVEL=fcb_port
 step scan_shift_scupper_fcb make scan_shift LEVEL=scupper_fcb
 step flat_timing make flat_timing NUM_THREADS="$threads"
 for level in fcb_port scupper_fcb; do

@@ -17,6 +17,8 @@ set top_trunk_buffer BUFx12f_ASAP7_75t_L
 set top_trunk_step 120.0
 set tap_band 100.0
 set south_lane 8.0
+# a clock gate gets a copy in each tap group that holds at least this many of its registers (copy_clock_gates)
+set gate_copy_minimum 16
 # The partition's mean register latency behind its core_clk pin in functional mode and behind its scan_clk pin
 # in shift mode, measured on the routed partition at SS (scripts/partition_latency.tcl, made by make). A figure
 # copied by hand had been the functional one for both modes.
@@ -190,12 +192,103 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
 }
 
+# the tap group of a point: the nearest column (or the tag table's) and the band
+proc tap_group {x y centres} {
+  global tap_band
+  set nearest [lindex [lsort -real -index 1 [lmap centre $centres {list $centre [expr {abs($centre - $x)}]}]] 0 0]
+  return [list $nearest [expr {$y < $tap_band ? "south" : "north"}]]
+}
+
+# Each clock gate's registers spread over several tap groups: a staging bank controller's 257 registers
+# behind each of its gates spread over about 240 x 200 um, so that a gate at their centre still reached
+# registers 150 um away and its tree took about 300 ps (the specification's insertion budget). Each gate
+# therefore gets a copy, with the same cell and the same enable and test inputs, in every group that holds
+# at least `minimum` of its registers, and drives only the registers of its own group; the registers of
+# smaller sets go to the copy whose registers' centre is nearest. The largest set keeps the gate itself. A
+# gate's loads other than registers stay on the gate. Each gate and copy then stands at the centre of its
+# registers, and legalization follows in the stage.
+proc copy_clock_gates {net centres minimum} {
+  set block [ord::get_db_block]
+  set made 0
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set sets [dict create]
+    foreach load [$output getITerms] {
+      if {![$load isInputSignal] || ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} continue
+      lassign [centre [$load getInst]] x y
+      dict lappend sets [tap_group $x $y $centres] $load
+    }
+    set large {}
+    set small {}
+    dict for {key loads} $sets {
+      if {[llength $loads] >= $minimum} {
+        lappend large [list $key [llength $loads] $loads]
+      } else {
+        lappend small {*}$loads
+      }
+    }
+    if {[llength $large] < 2} continue
+    set large [lsort -integer -decreasing -index 1 $large]
+    # each large set's centre, and the small sets' registers joined to the nearest of them
+    set drivers {}
+    set index 0
+    foreach item $large {
+      set loads [lindex $item 2]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign [centre [$load getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend drivers [list $index [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] $loads]
+      incr index
+    }
+    foreach load $small {
+      lassign [centre [$load getInst]] x y
+      set nearest [lindex [lsort -real -index 1 [lmap driver $drivers {
+        list [lindex $driver 0] [expr {abs([lindex $driver 1] - $x) + abs([lindex $driver 2] - $y)}]}]] 0 0]
+      set driver [lindex $drivers $nearest]
+      lset drivers $nearest 3 [concat [lindex $driver 3] [list $load]]
+    }
+    foreach driver $drivers {
+      lassign $driver index x y loads
+      if {$index == 0} {
+        set owner $gate
+      } else {
+        set owner [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        foreach term [$gate getITerms] {
+          set pin [[$term getMTerm] getName]
+          if {$pin in {CLK GCLK} || [[$term getMTerm] getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+          [$owner findITerm $pin] connect [$term getNet]
+        }
+        [$owner findITerm CLK] connect $net
+        set copy_net [odb::dbNet_create $block "[$gate getName]_copy${index}_gclk"]
+        $copy_net setSigType CLOCK
+        [$owner findITerm GCLK] connect $copy_net
+        foreach load $loads {
+          $load disconnect
+          $load connect $copy_net
+          incr moved
+        }
+        incr made
+      }
+      $owner setLocation [dbu $x] [dbu $y]
+      $owner setPlacementStatus PLACED
+    }
+  }
+  puts "clock: $made clock gate copies, $moved registers moved to them"
+}
+
 # Before the tree: the top's registers and clock gates on the mux's net are grouped by position, in a column
 # below each partition and one below the tag table, each split at tap_band into a south band (the stream
 # side) and a north band. Each group gets a tap buffer at its centre, whose input the trunk feeds later. The
 # mux moves to the corner, and the partitions' clock pins leave the port's net for a trunk of their own.
 proc prepare_taps {partition master gate_master} {
-  global tap_band
+  global gate_copy_minimum
   set block [ord::get_db_block]
   set port_net [[$block findBTerm core_clk] getNet]
   unbuffer_net $port_net
@@ -245,13 +338,12 @@ proc prepare_taps {partition master gate_master} {
     lappend centres [lindex [centre [lindex $column 1]] 0]
   }
   lappend centres [lindex [centre [$block findInst u_tag.u_macro]] 0]
+  copy_clock_gates $mux_net $centres $gate_copy_minimum
   set groups [dict create]
   foreach iterm [$mux_net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [centre [$iterm getInst]] x y
-    set nearest [lindex [lsort -real -index 1 [lmap centre $centres {list $centre [expr {abs($centre - $x)}]}]] 0 0]
-    set band [expr {$y < $tap_band ? "south" : "north"}]
-    dict lappend groups [list $nearest $band] $iterm
+    dict lappend groups [tap_group $x $y $centres] $iterm
   }
 
   set taps {}
@@ -463,6 +555,106 @@ proc balance_taps {partition taps prefix internal buffer {target ""}} {
   puts "clock: $added delay buffers ahead of [llength $items] taps and partition branches"
 }
 
+# The shift-mode stage at the top: the partitions' scan_clk pins on a trunk of their own, and the partitions'
+# registers and the top's brought to one target in this mode.
+proc build_shift_trunk {} {
+  global partition top_trunk_buffer top_trunk_step partition_shift_latency delay_buffer
+  # the partitions' scan_clk pins on a trunk of their own, brought to the top's registers in this mode
+  create_trunk_rule
+  build_partition_trunk $partition scan_clk clock_scan $top_trunk_buffer $top_trunk_step -2.0
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [register_mean_arrival median]
+  set latest [latest_partition clock_scan $partition_shift_latency]
+  puts [format "clock: shift-mode registers' median arrival %.1f ps, mean %.1f ps, latest partition %.1f ps" \
+    $target [register_mean_arrival] $latest]
+  # a partition that comes later than the top's registers sets the target, and the top's scan_clk follows it
+  if {$latest > $target + 5.0} {
+    delay_top_scan_clock $latest $delay_buffer
+    set target [register_mean_arrival median]
+  }
+  if {[catch {balance_taps $partition {} clock_scan $partition_shift_latency $delay_buffer $target} message]} {
+    puts $::errorInfo
+    error $message
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The latest partition in a mode: the arrival at each partition's clock pin on the trunk of that mode (the
+# branch buffers prefix0, prefix1 and so on) with the partition's own latency behind it.
+proc latest_partition {prefix internal} {
+  set block [ord::get_db_block]
+  set latest ""
+  for {set index 0} {[set inst [$block findInst $prefix$index]] ne "NULL"} {incr index} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$latest eq "" || $arrival + $internal > $latest} {
+        set latest [expr {$arrival + $internal}]
+      }
+    }
+  }
+  if {$latest eq ""} {
+    error "clock: no partition pin below $prefix"
+  }
+  return $latest
+}
+
+# In shift mode the top's registers take scan_clk through the gate ahead of the mux's scan side, and the
+# partitions' registers through their own scan_clk trunk and the partition's scan_clk latency, which is
+# 335 ps against 186 ps for core_clk on the routed partition, since its scan_clk pin lies on its west edge and
+# its mux beside core_clk on its south edge. Where the latest partition comes after the top's registers'
+# median, delay buffers between that gate and the mux bring the top's registers to it, so that the trunk's
+# delay buffers can bring every partition to one target; functional mode does not pass this path. Measured in
+# three passes, each rounded down.
+proc delay_top_scan_clock {goal buffer} {
+  set block [ord::get_db_block]
+  set mux [[[[[$block findInst clock_top_north_root] findITerm A] getNet] getFirstOutput] getInst]
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  set input ""
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] eq $scan_net} {
+        set input $iterm
+      }
+    }
+  }
+  if {$input eq ""} {
+    error "clock: no gate of scan_clk ahead of the mux [$mux getName]"
+  }
+  set added 0
+  set step 18.0
+  foreach pass {0 1 2} {
+    estimate_parasitics -placement
+    set median [register_mean_arrival median]
+    set count [expr {int(($goal - $median) / $step)}]
+    puts [format "clock: shift pass %d, top registers' median %.1f ps against %.1f ps, %d delay buffers" $pass $median $goal $count]
+    if {$goal - $median < 5.0 || $count < 1} break
+    set feed [$input getNet]
+    $input disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set name clock_shift_delay$added
+      set output [odb::dbNet_create $block ${name}_y]
+      $output setSigType CLOCK
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+      $inst setLocation {*}[$mux getOrigin]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $feed
+      [$inst findITerm Y] connect $output
+      set feed $output
+      incr added
+    }
+    $input connect $feed
+    estimate_parasitics -placement
+    set step [expr {max(10.0, ([register_mean_arrival median] - $median) / $count)}]
+  }
+  puts "clock: $added delay buffers on the top's scan_clk ahead of its mux"
+}
+
 # SRAM clock pins leave the net before the tree is built, so that the tree builder does not balance them
 # with the registers; they return at their offset afterwards. An SRAM whose clock comes from a clock gate of
 # its own (the staging banks, gated by bank_ctrl's u_bank_gate) keeps that gate: the gate's clock pin leaves
@@ -527,23 +719,35 @@ proc ungated_buffers {nets} {
   return $found
 }
 
-# Each SRAM clock pin (or its own clock gate's clock pin) gets a buffer of its own beside it, fed from a buffer
-# of the top's tree within 300 um whose arrival gives the planned offset at the SRAM before the registers'
-# mean. Only buffers that the pin's own net before the tree reaches through buffers alone may feed it, each
-# pin its own: a feed behind another gate had gated 11 SRAM clocks, and feeds taken from the ungated tree for
-# every SRAM had bypassed the staging banks' own gates, which the sign-off equivalence check found both times
-# (runs/scupper_fcb_route.rst). The feed's arrival, the wire to the buffer at 0.5 ps a micron and the buffer
-# (with the gate, where there is one) are predicted; after each pass the arrivals at the SRAM pins are
-# measured, the share is taken from the measurement, and the feed is chosen again.
+# Each SRAM clock pin (or its own clock gate's clock pin) gets a buffer of its own beside it, fed by a run of
+# its own from the top's trunk: a feed buffer beside a trunk buffer, whose only load on the trunk is that
+# buffer's input, then delay buffers beside the SRAM that bring the pin to the planned offset before the
+# registers' mean. Feeds taken from the tree's own buffers near each SRAM left the SRAMs up to 157 ps late once
+# each clock gate had a copy in every group, since the groups' ungated trees are then too shallow to hold a
+# buffer that early; a run from the nearest trunk repeater that reached the lane itself (the trial with the
+# copies, runs/scupper_fcb_cts.rst) made the latest group 44 ps later through the wires' load. Only trunk
+# buffers that the pin's own net before the tree reaches through buffers alone may feed it: a feed behind
+# another gate had gated 11 SRAM clocks, and feeds that bypassed the staging banks' own gates failed the
+# sign-off equivalence check (runs/scupper_fcb_route.rst). The feed is the trunk buffer within 300 um whose
+# predicted arrival (the wire at 0.5 ps a micron, the feed buffer and the SRAM's buffer, with its gate where
+# there is one) leaves the least padding, at least 15 ps; the delay buffers are then measured in three passes.
 proc attach_macro_clocks {detached offset buffer gate_master} {
-  global delay_buffer
+  global delay_buffer clock_buffers
   set block [ord::get_db_block]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
   set target [expr {[register_mean_arrival] - $offset}]
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_top_* [$inst getName]]} continue
+    lappend sources [list $inst [[$inst findITerm Y] getNet] \
+      [get_property [get_pins [$inst getName]/Y] arrival_max_rise] {*}[$inst getOrigin]]
+  }
   set feeds {}
   set index 0
   foreach item $detached {
     lassign $item iterm own measured
+    # the share of the feed buffer, the SRAM's buffer and its own gate, before any measurement
+    set share 50.0
     if {$measured ne $iterm} {
       # the SRAM's own clock gate moves beside the SRAM's clock pin, so that its output wire is short;
       # legalization follows in the stage
@@ -554,6 +758,7 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
       # the gate drives the SRAM's clock pin alone, in place of a tree buffer; ICGx1 and the buffer ahead
       # of it took 245 to 280 ps, and left the staging banks up to 106 ps off their offset (be41c2f's tree)
       $gate swapMaster [[ord::get_db] findMaster $gate_master]
+      set share 80.0
     }
     set pin [$iterm getBBox]
     set x [expr {[$pin xMin] - round(3.0 * $scale)}]
@@ -567,97 +772,101 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
     $inst setPlacementStatus PLACED
     [$inst findITerm Y] connect $local
     set allowed [ungated_buffers [list $own]]
-    if {![dict size $allowed]} {
-      error "clock: no tree buffer on the clock of [[$measured getInst] getName] ([$own getName])"
-    }
-    lappend feeds [list $inst $measured 25.0 $allowed]
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 1]] clock_sram_feed$index]
+    set feed_net [odb::dbNet_create $block clock_sram_feed${index}_y]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$inst findITerm A] connect $feed_net
+    lappend feeds [list $inst $measured $feed $allowed $share]
     incr index
   }
 
+  # The feed is chosen in three passes: after each, the share behind the feed is measured at the SRAM pin and
+  # the choice made again with it. The pass whose pin is late by the least, or early, stands, since delay
+  # buffers mend an early pin.
   set kept [dict create]
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set candidates {}
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf* [$inst getName]]} continue
-      lappend candidates [list [$inst getName] [[$inst findITerm Y] getNet] \
-        [get_property [get_pins [$inst getName]/Y] arrival_max_rise] {*}[$inst getOrigin]]
-    }
-    set next {}
-    foreach feed $feeds {
-      lassign $feed inst measured share allowed
+  foreach pass {0 1 2} {
+    set chosen {}
+    foreach item $feeds {
+      lassign $item inst measured feed allowed share
       lassign [$inst getOrigin] x y
       set best ""
-      foreach candidate $candidates {
-        lassign $candidate name net arrival bx by
-        if {![dict exists $allowed $name]} continue
+      foreach source $sources {
+        lassign $source driver net arrival bx by
+        if {![dict exists $allowed [$driver getName]]} continue
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / $scale}]
         if {$distance > 300.0} continue
-        # a feed that would come late costs three times as much, since an early one can be padded
-        set error [expr {$arrival + 0.5 * $distance + $share - $target}]
-        set cost [expr {$error > 5.0 ? 3.0 * $error : abs($error)}]
+        set padding [expr {$target - ($arrival + 0.5 * $distance + $share)}]
+        if {$padding < 15.0} continue
+        # padding costs buffers, distance costs slew: 0.2 ps a micron
+        set cost [expr {$padding + 0.2 * $distance}]
         if {$best eq "" || $cost < $best_cost} {
-          set best $net
+          set best $source
           set best_cost $cost
         }
       }
       if {$best eq ""} {
-        error "clock: no tree buffer of its own clock within 300 um of [$inst getName] for [[$measured getInst] getName]"
+        error "clock: no trunk buffer of its own clock within 300 um early enough for [[$measured getInst] getName]"
       }
-      set input [$inst findITerm A]
-      if {[$input getNet] ne $best} {
+      lassign $best driver net arrival bx by
+      set input [$feed findITerm A]
+      if {[$input getNet] ne $net} {
         if {[$input getNet] ne "NULL"} {
           $input disconnect
         }
-        $input connect $best
+        $input connect $net
       }
-      lappend next [list $inst $measured $share $allowed]
+      $feed setLocation $bx $by
+      $feed setPlacementStatus PLACED
+      lappend chosen [list $item $driver $net $arrival [expr {(abs($bx - $x) + abs($by - $y)) / $scale}]]
     }
     estimate_parasitics -placement
-
-    # the share of the buffer (and gate), measured at the SRAM pin
-    set feeds {}
+    set next {}
     set worst 0.0
-    foreach feed $next {
-      lassign $feed inst measured share allowed
-      set driver [[[$inst findITerm A] getNet] getFirstOutput]
-      lassign [$inst getOrigin] x y
-      lassign [[$driver getInst] getOrigin] bx by
-      set from [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    foreach choice $chosen {
+      lassign $choice item driver net arrival distance
+      lassign $item inst measured feed allowed share
       set to [get_property [get_pins [[$measured getInst] getName]/[[$measured getMTerm] getName]] arrival_max_rise]
-      set worst [expr {max($worst, abs($to - $target))}]
-      lappend feeds [list $inst $measured [expr {$to - $from - 0.5 * (abs($bx - $x) + abs($by - $y)) / $scale}] $allowed]
-      # the best feed of all passes: late by the least, or early, which delay buffers mend
+      set from [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+      set worst [expr {max($worst, $to - $target)}]
       set miss [expr {$to > $target ? $to - $target : 0.2 * ($target - $to)}]
-      if {![dict exists $kept $inst] || $miss < [lindex [dict get $kept $inst] 1]} {
-        dict set kept $inst [list [[$inst findITerm A] getNet] $miss]
+      if {![dict exists $kept $feed] || $miss < [lindex [dict get $kept $feed] 1]} {
+        dict set kept $feed [list $driver $miss]
       }
+      lappend next [list $inst $measured $feed $allowed [expr {$to - $from - 0.5 * $distance}]]
     }
-    puts [format "clock: SRAM clock pass %d, worst error %.1f ps against %.1f ps" $pass $worst $target]
+    set feeds $next
+    puts [format "clock: SRAM feed pass %d, latest pin %+.1f ps off the offset at %.1f ps" $pass $worst $target]
   }
-  dict for {inst item} $kept {
-    set input [$inst findITerm A]
-    if {[$input getNet] ne [lindex $item 0]} {
+  dict for {feed item} $kept {
+    lassign $item driver
+    set input [$feed findITerm A]
+    set net [[$driver findITerm Y] getNet]
+    if {[$input getNet] ne $net} {
       $input disconnect
-      $input connect [lindex $item 0]
+      $input connect $net
     }
+    $feed setLocation {*}[$driver getOrigin]
+    puts [format "clock: %s fed from %s" [$feed getName] [$driver getName]]
   }
   estimate_parasitics -placement
 
-  # The feeds' arrivals come in steps of the tree's buffers, so a pin still early by more than 10 ps gets
-  # delay buffers ahead of its own buffer, in two passes: the first counts 25 ps a buffer, which no pin
-  # overshoots, and the second takes each pin's own step, measured in the first.
+  # Delay buffers ahead of each SRAM's own buffer, in three passes: a pin not yet padded counts 18 ps a buffer
+  # (BUFx2 took 15 to 19 ps at these loads; at 25 ps a pin 24 ps early got none), a padded one its own step,
+  # measured in the pass before, at least 10 ps, and every count rounds down. The first buffer ahead of a pin at the end of a long feed wire added as little as 5 ps, since
+  # it lightens the feed's load, and a count rounded up from that step overshot by 40 ps.
   set added 0
   set steps [dict create]
-  foreach pass {0 1} {
+  foreach pass {0 1 2} {
     # every pin is measured before any is changed, since a new net has no parasitics until the next estimate
     set before [dict create]
     foreach feed $feeds {
       lassign $feed inst measured
       set pin [get_pins [[$measured getInst] getName]/[[$measured getMTerm] getName]]
       set to [get_property $pin arrival_max_rise]
-      set step [expr {[dict exists $steps $inst] ? [dict get $steps $inst] : 25.0}]
-      set count [expr {$pass == 0 ? int(($target - $to) / $step) : int(($target - $to) / $step + 0.5)}]
-      if {$target - $to < 10.0 || $count < 1} continue
+      set step [expr {[dict exists $steps $inst] ? [dict get $steps $inst] : 18.0}]
+      set count [expr {int(($target - $to) / $step)}]
+      if {$target - $to < 8.0 || $count < 1} continue
       dict set before $inst [list $pin $to $count]
     }
     dict for {inst item} $before {
@@ -682,7 +891,7 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
     estimate_parasitics -placement
     dict for {inst item} $before {
       lassign $item pin to count
-      dict set steps $inst [expr {max(5.0, ([get_property $pin arrival_max_rise] - $to) / $count)}]
+      dict set steps $inst [expr {max(10.0, ([get_property $pin arrival_max_rise] - $to) / $count)}]
       puts [format "clock: %s %d delay buffers from %.1f to %.1f ps" [get_full_name $pin] $count $to [get_property $pin arrival_max_rise]]
     }
   }
