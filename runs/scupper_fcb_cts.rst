@@ -330,9 +330,11 @@ on the routed partition's views, with this flow (the commit that adds this recor
 
 The latest registers are now the top's transmit read registers (``txb_rdata``, 777.9 ps)
 rather than a staging bank controller's gated word register. The balance aims at the
-latest item at its first pass (719.5 ps, a partition: its pin on the east end of its trunk
-and 186.2 ps behind it), and the spread inside each tap's tree (up to 50 ps over its mean)
-sets the latest register.
+latest item at its first pass (719.5 ps). In the trial, whose taps were read one by one,
+the latest registers sat in a small south tap (84 registers, the stream side of the tag
+table's column) whose mean came 46 ps after that goal once the SRAM runs and legalization
+had followed the balance, and other taps' registers reached up to 35 ps over their mean;
+the build's taps were not read one by one.
 
 The SRAM pins were placed at 100 ps before the registers' mean as the stage measured it
 (708.2 ps); the stage's legalization and the later steps moved the mean to 721.5 ps, so
