@@ -761,9 +761,11 @@ local tree below each tap. The top's clock mux stands at the corner beside the
 that both modes use the same trunk. The top's registers and clock gates are
 grouped by position, in a column below each partition and one below the tag
 table, each split at 100 um into a south band (the stream side) and a north
-band. Each clock gate stands at the centre of its own registers and belongs to
-the group in which it stands. Each group has a tap buffer at its centre, and
-the tree below a tap is built from that tap alone.
+band. Each clock gate has a copy, with the same enable and test inputs, in
+every group that holds at least 16 of its registers, and drives only those;
+smaller sets join the nearest copy. Each gate and copy stands at the centre of
+its registers and belongs to that group. Each group has a tap buffer at its
+centre, and the tree below a tap is built from that tap alone.
 
 Two runs leave the mux. The north run rises along the west edge to the band
 between the macros and the partition row and runs east along it, with a branch
@@ -778,8 +780,13 @@ Delay buffers ahead of each tap and each partition branch, measured in three
 passes, bring each group's registers and each partition's registers (the pin's
 arrival and the partition's own mean latency) to the latest of them as built.
 Leaves whose registers arrive more than 25 ps ahead of the mean then get delay
-buffers at their driver. In shift mode the partitions' ``scan_clk`` trunk is
-brought to the median arrival of the top's registers in that mode.
+buffers at their driver. Each partition counts with its own mean register
+latency behind its clock pin in each mode, measured on the routed partition
+(186.2 ps behind ``core_clk`` and 335.3 ps behind ``scan_clk`` at SS). In shift
+mode the partitions' ``scan_clk`` trunk is brought to the median arrival of the
+top's registers in that mode; where the latest partition comes later, delay
+buffers on the top's own ``scan_clk`` ahead of its mux bring the top's
+registers to it first.
 
 The scan chains are stitched by location at placement. Once the tree is built,
 each chain of the top visits its flops leaf by leaf, the latest leaf first, so
@@ -876,6 +883,16 @@ at 718 to 850 ps, and the spread inside the gated groups (up to 69 ps over
 their mean) set the latest sink. The figures in this section exclude the
 derate unless they say otherwise.
 
+With a copy of each gate in each group and the SRAMs on runs of their own (the
+sixth tree, runs/scupper_fcb_cts.rst), the tree stage placed the taps at 308.6
+to 719.5 ps before delay buffers and the registers at 675.3 to 777.9 ps (mean
+721.5 ps), against 718 to 850 ps for the fifth tree. The latest item before
+balancing is now the top's north group of the east column, whose tap hangs on
+the last branch of the north run, and the lane east of the corner runs at 63 ps
+per 100 um in the kit's estimate with a repeater and a branch buffer at each
+column. The trees built so
+far do not reach the 600 ps limit on this floorplan.
+
 Each FC clock enters right above its partition and has only that partition's
 tree behind it, within 350 ps and 80 ps of skew.
 
@@ -904,9 +921,11 @@ paths 100 ps of setup, whose registers sit beside the macros.
 Offsets are at most 150 ps, and routed arrivals must match the schedule within
 20 ps. The SRAM clock pins leave the clock net before the tree is built, so
 that the tree builder does not balance them with the registers. Each then gets
-a buffer of its own beside its clock pin, fed from the buffer of the top's tree
-within 150 um whose arrival gives the planned offset, and the choice is made
-again from measured arrivals in four passes. The schedule delivered with the block lists each offset clock pin, the
+a buffer of its own beside its clock pin, fed by a run of its own from a trunk
+buffer of its clock within 300 um (a feed buffer beside the trunk buffer, whose
+input is its only load on the trunk), and delay buffers beside the SRAM bring
+it to the planned offset. The feed is chosen again from measured arrivals in
+three passes, and the delay buffers are measured in three more. The schedule delivered with the block lists each offset clock pin, the
 path it serves, and its planned and routed offset.
 
 

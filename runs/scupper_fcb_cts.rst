@@ -330,7 +330,9 @@ on the routed partition's views, with this flow (the commit that adds this recor
 
 The latest registers are now the top's transmit read registers (``txb_rdata``, 777.9 ps)
 rather than a staging bank controller's gated word register. The balance aims at the
-latest item at its first pass (719.5 ps). In the trial, whose taps were read one by one,
+latest item at its first pass (719.5 ps): the top's north group of the east column, the
+only tap that the balance left without delay buffers, whose tap hangs on the north run's
+last branch (``clock_top_north_branch8``). In the trial, whose taps were read one by one,
 the latest registers sat in a small south tap (84 registers, the stream side of the tag
 table's column) whose mean came 46 ps after that goal once the SRAM runs and legalization
 had followed the balance, and other taps' registers reached up to 35 ps over their mean;
@@ -346,8 +348,7 @@ from the trial's trunk at the tree stage: the port, mux and root buffer about 52
 north run up the west edge to the lane about 95 ps; the lane east at 63 ps per 100 um in
 the kit's estimate (a repeater and a branch buffer at each of eight columns, 145.8 ps at
 the corner to 510.7 ps at the last branch); a branch and tap buffer about 25 ps; then the
-tap's tree, 175 to 220 ps to its registers' mean, or the partition's 186.2 ps. The
-latest partition therefore reaches about 530 + 186 = 716 ps on the estimate. Two terms are
+tap's tree, 175 to 220 ps to its registers' mean, or the partition's 186.2 ps. Two terms are
 left to cut on this floorplan: the lane, whose estimate does not see the trunk's double
 width (the routed figure decides), and the number of repeaters on it, one at each column
 where the budget assumed one every 120 um.
