@@ -356,7 +356,10 @@ is still open stands in ``signoff/pending`` under the check that covers it.
        trunk at 40 ps per 100 um. The partition's part is met: its own tree
        steps take it to 195.9 ps routed (184.4 ps mean). The trunk's part is
        open, and with the new partition the top's latest sinks are the gated
-       groups of C2 (848.3 ps at global routing). Open.
+       groups of C2 (848.3 ps at global routing). With C2's copies the tree
+       stage reads 675.3 to 777.9 ps, the latest tap being the east column's
+       north group at the end of the lane, which runs at 63 ps per 100 um in
+       the kit's estimate. Open.
      - tree-stage measurement of both levels, ``make clock_checks``, the
        sign-off clocks check
    * - C2
@@ -368,7 +371,12 @@ is still open stands in ``signoff/pending`` under the check that covers it.
        enable, or a region for each gate's registers. Target 200 ps from the
        tap through the gate. A trial of the copies reached 706 to 803 ps at
        the tree stage, but the SRAM feeds then missed their offset by up to
-       172 ps (``runs/scupper_fcb_cts.rst``). Open.
+       172 ps (``runs/scupper_fcb_cts.rst``). The flow now makes the copies
+       (95) and feeds each SRAM by a run of its own from the trunk: the SRAM
+       pins came within 17.9 ps of their offset as the tree stage measured
+       them, the taps' trees took 105 to 222 ps in a trial, and the registers
+       675.3 to 777.9 ps. Fixed at the tree stage; no copy has been routed or
+       through the equivalence check yet.
      - tree-stage measurement of each gated group, ``make clock_checks``
    * - C3
      - Balanced, the registers come at 718 to 850 ps, 132 ps against 100 ps.
