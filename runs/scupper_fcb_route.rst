@@ -700,3 +700,63 @@ What the figures show:
   partition. The cause has not been read yet.
 - Setup at global routing is within 31 ps on 2 endpoints, against -40.6 ps on the third
   rebuild and -32.0 ps on 18 in the first run.
+
+Fifth rebuild: the sixth tree, each mode at the partition's measured latency
+---------------------------------------------------------------------------
+
+``make fcb_port NUM_THREADS=12`` from an empty build folder (``runs/fcb_port_route.rst``),
+then the top with the flow of commit ``6a294c7``: ``make place_dp LEVEL=scupper_fcb
+NUM_THREADS=8``, and the stages from the tree on one at a time by ``make do-STAGE`` (the
+tree with 8 threads, repair with 12, the shift stage, global routing and its shift stage
+with 14, detailed routing with 13), since make would have rebuilt the partition from its
+shift stage first (``runs/fcb_port_route.rst``). The tree is the sixth of
+``runs/scupper_fcb_cts.rst``. Figures at SS from the stage logs unless named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stage
+     - fourth rebuild
+     - fifth rebuild
+   * - ``cts``
+     - registers 718 to 850 ps
+     - 95 gate copies; registers 675.3 to 777.9 ps; SRAM pins -17.9 to +4.9 ps off the
+       offset as the stage measured them
+   * - ``cts_repair``
+     - 3,083 buffers for slew and capacitance, 8,317 hold buffers; setup +7.7 ps, hold
+       -1.8 ps
+     - 3,267 and 7,440 (2,872 endpoints); setup +8.2 ps, hold -0.4 ps
+   * - ``shift_hold``
+     - scan_clk trunk to the top's median 787.8 ps; 8,595 hold buffers
+     - latest partition 807.1 ps against the top's median 735.7 ps; 3 delay buffers on the
+       top's scan_clk brought the top to 791.3 ps, the partitions to 773.6 to 805.2 ps;
+       27 endpoints, 28 hold buffers; shift-mode hold +8.0 ps
+   * - ``grt``
+     - no overflow (28.15%); setup -30.2 ps on 2 endpoints, hold -6.4 ps, 1,022 hold
+       buffers
+     - no overflow (28.41%); 479 slew violations, 443 buffers; setup -5.4 ps on 1
+       endpoint, hold +4.7 ps, 1,455 hold buffers (1,335 endpoints)
+   * - ``make clock_checks DB=5_1_grt.odb`` (placement parasitics)
+     - 848.3 ps, mean 774.3 ps, skew 123.5 ps; 14 of 17 SRAM pins within 20 ps
+     - 776.7 ps at ``txb_rdata[842]``, mean 721.3 ps, skew 101.9 ps (674.8 to 776.7 ps);
+       10 of 17 SRAM pins within 20 ps, the other 7 early by 22.2 to 33.1 ps
+       (``u_bank3`` at -133.1 ps)
+   * - ``make cell_checks DB=5_1_grt.odb``
+     - hold buffers 14.15% (17,934)
+     - hold buffers 7.41% (8,923 of them, 650.7 of 8,782.9 um2), SLVT 0.93%,
+       utilization 54.9%
+
+What the figures show:
+
+- The shift-mode hold buffers fell from 8,595 to 28. The fourth rebuild had balanced the
+  partitions in shift mode with their functional latency, about 150 ps short of their
+  scan_clk latency, so every path from the top into a partition missed hold in that mode.
+  With that, the hold buffers are 7.41% of the cell area at global routing, under the
+  specification's 10%, where the fourth rebuild had 14.15%.
+- Setup at global routing is -5.4 ps on one endpoint, from -30.2 ps on two.
+- The SRAM pins were set 100 ps before the registers' mean as the tree stage measured it
+  at that step (708.2 ps); legalization and the steps after it moved the mean to 721 ps,
+  so seven pins are 22 to 33 ps early against the clock check's mean. The SRAM step should
+  measure the mean again after legalization, or an ECO should pad the seven pins.
+- Insertion (776.7 ps) and skew (101.9 ps) still miss 600 ps and 100 ps.
