@@ -17,7 +17,9 @@ checks passed, the rest not applicable), and the project's own clock, cell and s
 checks pass. Its new layout, with the partition's own clock tree (commit `e2ec237`, built
 from an empty build folder), brings core_clk from 294.6 to 195.9 ps and is signed off:
 the command's full run at commit `81f55c1`, with the new layout's figures recorded, ends
-`SIGNOFF PASS` (28 checks passed, the rest not applicable).
+`SIGNOFF PASS` (28 checks passed, the rest not applicable). Rebuilt from an empty build
+folder at commit `e8f462a` on another machine, it gave the same picture byte for byte, the
+same figures and `SIGNOFF PASS` again, and its scan shift simulation passes.
 The top level is not signed off. It was rebuilt from its tree stage on the signed-off
 partition with the flow of commit `ad6c950` and routed with one short left at a
 partition's edge. Every check of the command has run on it. Its final netlist passes
@@ -31,7 +33,8 @@ routing and LVS.
 
 The `fcb_port` column is the partition's new layout (commit `e2ec237`, `make fcb_port
 NUM_THREADS=12` from an empty build folder, the command's full run `-j 3` and the own
-checks; `runs/fcb_port_route.rst`, sixth pass). The `scupper_fcb` column is still the top's
+checks; `runs/fcb_port_route.rst`, sixth pass), repeated from an empty build folder at
+commit `e8f462a` with the same figures. The `scupper_fcb` column is still the top's
 third rebuild on the partition's earlier layout, the last top with the command's full run;
 the fourth rebuild (supply halo, taps with local trees, the new partition) had reached
 detailed routing at this commit, and its figures to global routing are in
@@ -101,8 +104,8 @@ Closed:
   modes at both corners, a clean detailed route, a shift-mode hold ECO on the routed
   database, fill, and `SIGNOFF PASS` from the command's full run; its own clock, cell
   and scan shift checks pass on the layout of `51dd891`; the new layout (`e2ec237`)
-  ends `SIGNOFF PASS` and passes the own clock and cell checks (its scan shift
-  simulation has not been run).
+  ends `SIGNOFF PASS` and passes the own clock, cell and scan shift checks (the scan
+  shift simulation on its rebuild from an empty build folder at `e8f462a`).
 - The top from synthesis to GDS on the signed-off partition's abstract and views: its
   clock trunk and tree, chains ordered by clock arrival, a scan_clk trunk, repair in both
   modes, a global route without overflow and a detailed route with one violation left.
@@ -158,6 +161,26 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   and hold buffers at 14.15%. The latest sinks are the staging bank controllers' gated
   registers, so the partition's shorter tree did not lower the insertion; the tap's tree
   through a clock gate is the term to fix (`runs/scupper_fcb_route.rst`, fourth rebuild).
+- The top's fifth rebuild, on the partition rebuilt from an empty build folder, with a
+  copy of each clock gate in every tap group, each SRAM fed by a run of its own from the
+  trunk, and each mode balanced at the partition's measured latency behind its clock pin
+  (186.2 ps from core_clk, 335.3 ps from scan_clk; the shift mode had used the functional
+  figure): at global routing (commit `6a294c7`'s flow; placement parasitics) no overflow,
+  setup -5.4 ps on one endpoint, hold +4.7 ps, core_clk 674.8 to 776.7 ps (skew 101.9 ps),
+  7 of 17 SRAM pins 22 to 33 ps early against the registers' mean, and hold buffers 7.41%
+  of the cell area, under the 10% target (shift-mode hold buffers 28, from 8,595). Its
+  detailed route was running when these figures were written; nothing after global
+  routing is recorded for it (`runs/scupper_fcb_route.rst`, fifth rebuild; the tree in
+  `runs/scupper_fcb_cts.rst`, sixth tree).
+- The core_clk insertion limit of 600 ps is missed by every tree built: the die-wide
+  family (956.3 ps routed), the taps with local trees (848.3 ps at global routing) and the
+  taps with gate copies (776.7 ps at global routing). The terms are the lane east of the
+  corner, about 63 ps per 100 um in the kit's estimate with a repeater at each column,
+  and each tap's tree of 175 to 220 ps; the routed figure of the third has not been
+  measured.
+- The partition's scan_clk reaches its registers 149 ps later than core_clk, through an
+  input buffer and the test_mode gate that its tree steps leave where placement put them;
+  moving them beside the mux is the partition's next change.
 - `make signoff` has not yet run end to end from an empty build folder as one command.
 - Mutants that survive (`runs/mutants.rst`): four in the partition's draw and three in
   the top's, each with a reason, from reading the RTL, why no test can catch it from the
