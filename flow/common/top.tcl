@@ -192,6 +192,18 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
 }
 
+# the mean of the centres of the instances of some pins, in microns
+proc pins_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # the tap group of a point: the nearest column (or the tag table's) and the band
 proc tap_group {x y centres} {
   global tap_band
@@ -237,14 +249,7 @@ proc copy_clock_gates {net centres minimum} {
     set index 0
     foreach item $large {
       set loads [lindex $item 2]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach load $loads {
-        lassign [centre [$load getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      lappend drivers [list $index [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] $loads]
+      lappend drivers [list $index {*}[pins_centre $loads] $loads]
       incr index
     }
     foreach load $small {
@@ -350,15 +355,7 @@ proc prepare_taps {partition master gate_master} {
   set index 0
   dict for {key loads} $groups {
     lassign $key column band
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [centre [$iterm getInst]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $loads]}]
-    set y [expr {$sum_y / [llength $loads]}]
+    lassign [pins_centre $loads] x y
     set name clock_tap$index
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [dbu $x] [dbu $y]
@@ -479,6 +476,27 @@ proc registers_below {net} {
   return $pins
 }
 
+# A chain of `count` delay buffers of `master` ahead of an input pin, placed at `location` (legalization
+# follows in the stage) and named prefixN from N = `first` on; returns the next free N.
+proc insert_delay_chain {input count master location prefix first} {
+  set block [ord::get_db_block]
+  set feed [$input getNet]
+  $input disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set name $prefix[expr {$first + $index}]
+    set output [odb::dbNet_create $block ${name}_y]
+    $output setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $output
+    set feed $output
+  }
+  $input connect $feed
+  return [expr {$first + $count}]
+}
+
 # Every tap's registers and every partition's registers (its pin's arrival and its own latency behind it) are
 # brought to the latest of them before any delay, or to a given target, by delay buffers ahead of the tap's or the branch's
 # input, measured in three passes: the first counts 15 ps a buffer and takes two thirds of the need, the
@@ -522,22 +540,7 @@ proc balance_taps {partition taps prefix internal buffer {target ""}} {
       set step [expr {[dict exists $steps $input] ? [dict get $steps $input] : 15.0}]
       set count [expr {int(($pass == 0 ? 0.67 : 1.0) * $need / $step)}]
       if {$need < 5.0 || $count < 1} continue
-      set location [[$input getInst] getOrigin]
-      set feed [$input getNet]
-      $input disconnect
-      for {set index 0} {$index < $count} {incr index} {
-        set name ${prefix}_delay$added
-        set output [odb::dbNet_create $block ${name}_y]
-        $output setSigType CLOCK
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
-        $inst setLocation {*}$location
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $feed
-        [$inst findITerm Y] connect $output
-        set feed $output
-        incr added
-      }
-      $input connect $feed
+      set added [insert_delay_chain $input $count $buffer [[$input getInst] getOrigin] ${prefix}_delay $added]
       lappend changes [list $input $mean $count]
     }
     estimate_parasitics -placement
@@ -634,21 +637,7 @@ proc delay_top_scan_clock {goal buffer} {
     set count [expr {int(($goal - $median) / $step)}]
     puts [format "clock: shift pass %d, top registers' median %.1f ps against %.1f ps, %d delay buffers" $pass $median $goal $count]
     if {$goal - $median < 5.0 || $count < 1} break
-    set feed [$input getNet]
-    $input disconnect
-    for {set index 0} {$index < $count} {incr index} {
-      set name clock_shift_delay$added
-      set output [odb::dbNet_create $block ${name}_y]
-      $output setSigType CLOCK
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
-      $inst setLocation {*}[$mux getOrigin]
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $feed
-      [$inst findITerm Y] connect $output
-      set feed $output
-      incr added
-    }
-    $input connect $feed
+    set added [insert_delay_chain $input $count $buffer [$mux getOrigin] clock_shift_delay $added]
     estimate_parasitics -placement
     set step [expr {max(10.0, ([register_mean_arrival median] - $median) / $count)}]
   }
@@ -871,22 +860,7 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
     }
     dict for {inst item} $before {
       lassign $item pin to count
-      set input [$inst findITerm A]
-      set feed_net [$input getNet]
-      $input disconnect
-      for {set index 0} {$index < $count} {incr index} {
-        set name clock_sram_delay$added
-        set output [odb::dbNet_create $block ${name}_y]
-        $output setSigType CLOCK
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-        $delay setLocation {*}[$inst getOrigin]
-        $delay setPlacementStatus PLACED
-        [$delay findITerm A] connect $feed_net
-        [$delay findITerm Y] connect $output
-        set feed_net $output
-        incr added
-      }
-      $input connect $feed_net
+      set added [insert_delay_chain [$inst findITerm A] $count $delay_buffer [$inst getOrigin] clock_sram_delay $added]
     }
     estimate_parasitics -placement
     dict for {inst item} $before {
