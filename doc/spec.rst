@@ -774,7 +774,9 @@ with a branch up to each south tap. The partitions' ``core_clk`` and
 ``scan_clk`` pins take their clocks ahead of the mux, as in the RTL, each from
 a trunk of its own beside the north run, with a branch buffer below each pin.
 Repeaters are BUFx12f about 120 um apart, and the trunk nets are routed at
-twice the width and spacing on M5 to M7.
+twice the spacing on M5 to M7, at the layers' own width: the kit's width tables
+allow no wire of twice the width on those layers (on M5 0.024, 0.12 and 0.216
+um and so on; on M6 and M7 0.032 and 0.16 um and so on).
 
 Delay buffers ahead of each tap and each partition branch, measured in three
 passes, bring each group's registers and each partition's registers (the pin's
@@ -819,7 +821,11 @@ the wire's resistance r and capacitance c per micron.
        100 um
    * - trunk at 120 um, twice the width and spacing
      - computed 41 ps per 100 um on M5 and 37 on M7, with c taken as
-       0.2 fF/um, and 10% more for the measured line's excess
+       0.2 fF/um, and 10% more for the measured line's excess; but twice the
+       width is not a legal width in the kit (its width tables), so the
+       routed trunk runs at the layers' own width, as the measured line; the
+       legal wide wires are five times the width (0.12 um on M5, 0.16 um on
+       M6 and M7), not yet tried
    * - kit's estimate at the tree stage
      - 57 ps per 100 um along the north run's east leg, with a branch buffer
        at each column
@@ -867,7 +873,8 @@ against the plan for 600 ps.
      - 572
 
 Three terms miss the plan. The trunk runs at 57 ps per 100 um in the kit's
-estimate, where M7 at twice the width should give about 40. The tap's tree
+estimate, where M7 at twice the width should have given about 40 (a width
+that the kit does not allow). The tap's tree
 through a clock gate takes about 300 ps, because each staging bank
 controller's gated registers (257 behind each of its word, hold and transmit
 gates) spread over about 240 x 200 um between the stream channel and the bank,

@@ -760,3 +760,28 @@ What the figures show:
   so seven pins are 22 to 33 ps early against the clock check's mean. The SRAM step should
   measure the mean again after legalization, or an ECO should pad the seven pins.
 - Insertion (776.7 ps) and skew (101.9 ps) still miss 600 ps and 100 ps.
+
+Detailed route (``make do-route LEVEL=scupper_fcb NUM_THREADS=13``) took 40 minutes for its
+first pass and then came down slowly; it was stopped after 15 passes, since every
+violation left was of one kind that the later passes did not clear::
+
+    violations after each pass   23,764  3,428  1,982  605  531  478  438  414  408  381  369  363  357  345  333
+
+The router's report after the twelfth pass (``-drc_report_iter_step 2``) lists 357
+violations, every one ``Rect Only`` on M5 and every one on a trunk net (54 nets, six or
+twelve each: ``clock_top_*_lane*``, ``*_branch*``, ``clock_part_lane*``,
+``clock_scan_lane*``), for example::
+
+    violation type: Rect Only
+        srcs: net:clock_top_north_lane1_y
+        bbox = (191.9040, 168.5010) - (191.9280, 168.5280) on Layer M5
+
+The cause is the trunk's non-default rule: twice the width on M5 to M7 (0.048 um on M5,
+0.064 um on M6 and M7). The kit's technology LEF gives each of these layers a width table
+(M5: 0.024, 0.12, 0.216 um and so on; M6 and M7: 0.032, 0.16 um and so on) and a
+rectangles-only rule, so a wire of twice the width is not a legal width, and its jogs and
+via ends leave shapes that the router cannot make legal. The fourth rebuild's route, which
+had not converged either, had the same rule. The flow's rule is now twice the spacing at
+the layers' own width (``create_trunk_rule``, commit after this record), as the trunk
+nets had before the fifth tree; it has not been routed yet. Nothing after global routing
+is recorded for this rebuild.

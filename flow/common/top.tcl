@@ -179,10 +179,14 @@ proc unbuffer_net {net} {
   puts "clock: $removed buffers removed from [$net getName]"
 }
 
-# the trunks' wires at twice the width and spacing on the clock layers
+# The trunks' wires at twice the spacing on the clock layers, at the layers' own width. The kit's width
+# tables allow on M5 only 0.024, 0.12, 0.216 um and so on, and on M6 and M7 0.032, 0.16 um and so on, so a
+# wire of twice the width (0.048, 0.064 um) is not a legal width there: with it the detailed route of the fifth
+# rebuild kept 345 'Rect Only' violations on M5 after 14 iterations, every one on a trunk net
+# (runs/scupper_fcb_route.rst).
 proc create_trunk_rule {} {
   if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+    create_ndr -name clock_trunk -spacing {M5:M7 *2}
   }
 }
 
