@@ -782,6 +782,6 @@ The cause is the trunk's non-default rule: twice the width on M5 to M7 (0.048 um
 rectangles-only rule, so a wire of twice the width is not a legal width, and its jogs and
 via ends leave shapes that the router cannot make legal. The fourth rebuild's route, which
 had not converged either, had the same rule. The flow's rule is now twice the spacing at
-the layers' own width (``create_trunk_rule``, commit after this record), as the trunk
-nets had before the fifth tree; it has not been routed yet. Nothing after global routing
+the layers' own width (``create_trunk_rule``, the commit after this record); it has not
+been routed yet. Nothing after global routing
 is recorded for this rebuild.
