@@ -169,9 +169,12 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   setup -5.4 ps on one endpoint, hold +4.7 ps, core_clk 674.8 to 776.7 ps (skew 101.9 ps),
   7 of 17 SRAM pins 22 to 33 ps early against the registers' mean, and hold buffers 7.41%
   of the cell area, under the 10% target (shift-mode hold buffers 28, from 8,595). Its
-  detailed route was running when these figures were written; nothing after global
-  routing is recorded for it (`runs/scupper_fcb_route.rst`, fifth rebuild; the tree in
-  `runs/scupper_fcb_cts.rst`, sixth tree).
+  detailed route was stopped after 15 passes with 333 violations, all `Rect Only` on M5
+  on the trunk nets: the trunk's rule of twice the width is not a legal width in the
+  kit's width tables, and the fourth rebuild's route had the same rule. The rule is now
+  twice the spacing at the layers' own width, not yet routed; nothing after global
+  routing is recorded for this rebuild (`runs/scupper_fcb_route.rst`, fifth rebuild; the
+  tree in `runs/scupper_fcb_cts.rst`, sixth tree).
 - The core_clk insertion limit of 600 ps is missed by every tree built: the die-wide
   family (956.3 ps routed), the taps with local trees (848.3 ps at global routing) and the
   taps with gate copies (776.7 ps at global routing). The terms are the lane east of the
