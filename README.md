@@ -36,9 +36,9 @@ NUM_THREADS=12` from an empty build folder, the command's full run `-j 3` and th
 checks; `runs/fcb_port_route.rst`, sixth pass), repeated from an empty build folder at
 commit `e8f462a` with the same figures. The `scupper_fcb` column is still the top's
 third rebuild on the partition's earlier layout, the last top with the command's full run;
-the fourth rebuild (supply halo, taps with local trees, the new partition) had reached
-detailed routing at this commit, and its figures to global routing are in
-`runs/scupper_fcb_route.rst` and under Open below.
+the fourth and fifth rebuilds (the new partition, taps with local trees, then a copy of
+each clock gate in every tap group) reached detailed routing but did not finish it, and
+their figures to global routing are in `runs/scupper_fcb_route.rst` and under Open below.
 
 The RTL was frozen at commit `b8fbb03`; one later change, commit `3a7015b` (a third
 reset synchronizer stage, asked for by the crossings check), is the RTL of every figure
@@ -185,6 +185,7 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   input buffer and the test_mode gate that its tree steps leave where placement put them;
   moving them beside the mux is the partition's next change.
 - `make signoff` has not yet run end to end from an empty build folder as one command.
+  It now runs the partition's sign-off and scan shift simulation beside the top's build.
 - Mutants that survive (`runs/mutants.rst`): four in the partition's draw and three in
   the top's, each with a reason, from reading the RTL, why no test can catch it from the
   ports. The tool proved none of them equivalent.
