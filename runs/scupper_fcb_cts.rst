@@ -352,3 +352,8 @@ tap's tree, 175 to 220 ps to its registers' mean, or the partition's 186.2 ps. T
 left to cut on this floorplan: the lane, whose estimate does not see the trunk's double
 width (the routed figure decides), and the number of repeaters on it, one at each column
 where the budget assumed one every 120 um.
+
+The tree stage of the trial was run again (2 threads) after the delay chains were put into
+one procedure (``insert_delay_chain``): the copies, the taps, the balance passes and the
+feeds repeated line for line, and the SRAM padding, with its first step of 18 ps, left the
+trial's pins within 10.2 ps of their offset (24.5 ps with the first step of 25 ps).
