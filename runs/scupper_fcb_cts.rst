@@ -357,3 +357,47 @@ The tree stage of the trial was run again (2 threads) after the delay chains wer
 one procedure (``insert_delay_chain``): the copies, the taps, the balance passes and the
 feeds repeated line for line, and the SRAM padding, with its first step of 18 ps, left the
 trial's pins within 10.2 ps of their offset (24.5 ps with the first step of 25 ps).
+
+Seventh tree: the SRAM clocks set again after legalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixth tree with one step added at the end of the top's tree stage
+(``trim_macro_clocks`` in ``flow/common/top.tcl``): the stage legalizes, measures every
+SRAM clock pin again against 100 ps before the new registers' mean, and puts delay
+buffers ahead of the SRAM's own buffer where a pin is 10 ps or more early (18 ps a buffer
+in the first pass, the pin's own step in the second, counts rounded down). The trunk rule
+is the spacing-only rule (the specification's clock section). Run on the fifth rebuild's
+placed database with ``make do-cts LEVEL=scupper_fcb NUM_THREADS=8`` and the stages after
+it (``runs/scupper_fcb_route.rst``, sixth rebuild).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (SS)
+     - sixth tree (fifth rebuild)
+     - seventh tree (sixth rebuild)
+   * - registers' mean before and after the stage's legalization
+     - 708.2 ps, then 721.5 ps
+     - 708.2 ps, then 721.5 ps
+   * - SRAM pins off their offset at the end of the stage
+     - -17.9 to +4.9 ps against 608.2 ps, measured before legalization
+     - -16.7 to +14.7 ps against 621.5 ps, measured after it; 10 trim buffers
+   * - SRAM pins at global routing (``make clock_checks DB=5_1_grt.odb``)
+     - 10 of 17 within 20 ps, 7 early by 22.2 to 33.1 ps
+     - 17 of 17 within 20 ps, farthest -117.9 ps (``u_ctx2``)
+   * - registers at global routing
+     - 674.8 to 776.7 ps, mean 721.3 ps, skew 101.9 ps
+     - the same figures
+   * - hold buffers at global routing (``make cell_checks DB=5_1_grt.odb``)
+     - 8,923, 7.41% of the cell area
+     - 10,253, 8.44% (7,327 after the tree, 72 in shift mode, 2,854 at global routing)
+
+The registers' figures repeat to the tenth of a picosecond: the tree, the trunk and the
+balance are the same steps on the same placement. The trim overshot one pin, ``u_ctx0``,
+from 29.3 ps early to 14.7 ps late: its first buffer added only 6.8 ps (as in the trial,
+a first buffer at the end of a long feed wire lightens the feed's load), so the second
+pass counted its step at the 10 ps floor and added two buffers, which took 18.6 ps each;
+global routing then began its hold repair at
+-81.0 ps on that SRAM's write-data inputs (``u_ctx0.u_macro/wd_in[34]``, 1,704 endpoints,
+against 1,335 on the sixth tree), and the hold buffers rose by 1,330.

@@ -63,6 +63,11 @@ proc build_top_tree {tree_options} {
   estimate_parasitics -placement
   attach_macro_clocks $detached $macro_clock_offset $macro_clock_buffer $macro_clock_gate
   order_chains_by_clock
+  # legalization moves the tree's buffers and the registers' mean with them, so the SRAM clocks are set
+  # again on the legal placement
+  detailed_placement
+  estimate_parasitics -placement
+  trim_macro_clocks $macro_clock_offset $delay_buffer
 }
 
 # Global routing at the top. A signal wire into a partition's west-edge M6 pin was taken up to M7 and
@@ -874,13 +879,60 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
     }
   }
   set worst 0.0
+  set ::macro_clock_pins {}
   foreach feed $feeds {
     lassign $feed inst measured
+    lappend ::macro_clock_pins [list [$inst getName] [[$measured getInst] getName]/[[$measured getMTerm] getName]]
     set to [get_property [get_pins [[$measured getInst] getName]/[[$measured getMTerm] getName]] arrival_max_rise]
     set worst [expr {max($worst, abs($to - $target))}]
     puts [format "clock: %s at %.1f ps, %+.1f ps off the offset" [[$measured getInst] getName] $to [expr {$to - $target}]]
   }
   puts [format "clock: %d SRAM delay buffers, worst error %.1f ps against %.1f ps" $added $worst $target]
+}
+
+# The SRAM clocks are set against the registers' mean on the tree stage's unlegalized placement, and
+# legalization then moved that mean by 13 ps: on the fifth rebuild 7 of 17 SRAM pins read 22 to 33 ps early at
+# global routing (runs/scupper_fcb_route.rst). On the legal placement each pin is measured again against the
+# offset from the new mean, and a pin early by 10 ps or more gets delay buffers ahead of its own buffer, in two
+# measured passes (18 ps a buffer in the first, the pin's own step in the second, counts rounded down). A late
+# pin gets nothing here and is reported.
+proc trim_macro_clocks {offset buffer} {
+  global macro_clock_pins
+  set block [ord::get_db_block]
+  set target [expr {[register_mean_arrival] - $offset}]
+  set added 0
+  set steps [dict create]
+  foreach pass {0 1} {
+    set before [dict create]
+    foreach item $macro_clock_pins {
+      lassign $item name pin
+      set to [get_property [get_pins $pin] arrival_max_rise]
+      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 18.0}]
+      set count [expr {int(($target - $to) / $step)}]
+      if {$target - $to < 10.0 || $count < 1} continue
+      dict set before $name [list $pin $to $count]
+    }
+    dict for {name item} $before {
+      lassign $item pin to count
+      set inst [$block findInst $name]
+      set added [insert_delay_chain [$inst findITerm A] $count $buffer [$inst getOrigin] clock_sram_trim $added]
+    }
+    estimate_parasitics -placement
+    dict for {name item} $before {
+      lassign $item pin to count
+      set now [get_property [get_pins $pin] arrival_max_rise]
+      dict set steps $name [expr {max(10.0, ($now - $to) / $count)}]
+      puts [format "clock: trim %s %d delay buffers from %.1f to %.1f ps" $pin $count $to $now]
+    }
+  }
+  set worst 0.0
+  foreach item $macro_clock_pins {
+    lassign $item name pin
+    set to [get_property [get_pins $pin] arrival_max_rise]
+    set worst [expr {max($worst, abs($to - $target))}]
+    puts [format "clock: trimmed %s at %.1f ps, %+.1f ps off the offset" $pin $to [expr {$to - $target}]]
+  }
+  puts [format "clock: %d SRAM trim buffers after legalization, worst error %.1f ps against %.1f ps" $added $worst $target]
 }
 
 # The tree builder leaves some leaves of the top's tree well ahead of the rest (the inbound channels' gated
