@@ -894,7 +894,8 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
 # legalization then moved that mean by 13 ps: on the fifth rebuild 7 of 17 SRAM pins read 22 to 33 ps early at
 # global routing (runs/scupper_fcb_route.rst). On the legal placement each pin is measured again against the
 # offset from the new mean, and a pin early by 10 ps or more gets delay buffers ahead of its own buffer, in two
-# measured passes (18 ps a buffer in the first, the pin's own step in the second, counts rounded down). A late
+# measured passes (18 ps a buffer in the first, the pin's own step in the second where it is 12 ps or more,
+# counts rounded down). A late
 # pin gets nothing here and is reported.
 proc trim_macro_clocks {offset buffer} {
   global macro_clock_pins
@@ -921,7 +922,11 @@ proc trim_macro_clocks {offset buffer} {
     dict for {name item} $before {
       lassign $item pin to count
       set now [get_property [get_pins $pin] arrival_max_rise]
-      dict set steps $name [expr {max(10.0, ($now - $to) / $count)}]
+      # A first buffer at the end of a long feed wire lightens the feed's load and adds as little as 7 ps,
+      # and a second pass that counted with that step overshot u_ctx0 by 14.7 ps (two buffers of 18.6 ps,
+      # runs/scupper_fcb_cts.rst, seventh tree): a step under 12 ps counts as the first pass's 18 ps.
+      set step [expr {($now - $to) / $count}]
+      dict set steps $name [expr {$step < 12.0 ? 18.0 : $step}]
       puts [format "clock: trim %s %d delay buffers from %.1f to %.1f ps" $pin $count $to $now]
     }
   }
