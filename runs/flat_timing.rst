@@ -246,3 +246,30 @@ their functional arcs, and the -32.4 ps of the second rebuild (context SRAM read
 ``rdata_q``) was seen only here. Those checks are on the functional D pins of scan flops,
 whose mux selects the scan input in shift mode. Flat timing stays the check of the
 partitions' pins in shift mode.
+
+Sixth rebuild of the top
+------------------------
+
+``make flat_timing NUM_THREADS=2`` on the final netlists and SPEF of the partition's sixth
+pass and the top's sixth rebuild (``scupper_fcb_route.rst``), beside the top's sign-off
+run, failed on negative slack::
+
+    func slow: result: func slow, setup WNS -40.3 ps, hold WNS -21.3 ps, 474 s
+    func fast: result: func fast, setup WNS 258.8 ps, hold WNS -18.9 ps, 496 s
+    shift slow: result: shift slow, setup WNS 264.7 ps, hold WNS -24.9 ps, 268 s
+    shift fast: result: shift fast, setup WNS 638.7 ps, hold WNS -36.1 ps, 272 s
+
+Setup fails on 9 endpoints (TNS -214.4 ps), worst the enable of a copy of
+``u_stream_out1.u_beat_gate`` from ``m_axis1_tready`` (-40.3 ps), the path that the
+sign-off command also reads worst (-33.7 ps on 9). The summary's rows for the partitions'
+pins show one failing path across ``u_port1/tag_req`` (-38.9 ps) and one across
+``u_port6/cfg_rvalid`` (-17.4 ps), the crossings into the top's response registers that
+failed by up to 125.5 ps on the third rebuild. Hold fails where the command also fails, on the SRAM
+read paths at SS (-21.3 ps, ``u_bank1`` into ``u_bank_ctrl1.word_data``), and further on
+the partitions' pins: at FF in both modes into the context SRAMs' write ports (116
+endpoints in functional mode, ``u_port1/ctx_wdata[45]`` to ``u_ctx1.u_macro/wd_in[45]`` at
+-18.9 ps; 238 in shift mode, ``u_port7/ctx_addr[3]`` to ``u_ctx7.u_macro/addr_in[3]`` at
+-36.1 ps), and in shift mode at SS from ``u_port7/txb_rreq`` (-24.9 ps, 16). The context
+SRAMs ``u_ctx1`` and ``u_ctx7`` are among the routed pins that came 45 and 30 ps later than
+their offset (``runs/scupper_fcb_skew_schedule.txt``), which takes that from the hold of
+each write path into them.

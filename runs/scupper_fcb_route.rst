@@ -785,3 +785,100 @@ had not converged either, had the same rule. The flow's rule is now twice the sp
 the layers' own width (``create_trunk_rule``, the commit after this record); it has not
 been routed yet. Nothing after global routing
 is recorded for this rebuild.
+
+Sixth rebuild: the seventh tree and the spacing-only trunk rule
+---------------------------------------------------------------
+
+The fifth rebuild's placed database, then the stages from the tree on with the flow of
+commit ``21baac8``: the trunk rule at twice the spacing and the layers' own width, and the
+SRAM clocks measured again after the tree stage's legalization (the seventh tree of
+``runs/scupper_fcb_cts.rst``). ``make do-STAGE LEVEL=scupper_fcb`` for each stage, the tree
+to global routing with 8 threads (1 hour 15 minutes), detailed routing with 14; then the
+final stage, the stream, the picture, the own checks, flat timing
+(``runs/flat_timing.rst``) and a full run of the sign-off command, ``signoff run
+signoff/scupper_fcb.toml -j 9`` (90 minutes; its check lines in
+``runs/scupper_fcb_signoff.txt``). Figures at SS unless named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - figures (stage logs, then the checks named)
+   * - ``cts``
+     - 95 gate copies; taps 308.6 to 719.5 ps before the delay buffers (279 of them); SRAM
+       pins -16.7 to +14.7 ps off their offset after the trim (10 buffers)
+   * - ``cts_repair``
+     - 3,267 buffers for slew and capacitance; 7,327 hold buffers (2,720 endpoints); setup
+       +8.2 ps, hold -0.4 ps
+   * - ``shift_hold``
+     - latest partition 807.1 ps against the top's median 735.7 ps; 3 delay buffers on the
+       top's scan_clk; 60 delay buffers on the partitions' scan_clk trunk; 72 hold buffers
+       (71 endpoints); shift-mode hold +8.0 ps
+   * - ``grt``
+     - no overflow (28.34%); 374 buffers for slew; 2,854 hold buffers (1,704 endpoints,
+       worst -81.0 ps into ``u_ctx0``'s write data); setup -37.4 ps on 5 endpoints (TNS
+       -62.2 ps), hold +5.2 ps
+   * - ``route``
+     - violations after each pass 22,760, 2,155, 835, 6, 0, in about an hour; 2,503,212 um
+       of wire and 779,687 vias
+   * - ``final``
+     - setup -33.4 ps on 9 endpoints, hold -21.3 ps (the flow's own report)
+   * - ``make clock_checks`` (routed netlists of both levels)
+     - core_clk 756.3 ps at ``u_bank_ctrl4.rxb_free``, flop mean 693.8 ps over 45,717
+       flops and 17 SRAMs; skew 145.6 ps off the schedule (610.7 to 756.3 ps); 8 of 17
+       SRAM pins within 20 ps of their offset, the rest from -172.7 ps (``u_bank1``) to
+       -35.9 ps (``u_ctx2``); FC clocks 136.0 and 106.3 ps, skew 6.1 and 8.9 ps
+   * - ``make cell_checks``
+     - hold buffers 8.44% of the cell area (10,253), SLVT 0.91%, utilization 55.0%
+   * - ``make scan_shift LEVEL=scupper_fcb``
+     - all 216 chains of both final netlists shift through (49,818 scan flops)
+   * - ``signoff run`` (full)
+     - ``SIGNOFF FAIL scupper_fcb (not signed off): 24 passed; failed: routing, lvs,
+       record; open: slack, clocks, electrical``
+
+The sign-off run, check by check:
+
+- routing and LVS pass on the design: no router violation, no short and no open. They fail
+  only because their pending rows for the third rebuild's short now match nothing; the
+  rows are removed. DRC passes on the 391 of 1,952 windows drawn.
+- slack: setup -33.7 ps at func SS on 9 endpoints, ``m_axis1_tready`` to the enable of
+  ``u_stream_out1.u_beat_gate.u_icg_copy2``; hold -21.3 ps at SS (28 endpoints, an SRAM
+  read path, ``u_bank1.u_macro/rd_out[149]`` to ``u_bank_ctrl1.word_data[149]``), -2.0 ps
+  at TT (2) and -8.0 ps at FF (76, into ``u_ctx1``'s write data), the same in shift mode
+  but -7.3 ps at FF (41).
+- electrical: 35 pins over the 320 ps slew limit at SS, 8 at TT, 6 at FF, worst 405.9 ps.
+- clocks: 334 of 11,237 clock pins over the 60 ps clock slew limit at TT, worst 202.3 ps at
+  ``u_bank_ctrl4.rxb_free``, the latest register; the port-register skew items pass.
+- record: the figures differ from the third rebuild's in the record (cell area, power,
+  setup); the record now holds this run's.
+- IR drop 0.86% (VDD) and 0.81% (VSS) against 2%; power 216.5 mW at TT; mutants 29 of 30
+  and 18 of 20; every other check passes.
+
+What the figures show:
+
+- The spacing-only trunk rule routed clean in five passes, where the rule of twice the
+  width stalled at 333 violations; the short at ``u_port0``'s west edge is gone too.
+- Against the third rebuild, the last with a full run, insertion fell from 956.3 to 756.3
+  ps, setup from -123.0 to -33.7 ps, hold buffers from 12.72% to 8.44%, and the failing
+  checks from five to three (slack, clocks and electrical; routing and LVS fail only on
+  their stale rows).
+- Routing moved the clocks away from their placement estimate. The registers' mean came
+  34 ps earlier (693.8 against 721.3 ps on the same netlist at global routing), the skew
+  grew from 101.9 to 145.6 ps, and 9 SRAM pins left their 20 ps window. The SRAM pins that
+  missed hang on feed wires of 124 to 293 um; every pin on a feed of 116 um or less
+  passed. The flow now takes feeds within 150 um at a cost of 1 ps a micron (commit after
+  this record; not yet run). The taps themselves were not read one by one on the routed
+  netlists: two analysis sessions that read the routed parasitics to list them stopped
+  with a segmentation fault, and the registers that came early were read
+  from the clock check's list of latencies instead.
+- The hold misses at SS and FF are SRAM paths whose SRAM pin routing moved off its
+  offset: ``u_bank1`` 72.7 ps early (read paths out of it), ``u_ctx1`` 45.1 ps late (write
+  paths into it).
+- The top's hold, slew and setup misses are what an ECO round on the routed database is
+  for, and the top has none (``eco_modes {}``): each round routes the level again in
+  detail. A round on a copy of this routed database, with the touched nets' wires alone
+  destroyed, was started beside the sign-off run and killed by the kernel for memory
+  (25 GB) at the start of its detailed route; it repaired 77 slew misses (5 buffers, 10
+  resized), setup to +3.5 ps (17 resized) and 317 hold endpoints (321 buffers) on the
+  extracted parasitics before that. It has been started again alone.
