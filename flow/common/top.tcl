@@ -726,9 +726,15 @@ proc ungated_buffers {nets} {
 # copies, runs/scupper_fcb_cts.rst) made the latest group 44 ps later through the wires' load. Only trunk
 # buffers that the pin's own net before the tree reaches through buffers alone may feed it: a feed behind
 # another gate had gated 11 SRAM clocks, and feeds that bypassed the staging banks' own gates failed the
-# sign-off equivalence check (runs/scupper_fcb_route.rst). The feed is the trunk buffer within 300 um whose
+# sign-off equivalence check (runs/scupper_fcb_route.rst). The feed is the trunk buffer within 150 um whose
 # predicted arrival (the wire at 0.5 ps a micron, the feed buffer and the SRAM's buffer, with its gate where
-# there is one) leaves the least padding, at least 15 ps; the delay buffers are then measured in three passes.
+# there is one) leaves at least 15 ps of padding, at the least cost of padding plus 1 ps a micron of wire; the
+# delay buffers are then measured in three passes. The wire costs that much because the placement estimate of
+# a long feed does not hold once it is routed: at a cost of 0.2 ps a micron the sixth rebuild chose feeds of
+# 44 to 293 um, and on its routed netlists 9 of the 12 SRAM pins on feeds of 124 um or more missed their
+# offset by 23 to 73 ps, where the 5 on feeds of 44 to 116 um were within 2 to 16 ps of it
+# (runs/scupper_fcb_route.rst). Every SRAM has a trunk buffer within 80 um; the padding that shorter feeds
+# need is delay buffers, whose estimate holds better.
 proc attach_macro_clocks {detached offset buffer gate_master} {
   global delay_buffer clock_buffers
   set block [ord::get_db_block]
@@ -793,18 +799,18 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
         lassign $source driver net arrival bx by
         if {![dict exists $allowed [$driver getName]]} continue
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / $scale}]
-        if {$distance > 300.0} continue
+        if {$distance > 150.0} continue
         set padding [expr {$target - ($arrival + 0.5 * $distance + $share)}]
         if {$padding < 15.0} continue
-        # padding costs buffers, distance costs slew: 0.2 ps a micron
-        set cost [expr {$padding + 0.2 * $distance}]
+        # padding costs delay buffers, distance costs an estimate that routing does not keep
+        set cost [expr {$padding + 1.0 * $distance}]
         if {$best eq "" || $cost < $best_cost} {
           set best $source
           set best_cost $cost
         }
       }
       if {$best eq ""} {
-        error "clock: no trunk buffer of its own clock within 300 um early enough for [[$measured getInst] getName]"
+        error "clock: no trunk buffer of its own clock within 150 um early enough for [[$measured getInst] getName]"
       }
       lassign $best driver net arrival bx by
       set input [$feed findITerm A]
