@@ -425,8 +425,9 @@ is still open stands in ``signoff/pending`` under the check that covers it.
      - The budget takes t0 at the stage's slew and the measured excess, and a
        routed trunk stage replaces the estimate. Twice the width is not a
        legal width in the kit; the trunk now routes at the layers' own width
-       with twice the spacing, and a wire of five times the width (a legal
-       one) is the next to weigh. Open.
+       with twice the spacing, and the sixth rebuild routed it clean. Its
+       routed stages have not yet been read against the budget, and a wire of
+       five times the width (a legal one) is the next to weigh. Open.
      - routed trunk stages measured on the routed top
    * - C8
      - The trunk may take any of M5 to M7, and the rates quoted differ by

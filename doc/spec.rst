@@ -929,11 +929,16 @@ Offsets are at most 150 ps, and routed arrivals must match the schedule within
 20 ps. The SRAM clock pins leave the clock net before the tree is built, so
 that the tree builder does not balance them with the registers. Each then gets
 a buffer of its own beside its clock pin, fed by a run of its own from a trunk
-buffer of its clock within 300 um (a feed buffer beside the trunk buffer, whose
+buffer of its clock within 150 um (a feed buffer beside the trunk buffer, whose
 input is its only load on the trunk), and delay buffers beside the SRAM bring
-it to the planned offset. The feed is chosen again from measured arrivals in
-three passes, and the delay buffers are measured in three more. The schedule delivered with the block lists each offset clock pin, the
-path it serves, and its planned and routed offset.
+it to the planned offset. The feed is the trunk buffer that needs the least
+padding plus 1 ps for each micron of feed wire, since a long feed's placement
+estimate does not hold once it is routed; it is chosen again from measured
+arrivals in three passes, and the delay buffers are measured in three more. The
+tree stage then legalizes, measures each SRAM pin again against the registers'
+new mean, and pads any pin that is 10 ps or more early. The schedule delivered
+with the block lists each offset clock pin, the path it serves, and its planned
+and routed offset.
 
 
 Power grid

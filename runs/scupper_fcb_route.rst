@@ -881,4 +881,12 @@ What the figures show:
   destroyed, was started beside the sign-off run and killed by the kernel for memory
   (25 GB) at the start of its detailed route; it repaired 77 slew misses (5 buffers, 10
   resized), setup to +3.5 ps (17 resized) and 317 hold endpoints (321 buffers) on the
-  extracted parasitics before that. It has been started again alone.
+  extracted parasitics before that. Started again alone with 10 threads, its detailed
+  route stood at 876,445 violations a tenth of the way through its first pass and
+  1,534,145 at a fifth (29 GB), and was stopped: keeping the untouched wires does not
+  serve at the top either, as the partition's first ECO had found
+  (``flow/common/eco.tcl``). An ECO round at the top therefore routes every signal net
+  again, about an hour a round on 14 threads at this route's pace.
+- The setup misses are the enables of ``u_stream_out1.u_beat_gate``'s copies: the copy's
+  clock pin comes at 506.3 ps, 181 ps before the register (687.4 ps) that the port's
+  input budget counts from, and the gate's setup time is 51.4 ps.

@@ -20,65 +20,62 @@ the command's full run at commit `81f55c1`, with the new layout's figures record
 `SIGNOFF PASS` (28 checks passed, the rest not applicable). Rebuilt from an empty build
 folder at commit `e8f462a` on another machine, it gave the same picture byte for byte, the
 same figures and `SIGNOFF PASS` again, and its scan shift simulation passes.
-The top level is not signed off. It was rebuilt from its tree stage on the signed-off
-partition with the flow of commit `ad6c950` and routed with one short left at a
-partition's edge. Every check of the command has run on it. Its final netlist passes
-simulation, equivalence with the RTL, power, IR drop, DRC on the windows drawn and scan
-shift, but its clock tree misses insertion and skew by far (956.3 ps and 250.1 ps against
-600 and 100), which leaves setup at -123.0 ps and takes hold buffers to 12.72% of the
-area; shift-mode hold misses by 34.4 ps at the stream inputs, and the short fails
-routing and LVS.
+The top level is not signed off. Its sixth rebuild (the flow of commit `21baac8`, from the
+tree stage on the placed database of the fifth, on the signed-off partition) routed
+without a violation, and the command's full run on it ends `SIGNOFF FAIL`: routing, LVS
+and DRC pass on the design and fail only on pending rows for an older short that now match
+nothing; slack, clocks and electrical stay open. Setup misses by 33.7 ps on 9 endpoints,
+hold by 21.3 ps at SS on 28 SRAM read paths and by up to 8.0 ps at FF, 35 pins exceed the
+slew limit and 334 clock pins the clock slew limit, and the core_clk tree misses
+insertion and skew (756.3 ps and 145.6 ps against 600 and 100). The top has no ECO round
+on its routed database yet.
 
 ## Targets and measured results
 
 The `fcb_port` column is the partition's new layout (commit `e2ec237`, `make fcb_port
 NUM_THREADS=12` from an empty build folder, the command's full run `-j 3` and the own
 checks; `runs/fcb_port_route.rst`, sixth pass), repeated from an empty build folder at
-commit `e8f462a` with the same figures. The `scupper_fcb` column is still the top's
-third rebuild on the partition's earlier layout, the last top with the command's full run;
-the fourth and fifth rebuilds (the new partition, taps with local trees, then a copy of
-each clock gate in every tap group) reached detailed routing but did not finish it, and
-their figures to global routing are in `runs/scupper_fcb_route.rst` and under Open below.
+commit `e8f462a` with the same figures. The `scupper_fcb` column is the top's sixth
+rebuild on that partition: the fifth rebuild's placed database (`make place_dp
+LEVEL=scupper_fcb NUM_THREADS=8` with the flow of commit `6a294c7`), then its stages from
+the tree on by `make do-STAGE LEVEL=scupper_fcb` with the flow of commit `21baac8` (8
+threads to global routing, 14 for detailed routing and after), the command's full run
+(`-j 9`, `runs/scupper_fcb_signoff.txt`) and the project's own checks
+(`runs/scupper_fcb_route.rst`, sixth rebuild).
 
 The RTL was frozen at commit `b8fbb03`; one later change, commit `3a7015b` (a third
 reset synchronizer stage, asked for by the crossings check), is the RTL of every figure
-below. The `scupper_fcb` figures
-come from the top's third rebuild: its stages from the tree on with `NUM_THREADS=12` at
-commit `ad6c950`, on the placed database of `make scupper_fcb` at `51dd891` and on that
-partition, then a run of the command on every check but DRC and a run on DRC alone at
-commit `cdbd152` (whose bench adds longer BB_SC periods and a strict line rate), and the
-project's own checks (`runs/scupper_fcb_route.rst`, third rebuild). The mutant figures
-of both levels come from `signoff run --only bench,mutants` with the bench of commit
-`f185589`, which adds a transmit reset during a dropped descriptor (`runs/mutants.rst`).
-Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for
+below. The mutant figures of both levels come from `signoff run --only bench,mutants`
+with the bench of commit `f185589`, which adds a transmit reset during a dropped
+descriptor (`runs/mutants.rst`); the top's full run repeated them. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for
 hold, with 5% OCV derates, the specification's uncertainties and extracted parasitics
 unless a row says otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +101.9 ps (func SS) | -123.0 ps (func SS, 42 endpoints); -125.5 ps flat | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | +3.9 ps | -34.4 ps (shift SS, 60 endpoints), -20.0 ps (shift TT and FF), -2.4 ps (func FF, 8); flat -2.4 ps func FF, -18.9 ps shift FF | `signoff run` slack |
-| routing | no violation, no open or short | 0 router violations | 1 router violation: an M6 short to VDD at the west edge of `u_port0` | `signoff run` routing |
-| DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean on the 391 of 1,952 windows that the command drew / the same short | `signoff run` drc, lvs |
-| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 46 pins over 320 ps at SS, 6 at TT and FF, worst 416.1 ps | `signoff run` electrical |
-| static IR drop | 1% partition, 2% top | 0.23% | 0.85% (VDD), 0.88% (VSS) | `signoff run` ir |
-| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,406 routed | 30,323 own at synthesis, 65,285 routed | synthesis, `signoff run` placement |
-| utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.1% routed | floorplan, `make cell_checks` |
+| setup, every mode and corner | slack >= 0 | +101.9 ps (func SS) | -33.7 ps (func SS, 9 endpoints); -40.3 ps flat | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +3.9 ps | -21.3 ps (SS, both modes, 28 endpoints), -8.0 ps (func FF, 76), -7.3 ps (shift FF, 41), -2.0 ps (TT); flat -18.9 ps func FF, -24.9 ps shift SS, -36.1 ps shift FF | `signoff run` slack |
+| routing | no violation, no open or short | 0 router violations | 0 router violations | `signoff run` routing |
+| DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean on the 391 of 1,952 windows that the command drew / clean | `signoff run` drc, lvs |
+| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 35 pins over 320 ps at SS, 8 at TT, 6 at FF, worst 405.9 ps | `signoff run` electrical |
+| static IR drop | 1% partition, 2% top | 0.23% | 0.86% (VDD), 0.81% (VSS) | `signoff run` ir |
+| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,406 routed | 30,298 own at synthesis, 60,466 placed at the end | synthesis, `signoff run` placement |
+| utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.0% routed | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 195.9 ps from its pin (mean 184.4 ps) | 956.3 ps (flop mean 845.9 ps) | `make clock_checks` |
-| FC clock insertion | <= 350 ps | 134.4 / 104.8 ps from the pins | 137.4 / 108.7 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 33.5 ps | 250.1 ps | `make clock_checks` |
-| FC clock skew | <= 80 ps | 6.1 / 8.9 ps | 6.7 / 8.0 ps | `make clock_checks` |
-| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 5 of 17 SRAM pins outside 20 ps of the planned -100 ps, farthest -128.6 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
-| hold buffers | < 8% / < 10% of cell area | 4.26% (2,756) | 12.72% (15,780) | `make cell_checks` |
-| SLVT share | <= 28% of cells | 0.79% | 0.63% | `make cell_checks` |
+| core_clk insertion | <= 600 ps from the corner | 195.9 ps from its pin (mean 184.4 ps) | 756.3 ps (flop mean 693.8 ps) | `make clock_checks` |
+| FC clock insertion | <= 350 ps | 134.4 / 104.8 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 33.5 ps | 145.6 ps | `make clock_checks` |
+| FC clock skew | <= 80 ps | 6.1 / 8.9 ps | 6.1 / 8.9 ps | `make clock_checks` |
+| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 9 of 17 SRAM pins outside 20 ps of the planned -100 ps, from -172.7 to -35.9 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
+| hold buffers | < 8% / < 10% of cell area | 4.26% (2,756) | 8.44% (10,253) | `make cell_checks` |
+| SLVT share | <= 28% of cells | 0.79% | 0.91% | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 27 / 19 | 29 / 18 | `signoff run` mutants |
-| power, workload at TT | - | 9.50 mW | 212.2 mW | `signoff run` power |
-| flat timing, both modes, SS and FF | slack >= 0 | - | setup -125.5 ps (SS), hold -2.4 ps (func FF), +6.9 ps (shift SS), -18.9 ps (shift FF) | `make flat_timing` |
+| power, workload at TT | - | 9.50 mW | 216.5 mW | `signoff run` power |
+| flat timing, both modes, SS and FF | slack >= 0 | - | setup -40.3 ps (SS); hold -21.3 ps (func SS), -18.9 ps (func FF), -24.9 ps (shift SS), -36.1 ps (shift FF) | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
 um (7,786 um2), eight of them 62,287 um2; the 17 macros take 31,349 um2 (eight 33.25 x
@@ -106,81 +103,55 @@ Closed:
   and scan shift checks pass on the layout of `51dd891`; the new layout (`e2ec237`)
   ends `SIGNOFF PASS` and passes the own clock, cell and scan shift checks (the scan
   shift simulation on its rebuild from an empty build folder at `e8f462a`).
-- The top from synthesis to GDS on the signed-off partition's abstract and views: its
-  clock trunk and tree, chains ordered by clock arrival, a scan_clk trunk, repair in both
-  modes, a global route without overflow and a detailed route with one violation left.
-  Every check of the command has run on it. Its final netlist passes the bench (the
-  command's gatesim, all 24 runs), equivalence with the synthesized netlist and the RTL,
-  power, IR drop, DRC on the windows drawn, crossings, structure, sdc, constrained,
-  exceptions, macros and the level check, and the scan shift simulation passes through
-  all 216 chains of both final netlists.
+- The top from synthesis to GDS on the signed-off partition's abstract and views (sixth
+  rebuild): its trunk from the southwest corner to a tap in each column group, a local
+  tree below each tap, a copy of each clock gate in every tap group with 16 or more of its
+  registers, the SRAM clocks on runs of their own from the trunk and set again after
+  legalization, the partitions' core_clk and scan_clk trunks balanced at the partition's
+  measured latency in each mode, repair in both modes, a global route without overflow
+  and a detailed route without a violation. The command's full run passes on it every
+  check but slack, clocks and electrical (and fails routing, LVS and record only on stale
+  pending rows and the older record, now updated): the bench at gate level (all 24 runs),
+  equivalence with the synthesized netlist and the RTL, power, IR drop, DRC on the windows
+  drawn, LVS, routing, crossings, structure, sdc, constrained, exceptions, macros, grid,
+  parasitics, corners and the level check. The scan shift simulation passes through all
+  216 chains of both final netlists, and hold buffers are 8.44% of the cell area.
 - The top's own tree steps (`flow/common/top.tcl`), which only the top's stages read: a
-  tie cell beside each constant load, the staging banks' SRAM clocks through their own
-  gates, the SRAM feeds at their planned offset, and the leaves padded to the partitions'
-  arrival.
+  tie cell beside each constant load, the taps, gate copies and trunks, the SRAM feeds
+  at their planned offset, and the trunk rule at twice the spacing (a rule at twice the
+  width is not a legal width on M5 to M7 in the kit and did not route).
 - The project's own checks, each seen to fail on a bad input: the scan shift
   simulation, clock insertion, skew and schedule, hold-buffer and SLVT shares, flat
   timing and the floorplan and scan check.
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure):
-- The top's clock tree of the third rebuild misses its targets after routing: 956.3 ps of insertion against
-  600 ps, 250.1 ps of skew against 100 ps, 5 of 17 SRAM pins outside 20 ps of their
-  offset (all within 9.4 ps at the tree stage), 83 clock pins over the 60 ps clock slew
-  limit at TT and port registers up to 104.7 ps off the mean (the command's clocks
-  check). Its registers spread from 649 to 982 ps, and the top's clock gates sit near
-  the root of its tree, so enable paths lose part of the cycle. The spread drives the
-  hold buffers (12.72% against 10%).
-- Setup misses by 123.0 ps on 42 endpoints: the partitions' `cfg_rvalid` and `tag_req`
-  cross the die into the top's response registers, through buffers that routing left
-  at up to 251 ps of slew. Global routing read -40.6 ps on the same paths.
-- Shift-mode hold misses by 34.4 ps at SS and 20.0 ps at FF on the stream inputs: the
-  top repairs shift-mode hold before global routing only, and the routed clocks came
-  later. Functional hold misses by 2.4 ps at FF on 8 endpoints; flat timing also reads
-  -18.9 ps in shift mode at FF into `u_port7`.
-- 46 pins over the 320 ps slew limit at SS (worst 416.1 ps) and 6 at TT and FF.
-- The top's detailed route ends with one short on M6 at the west edge of `u_port0`,
-  which the routing and LVS checks fail on: a top-level VDD strap on M6 lies at the
-  height of the partition's pin `scan_in[5]` up to its edge. The M7 strip that kept the
-  router from the partition's edge also closed the pin's access from above.
+- The top's core_clk tree misses its targets on the sixth rebuild's routed netlists:
+  756.3 ps of insertion against 600 ps (956.3 ps on the third rebuild), 145.6 ps of skew
+  against 100 ps, where global routing had read 776.7 and 101.9 ps on placement
+  parasitics, and 334 clock pins over the 60 ps clock slew limit at TT (worst 202.3 ps).
+  Routing moved the clocks off their estimate: about 2,500 of the top's registers (the
+  staging-bank controllers of ports 5 to 7, the transmit read registers) came 30 to 80
+  ps before the rest, and 9 of the 17 SRAM pins left their 20 ps window (from -172.7 to
+  -35.9 ps against -100 ps). The 9 hang on feed wires of 124 to 293 um; the flow now
+  takes feeds within 150 um, not yet run. The routed taps have not been read one by one.
+- Setup misses by 33.7 ps on 9 endpoints: the enables of the copies of
+  `u_stream_out1.u_beat_gate` far from the `m_axis1_tready` port, checked at a copy's
+  clock pin at 506.3 ps, 181 ps before the register (687.4 ps) that the port's budget
+  counts from, with 51.4 ps of the gate's setup time. The top repairs no setup after
+  global routing, which read -37.4 ps on 5 endpoints.
+- Hold misses by 21.3 ps at SS (28 endpoints) and up to 8.0 ps at FF (76) in both modes,
+  on SRAM read and write paths whose SRAM pin routing moved off its offset; flat timing
+  also reads up to -36.1 ps in shift mode at FF into the context SRAMs.
+- 35 pins over the 320 ps slew limit at SS (worst 405.9 ps), 8 at TT, 6 at FF.
+- The top has no ECO round on its routed database (`eco_modes {}` in its settings): the
+  round routes the whole level again in detail, about an hour on 14 threads. A round on a
+  copy of the routed database mended slew, setup and hold on the extracted parasitics,
+  but with only the touched nets' wires destroyed its detailed route stood at 1,534,145
+  violations a fifth of the way through its first pass and was stopped
+  (`runs/scupper_fcb_route.rst`).
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
-- The command's last run on the top ended `SIGNOFF FAIL`: 21 passed; failed equiv and
-  rtl only on pending rows that have since been removed, and routing and lvs on the
-  short; open slack, clocks and electrical. Its run of DRC alone passed. A run of
-  equiv, rtl, lvs, routing, slack, electrical and clocks with the updated pending rows
-  then passed equiv and rtl and left the other five open, each miss under its row.
-- The top has not yet been built through sign-off on the partition's new layout. The
-  repair stage's mirroring now repeats byte for byte at a fixed thread count (a
-  pass of the flow's own that takes nets of equal length by id, `runs/fcb_port_repeat.rst`).
-- The top's fourth rebuild (a supply halo of 2 um round the partitions, taps with local
-  trees from the southwest corner, the new partition) reached detailed routing from an
-  empty build folder at commit `68e0bf1`. At global routing, on placement parasitics:
-  no overflow, setup -30.2 ps on 2 endpoints, hold -6.4 ps, core_clk insertion 848.3 ps
-  (mean 774.3 ps) with 123.5 ps of skew, 14 of 17 SRAM pins within 20 ps of their offset,
-  and hold buffers at 14.15%. The latest sinks are the staging bank controllers' gated
-  registers, so the partition's shorter tree did not lower the insertion; the tap's tree
-  through a clock gate is the term to fix (`runs/scupper_fcb_route.rst`, fourth rebuild).
-- The top's fifth rebuild, on the partition rebuilt from an empty build folder, with a
-  copy of each clock gate in every tap group, each SRAM fed by a run of its own from the
-  trunk, and each mode balanced at the partition's measured latency behind its clock pin
-  (186.2 ps from core_clk, 335.3 ps from scan_clk; the shift mode had used the functional
-  figure): at global routing (commit `6a294c7`'s flow; placement parasitics) no overflow,
-  setup -5.4 ps on one endpoint, hold +4.7 ps, core_clk 674.8 to 776.7 ps (skew 101.9 ps),
-  7 of 17 SRAM pins 22 to 33 ps early against the registers' mean, and hold buffers 7.41%
-  of the cell area, under the 10% target (shift-mode hold buffers 28, from 8,595). Its
-  detailed route was stopped after 15 passes with 333 violations, all `Rect Only` on M5
-  on the trunk nets: the trunk's rule of twice the width is not a legal width in the
-  kit's width tables, and the fourth rebuild's route had the same rule. The rule is now
-  twice the spacing at the layers' own width, not yet routed; nothing after global
-  routing is recorded for this rebuild (`runs/scupper_fcb_route.rst`, fifth rebuild; the
-  tree in `runs/scupper_fcb_cts.rst`, sixth tree).
-- The core_clk insertion limit of 600 ps is missed by every tree built: the die-wide
-  family (956.3 ps routed), the taps with local trees (848.3 ps at global routing) and the
-  taps with gate copies (776.7 ps at global routing). The terms are the lane east of the
-  corner, about 63 ps per 100 um in the kit's estimate with a repeater at each column,
-  and each tap's tree of 175 to 220 ps; the routed figure of the third has not been
-  measured.
 - The partition's scan_clk reaches its registers 149 ps later than core_clk, through an
   input buffer and the test_mode gate that its tree steps leave where placement put them;
   moving them beside the mux is the partition's next change.
