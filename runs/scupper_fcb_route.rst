@@ -868,10 +868,33 @@ What the figures show:
   grew from 101.9 to 145.6 ps, and 9 SRAM pins left their 20 ps window. The SRAM pins that
   missed hang on feed wires of 124 to 293 um; every pin on a feed of 116 um or less
   passed. The flow now takes feeds within 150 um at a cost of 1 ps a micron (commit after
-  this record; not yet run). The taps themselves were not read one by one on the routed
-  netlists: two analysis sessions that read the routed parasitics to list them stopped
-  with a segmentation fault, and the registers that came early were read
-  from the clock check's list of latencies instead.
+  this record; not yet run).
+- The taps, read one by one: each register's routed latency from the clock check's list
+  (``make clock_checks``, SS, extracted parasitics) against the mean of the same tap's
+  registers on placement parasitics in the same final database, each register given to
+  its tap by tracing the tap's net through buffers and gates. Every tap came earlier
+  routed, but by how much depends on the trunk that feeds it:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - taps
+       - routed mean against the estimate
+     * - north band (taps 0, 2, 6, 7, 10, 12, 14, 16, 17), fed from the north lane
+       - -12.0 to -27.4 ps
+     * - south band, west of x = 200 um (taps 1, 3, 4)
+       - -11.9 to -31.7 ps
+     * - south band, east of it (taps 5, 8, 11, 9, 13, 15 west to east)
+       - -39.2, -57.0, -49.4, -66.7, -68.8, -79.1 ps
+
+  The south band's error grows toward the east, along the south lane, so the routed south
+  lane is faster than its placement estimate by up to about 60 ps more than the north
+  lane is. The latest tap is a north one (``clock_tap1`` at 726.2 ps, ``clock_tap10``'s
+  ``u_bank_ctrl4.rxb_free`` at 756.3 ps) and the earliest the south-east corner
+  (``clock_tap15`` at 631.3 ps): that spread is most of the 145.6 ps skew. The taps are
+  balanced on placement parasitics; balancing them again on the global route's
+  parasitics, or on the routed trunk's measured stages, is the next change. The layers
+  that the router gave the two lanes have not been read.
 - The hold misses at SS and FF are SRAM paths whose SRAM pin routing moved off its
   offset: ``u_bank1`` 72.7 ps early (read paths out of it), ``u_ctx1`` 45.1 ps late (write
   paths into it).

@@ -133,7 +133,10 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   staging-bank controllers of ports 5 to 7, the transmit read registers) came 30 to 80
   ps before the rest, and 9 of the 17 SRAM pins left their 20 ps window (from -172.7 to
   -35.9 ps against -100 ps). The 9 hang on feed wires of 124 to 293 um; the flow now
-  takes feeds within 150 um, not yet run. The routed taps have not been read one by one.
+  takes feeds within 150 um, not yet run. Read tap by tap, every tap came earlier than
+  its placement estimate, the north band by 12 to 27 ps and the south band east of
+  200 um by 39 to 79 ps, growing eastward along the south lane; the taps are balanced
+  on that estimate.
 - Setup misses by 33.7 ps on 9 endpoints: the enables of the copies of
   `u_stream_out1.u_beat_gate` far from the `m_axis1_tready` port, checked at a copy's
   clock pin at 506.3 ps, 181 ps before the register (687.4 ps) that the port's budget
