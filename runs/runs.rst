@@ -291,6 +291,15 @@ standard cells and taps, without macros or partitions.
      - 1 router violation (an M6 short to VDD)
      - 9,046
      - ``scupper_fcb_route.rst``
+   * - ``scupper_fcb``, sixth rebuild from the tree stage (gate copies, SRAM trim after legalization, spacing-only trunk rule), flow of commit ``21baac8``
+     - GDS, flat timing, the command's full run
+     - -33.7
+     - -182.4
+     - -21.3 ps func and shift SS (28 endpoints), -8.0 ps func FF (76); flat -36.1 ps shift FF
+     - 0
+     - 0
+     - 8,860
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps
