@@ -73,11 +73,12 @@ set clock_cluster_size 20
 set clock_cluster_diameter 50
 set hold_margin 8
 set scan_input_hold_margin 60
-# The routed database's last misses, repaired on its extracted parasitics by mode (flow/common/eco.tcl). The
-# routed top missed hold at FF in both modes (func -14.3 ps on 121 endpoints, shift -9.1 ps on 89) and slew at
-# SS on 192 pins, but each round routes the whole level again in detail, over two hours here, so the stages
-# pass the routed database on unchanged; the margins above and the slew margin at global routing stand in.
-set eco_modes {}
+# The routed database's last misses, repaired on its extracted parasitics in functional mode at SS and FF
+# (flow/common/eco.tcl): slew, setup and hold. Each round routes the whole level again in detail, about an
+# hour on 14 threads, so the top has one round, in functional mode; the shift-mode misses of the sixth rebuild
+# were the same SRAM paths as the functional ones (runs/scupper_fcb_route.rst).
+set eco_modes {func}
+set eco_setup 1
 set eco_hold_margin 5
 set eco_slew_margin 5
 set repair_hold 1

@@ -2,7 +2,7 @@
 # The parasitics are extracted from the routes, the misses are repaired with every unchanged cell held in
 # place, and the level is routed again in detail from its global routes.
 proc eco_round {mode in_db out_db} {
-  global out level platform_dir dont_use eco_modes eco_hold_margin eco_slew_margin
+  global out level platform_dir dont_use eco_modes eco_hold_margin eco_slew_margin eco_setup
   # Shift mode has only hold to mend, and is timed at the fast corner alone, as sign-off times each corner in
   # a session of its own. With both corners loaded the SDC's at_mean_arrival takes the register nearest the
   # mean at both, and the partition's input budgets then started up to 8 ps later at FF than in sign-off's
@@ -39,9 +39,20 @@ proc eco_round {mode in_db out_db} {
   }
   set_propagated_clock [all_clocks]
   report_worst_hold ${stem}_hold_before.txt
+  # the top's clocks, balanced again on the routed parasitics before the repairs (flow/common/top.tcl)
+  if {$mode eq "func" && [info exists ::partition]} {
+    uplevel #0 {source flow/common/top.tcl}
+    routed_clock_steps
+  }
   # slew is repaired in the functional session only: the limits are the same in both modes
   if {$mode eq "func"} {
     repair_design -slew_margin $eco_slew_margin
+  }
+  # Setup where the level asks for it, in the functional session, before hold: the top's routed database
+  # missed setup by 33.7 ps on the enables of clock gate copies, which global routing's repair had left at
+  # -37.4 ps on its estimate (runs/scupper_fcb_route.rst).
+  if {$mode eq "func" && [info exists eco_setup] && $eco_setup} {
+    repair_timing -setup -repair_tns 100 -max_passes 10000
   }
   repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 

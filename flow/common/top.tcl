@@ -1050,3 +1050,281 @@ proc remove_unloaded_buffers {} {
   }
   return $removed
 }
+
+# The ECO round at the top, before its repairs: the routed clocks, measured on the extracted parasitics at SS.
+# Every stage before routing balances the clocks on placement estimates, and routed, the sixth rebuild's taps
+# came 12 to 79 ps earlier than that estimate, by how much depending on the lane that feeds them: each column
+# of the south lane took 34 to 37 ps routed where the estimate had 40 to 46, and the north lane's matched its
+# estimate (runs/scupper_fcb_route.rst). The global route's parasitics did not serve either: they were 18 to 65
+# ps late, also growing along the south lane. Here each tap and each partition branch is brought to the mean of
+# the partitions' registers (at their pin's arrival and their measured latency behind it) by adding delay
+# buffers ahead of an early one and taking the tree stage's delay buffers out ahead of a late one, since the
+# partitions hold three quarters of the registers of both levels. Then each SRAM clock pin is brought to its
+# offset before the top's registers' mean, and leaf nets whose registers see a clock slew over the limit lose
+# their far registers to a buffer of their own beside them. The level is routed again in detail after the
+# repairs from the same global routes, on which the measured stages are expected to hold; the routed clock
+# checks tell whether they did.
+set routed_clock_step 18.0
+set routed_clock_window 9.0
+set routed_leaf_slew 60.0
+
+# Up to `count` buffers of the chain directly ahead of an input pin, whose names match `pattern`, taken out;
+# returns how many were.
+proc remove_chain_buffers {input count pattern} {
+  set removed 0
+  while {$removed < $count} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp $pattern [$inst getName]] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+    set upstream [[$inst findITerm A] getNet]
+    $input disconnect
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    incr removed
+  }
+  return $removed
+}
+
+# the mean arrival over a list of pins, plus a latency behind them
+proc pins_mean_arrival {pins extra} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $extra}]
+}
+
+# Delay buffers added ahead of an input pin (a positive count) or taken out of the chain ahead of it (a
+# negative count, only buffers whose names match `pattern`); returns the count done, with its sign.
+proc change_delay_chain {input count pattern prefix} {
+  global delay_buffer eco_chain_buffers
+  if {$count > 0} {
+    set eco_chain_buffers [insert_delay_chain $input $count $delay_buffer [[$input getInst] getOrigin] $prefix \
+      $eco_chain_buffers]
+    return $count
+  }
+  return [expr {-[remove_chain_buffers $input [expr {-$count}] $pattern]}]
+}
+
+# Everything is measured before anything changes: a net whose pins change loses its extracted parasitics in the
+# timing engine, so a chain measured again after a change reads the feed wire ahead of it as if it had none (a
+# trial on the sixth rebuild read an SRAM pin 164 ps earlier after two of its delay buffers were taken out).
+# Each change is then counted at the step of the routed delay buffers, 16.5 to 20 ps at SS on the sixth rebuild.
+proc routed_clock_steps {} {
+  global partition_clock_latency macro_clock_offset synth_macros routed_clock_step routed_clock_window \
+    routed_leaf_slew eco_chain_buffers
+  set block [ord::get_db_block]
+  set eco_chain_buffers 0
+
+  # taps and partition branches: the input pin, the pins measured, the latency behind them, the name
+  set items {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_tap\d+$} [$inst getName]]} continue
+    lappend items [list [$inst findITerm A] [registers_below [[$inst findITerm Y] getNet]] 0.0 [$inst getName]]
+  }
+  for {set index 0} {[set inst [$block findInst clock_part$index]] ne "NULL"} {incr index} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set name [[$iterm getInst] getName]
+      }
+    }
+    lappend items [list [$inst findITerm A] [list $pin] $partition_clock_latency $name]
+  }
+  set means {}
+  set partitions {}
+  foreach item $items {
+    lassign $item input pins extra
+    set mean [pins_mean_arrival $pins $extra]
+    lappend means $mean
+    if {$extra > 0.0} {
+      lappend partitions $mean
+    }
+  }
+  if {![llength $partitions]} {
+    error "clock: no partition branch clock_part0 and on"
+  }
+  # the goal is the partitions' mean: they hold three quarters of the registers of both levels
+  set goal [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
+
+  # the SRAM pins and their own buffers
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $synth_macros} continue
+    set clk [$inst findITerm clk]
+    if {$clk eq "NULL"} {
+      set clk [$inst findITerm CLK]
+    }
+    set driver [[[$clk getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set driver [[[[$driver findITerm CLK] getNet] getFirstOutput] getInst]
+    }
+    if {![regexp {^clock_sram_\d+$} [$driver getName]]} {
+      error "clock: [$inst getName]'s clock comes from [$driver getName], not from an SRAM buffer of its own"
+    }
+    set pin [get_pins [$inst getName]/[[$clk getMTerm] getName]]
+    lappend srams [list $pin [$driver findITerm A] [get_property $pin arrival_max_rise]]
+  }
+
+  # the top's registers, and the leaves whose registers are over the clock slew limit
+  set top_registers [dict create]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    dict set top_registers [get_full_name $pin] [get_property $pin arrival_max_rise]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $routed_leaf_slew} {
+      set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+      dict lappend leaves [$iterm getNet] $iterm
+    }
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}[dict values $top_registers]] / [dict size $top_registers]}]
+
+  # the taps and branches, each by the count of buffers nearest its need; the top's registers' mean follows
+  set shifted 0.0
+  set after {}
+  set added 0
+  set removed 0
+  foreach item $items mean $means {
+    lassign $item input pins extra name
+    set need [expr {$goal - $mean}]
+    set count [expr {round($need / $routed_clock_step)}]
+    if {abs($need) < $routed_clock_window || $count == 0} {
+      lappend after $mean
+      continue
+    }
+    set done [change_delay_chain $input $count {^clock_(part|eco)_delay\d+$} clock_eco_delay]
+    set moved [expr {$done * $routed_clock_step}]
+    lappend after [expr {$mean + $moved}]
+    if {$extra == 0.0} {
+      set shifted [expr {$shifted + $moved * [llength $pins]}]
+    }
+    if {$done > 0} {
+      incr added $done
+    } else {
+      incr removed [expr {-$done}]
+    }
+    puts [format "clock: %s at %.1f ps against %.1f ps, %+d delay buffers of %+d" $name $mean $goal $done $count]
+  }
+  puts [format "clock: routed taps and partitions from %.1f to %.1f ps against %.1f ps, counted at %.0f ps a buffer from %.1f to %.1f ps; %d delay buffers added, %d taken out" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $goal $routed_clock_step \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $added $removed]
+
+  # the SRAM pins, against the top's registers' mean as the taps' changes move it
+  set target [expr {$top_mean + $shifted / [dict size $top_registers] - $macro_clock_offset}]
+  set errors {}
+  foreach item $srams {
+    lassign $item pin input to
+    set need [expr {$target - $to}]
+    set count [expr {round($need / $routed_clock_step)}]
+    set done 0
+    if {abs($need) >= $routed_clock_window && $count != 0} {
+      set done [change_delay_chain $input $count {^clock_(sram_delay|sram_trim|eco_sram)\d+$} clock_eco_sram]
+      puts [format "clock: %s at %.1f ps against %.1f ps, %+d delay buffers of %+d" [get_full_name $pin] $to $target $done $count]
+    }
+    set late [expr {$to + $done * $routed_clock_step - $target}]
+    # A pin still late with no delay buffer left to take out is fed one trunk stage earlier: its feed buffer,
+    # beside the trunk buffer, takes that buffer's input net, and the pin gains that buffer's delay.
+    if {$late >= $routed_clock_window} {
+      lassign [earlier_feed $input] feed stage delay
+      if {$feed ne "" && $late >= 0.5 * $delay} {
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect [[$stage findITerm A] getNet]
+        set late [expr {$late - $delay}]
+        puts [format "clock: %s fed ahead of %s, %.1f ps earlier" [get_full_name $pin] [$stage getName] $delay]
+        set count [expr {round(-$late / $routed_clock_step)}]
+        if {-$late >= $routed_clock_window && $count > 0} {
+          change_delay_chain $input $count {} clock_eco_sram
+          set late [expr {$late + $count * $routed_clock_step}]
+          puts [format "clock: %s %+d delay buffers" [get_full_name $pin] $count]
+        }
+      }
+    }
+    lappend errors $late
+  }
+  puts [format "clock: routed SRAM pins from %+.1f to %+.1f ps off the offset at %.1f ps, counted from %+.1f to %+.1f ps" \
+    [tcl::mathfunc::min {*}[lmap item $srams {expr {[lindex $item 2] - $target}}]] \
+    [tcl::mathfunc::max {*}[lmap item $srams {expr {[lindex $item 2] - $target}}]] $target \
+    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+
+  # the slow leaves
+  split_slow_leaves $leaves $routed_leaf_slew
+}
+
+# The feed of an SRAM's own buffer, through any chain ahead of it: the feed buffer, the trunk buffer that drives
+# it and that buffer's measured delay, where the trunk buffer is one of the top's trunk and is itself driven by a
+# buffer; else an empty feed.
+proc earlier_feed {input} {
+  set net [$input getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {"" "" 0.0}
+    }
+    set inst [$driver getInst]
+    if {![regexp {^clock_(sram_delay|sram_trim|eco_sram)\d+$} [$inst getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  if {![regexp {^clock_sram_feed\d+$} [$inst getName]]} {
+    return {"" "" 0.0}
+  }
+  set feed $inst
+  set trunk_driver [[[$feed findITerm A] getNet] getFirstOutput]
+  if {$trunk_driver eq "NULL"} {
+    return {"" "" 0.0}
+  }
+  set stage [$trunk_driver getInst]
+  set upstream [[[$stage findITerm A] getNet] getFirstOutput]
+  if {![string match clock_top_* [$stage getName]] || $upstream eq "NULL" ||
+      ![string match BUF* [[[$upstream getInst] getMaster] getName]]} {
+    return {"" "" 0.0}
+  }
+  set delay [expr {[get_property [get_pins [$stage getName]/Y] arrival_max_rise] - \
+    [get_property [get_pins [$stage getName]/A] arrival_max_rise]}]
+  return [list $feed $stage $delay]
+}
+
+# Leaf nets whose registers see more clock slew than the limit: the sixth rebuild's 334 clock pins over 60 ps
+# at TT all hung on BUFx12f leaves of 10 to 22 registers, a few of them far from the rest (the worst, 202.3 ps
+# at u_bank_ctrl4.rxb_free, was also the latest register). Those registers move to a buffer of the same cell
+# beside them, fed from the leaf buffer's own input, so that they stay at the leaf's level of the tree. The
+# slew is read at SS, where it is larger than at TT, against the TT limit.
+proc split_slow_leaves {leaves limit} {
+  set block [ord::get_db_block]
+  set made 0
+  set moved 0
+  set kept 0
+  dict for {net iterms} $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      incr kept [llength $iterms]
+      puts "clock: [llength $iterms] registers over the clock slew limit below [$driver getName], not a buffer, kept"
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lassign [centre [$iterm getInst]] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set name clock_leaf$made
+    set inst [odb::dbInst_create $block [$driver getMaster] $name]
+    $inst setLocation [dbu [expr {$x / [llength $iterms]}]] [dbu [expr {$y / [llength $iterms]}]]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_y]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect [$input getNet]
+    [$inst findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+      incr moved
+    }
+    incr made
+  }
+  puts [format "clock: %d registers over %.0f ps of clock slew at SS moved to %d leaf buffers of their own, %d kept" \
+    $moved $limit $made $kept]
+}
