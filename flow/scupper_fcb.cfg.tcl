@@ -73,10 +73,11 @@ set clock_cluster_size 20
 set clock_cluster_diameter 50
 set hold_margin 8
 set scan_input_hold_margin 60
-# The routed database's last misses, repaired on its extracted parasitics in functional mode at SS and FF
-# (flow/common/eco.tcl): slew, setup and hold. Each round routes the whole level again in detail, about an
-# hour on 14 threads, so the top has one round, in functional mode; the shift-mode misses of the sixth rebuild
-# were the same SRAM paths as the functional ones (runs/scupper_fcb_route.rst).
+# The routed database's last misses, repaired on its extracted parasitics (flow/common/eco.tcl): in
+# functional mode the clocks balanced again, then slew, setup and hold at SS and FF. A round that mends
+# routes the whole level again in detail, over an hour on 14 threads, so the top has this one round; shift
+# mode gets none, and its hold at FF is read by the sign-off run (the sixth rebuild's shift-mode misses were
+# the functional round's SRAM paths).
 set eco_modes {func}
 set eco_setup 1
 set eco_hold_margin 5
