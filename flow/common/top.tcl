@@ -1054,7 +1054,7 @@ proc remove_unloaded_buffers {} {
 # The ECO round at the top, before its repairs: the routed clocks, measured on the extracted parasitics at SS.
 # Every stage before routing balances the clocks on placement estimates, and routed, the sixth rebuild's taps
 # came 12 to 79 ps earlier than that estimate, by how much depending on the lane that feeds them: each column
-# of the south lane took 34 to 37 ps routed where the estimate had 40 to 46, and the north lane's matched its
+# of the south lane took 28 to 38 ps routed where the estimate had 32 to 46, and the north lane's stayed near its
 # estimate (runs/scupper_fcb_route.rst). The global route's parasitics did not serve either: they were 18 to 65
 # ps late, also growing along the south lane. Here each tap and each partition branch is brought to the mean of
 # the partitions' registers (at their pin's arrival and their measured latency behind it) by adding delay
@@ -1095,13 +1095,34 @@ proc pins_mean_arrival {pins extra} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $extra}]
 }
 
-# Delay buffers added ahead of an input pin (a positive count) or taken out of the chain ahead of it (a
-# negative count, only buffers whose names match `pattern`); returns the count done, with its sign.
+# Delay buffers added behind an input pin's cell, between its output and that output's loads (a positive
+# count), or taken out of the chain ahead of the input (a negative count, only buffers whose names match
+# `pattern`); returns the count done, with its sign. A net whose pins change loses its extracted parasitics
+# for the repairs that follow in the session, so the buffers go on the short net behind the tap, the partition
+# branch or the SRAM's own buffer rather than on the long feed wire ahead of it.
 proc change_delay_chain {input count pattern prefix} {
   global delay_buffer eco_chain_buffers
   if {$count > 0} {
-    set eco_chain_buffers [insert_delay_chain $input $count $delay_buffer [[$input getInst] getOrigin] $prefix \
-      $eco_chain_buffers]
+    set inst [$input getInst]
+    set output [$inst findITerm Y]
+    set loads [$output getNet]
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block ${prefix}${eco_chain_buffers}_in]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    # the chain ends in a buffer of the cell's own kind, which drives the loads as the cell did, and delay
+    # buffers stand ahead of it
+    set last [odb::dbInst_create $block [$inst getMaster] ${prefix}${eco_chain_buffers}_last]
+    $last setLocation {*}[$inst getOrigin]
+    $last setPlacementStatus PLACED
+    [$last findITerm A] connect $net
+    [$last findITerm Y] connect $loads
+    incr eco_chain_buffers
+    if {$count > 1} {
+      set eco_chain_buffers [insert_delay_chain [$last findITerm A] [expr {$count - 1}] $delay_buffer \
+        [$inst getOrigin] $prefix $eco_chain_buffers]
+    }
     return $count
   }
   return [expr {-[remove_chain_buffers $input [expr {-$count}] $pattern]}]
