@@ -425,9 +425,13 @@ is still open stands in ``signoff/pending`` under the check that covers it.
      - The budget takes t0 at the stage's slew and the measured excess, and a
        routed trunk stage replaces the estimate. Twice the width is not a
        legal width in the kit; the trunk now routes at the layers' own width
-       with twice the spacing, and the sixth rebuild routed it clean. Its
-       routed stages have not yet been read against the budget, and a wire of
-       five times the width (a legal one) is the next to weigh. Open.
+       with twice the spacing, and the sixth rebuild routed it clean. Read
+       routed, its column stages (about 75 um, a lane buffer and a branch
+       buffer) took 28 to 38 ps along the south lane and 30 to 54 ps along the
+       north lane, where the placement estimate gave 32 to 46 and 31 to 51 ps
+       (runs/scupper_fcb_route.rst); the top's ECO round now balances the taps
+       on these routed stages. A wire of five times the width (a legal one) is
+       the next to weigh. Open.
      - routed trunk stages measured on the routed top
    * - C8
      - The trunk may take any of M5 to M7, and the rates quoted differ by
@@ -435,7 +439,11 @@ is still open stands in ``signoff/pending`` under the check that covers it.
        north run's rise and east leg cannot share one layer.
      - moderate
      - Give each leg a layer in its direction and route the trunk first with
-       its rule. Open.
+       its rule. Read on the sixth rebuild's routed trunk: the router took M6
+       for the runs across and M5 for the runs up and down in both lanes (M7
+       for 1 um of about 1,000), so the legs do keep one layer each; the
+       lanes still differ by up to 60 ps over their length, which the ECO
+       round's routed balance takes up. Open.
      - routed trunk stages, the layers of the trunk nets
    * - C9
      - In shift mode the partitions' trunk is brought to the median of the

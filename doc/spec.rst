@@ -790,6 +790,19 @@ top's registers in that mode; where the latest partition comes later, delay
 buffers on the top's own ``scan_clk`` ahead of its mux bring the top's
 registers to it first.
 
+Every stage before detailed routing balances the tree on placement
+estimates, which routing does not keep: on the sixth rebuild the south lane's
+column stages took 28 to 38 ps routed against 32 to 46 ps estimated, while the
+north lane's stayed near their estimate, so that the south-east taps came up
+to 79 ps before their estimate. The top's ECO round on the routed database
+therefore measures the clocks on the extracted parasitics before its repairs:
+each tap and each partition branch is brought to the partitions' mean by delay
+buffers behind it or by taking out delay buffers of the chain ahead of it, each
+SRAM pin to its offset the same way (or by a feed one trunk stage earlier), and
+registers over the clock slew limit at SS move to a leaf buffer of their own
+fed from their leaf buffer's input. Everything is measured before anything
+changes, and each change counts 18 ps a delay buffer.
+
 The scan chains are stitched by location at placement. Once the tree is built,
 each chain of the top visits its flops leaf by leaf, the latest leaf first, so
 that each shift from one leaf to the next runs from a later clock to an earlier

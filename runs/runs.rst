@@ -300,6 +300,15 @@ standard cells and taps, without macros or partitions.
      - 0
      - 8,860
      - ``scupper_fcb_route.rst``
+   * - ``scupper_fcb``, the sixth rebuild's ECO round (clocks balanced again on the routed parasitics, slew, setup and hold repaired, routed again), flow of commit ``885574f``
+     - GDS, the own checks, flat timing, the command's full run
+     - -5.9
+     - -5.9
+     - -5.1 ps func and shift FF (4 endpoints)
+     - 0
+     - 0
+     - 8,900
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

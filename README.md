@@ -22,13 +22,14 @@ folder at commit `e8f462a` on another machine, it gave the same picture byte for
 same figures and `SIGNOFF PASS` again, and its scan shift simulation passes.
 The top level is not signed off. Its sixth rebuild (the flow of commit `21baac8`, from the
 tree stage on the placed database of the fifth, on the signed-off partition) routed
-without a violation, and the command's full run on it ends `SIGNOFF FAIL`: routing, LVS
-and DRC pass on the design and fail only on pending rows for an older short that now match
-nothing; slack, clocks and electrical stay open. Setup misses by 33.7 ps on 9 endpoints,
-hold by 21.3 ps at SS on 28 SRAM read paths and by up to 8.0 ps at FF, 35 pins exceed the
-slew limit and 334 clock pins the clock slew limit, and the core_clk tree misses
-insertion and skew (756.3 ps and 145.6 ps against 600 and 100). The top has no ECO round
-on its routed database yet.
+without a violation, and its first ECO round (the flow of commit `885574f`) balanced the
+clocks again on the extracted parasitics, repaired slew, setup and hold, and routed the
+level again without a violation. The command's full run on that layout ends `SIGNOFF
+FAIL`: slack, clocks and electrical stay open, and record failed only on the setup figure,
+now recorded. Setup misses by 5.9 ps on 1 endpoint, hold by 5.1 ps at FF on 4 scan paths,
+16 pins exceed the slew limit at SS and 6 clock pins the clock slew limit at TT, and
+core_clk insertion is 752.6 ps against 600. The core_clk skew (86.8 ps against 100) and
+all 17 SRAM clock offsets (within 20 ps) now meet their targets.
 
 ## Targets and measured results
 
@@ -38,10 +39,11 @@ checks; `runs/fcb_port_route.rst`, sixth pass), repeated from an empty build fol
 commit `e8f462a` with the same figures. The `scupper_fcb` column is the top's sixth
 rebuild on that partition: the fifth rebuild's placed database (`make place_dp
 LEVEL=scupper_fcb NUM_THREADS=8` with the flow of commit `6a294c7`), then its stages from
-the tree on by `make do-STAGE LEVEL=scupper_fcb` with the flow of commit `21baac8` (8
-threads to global routing, 14 for detailed routing and after), the command's full run
+the tree to detailed routing by `make do-STAGE LEVEL=scupper_fcb` with the flow of commit
+`21baac8` (8 threads to global routing, 14 for detailed routing), then its ECO round and
+the stages after it with the flow of commit `885574f` (14 threads), the command's full run
 (`-j 9`, `runs/scupper_fcb_signoff.txt`) and the project's own checks
-(`runs/scupper_fcb_route.rst`, sixth rebuild).
+(`runs/scupper_fcb_route.rst`, the sixth rebuild's ECO round).
 
 The RTL was frozen at commit `b8fbb03`; one later change, commit `3a7015b` (a third
 reset synchronizer stage, asked for by the crossings check), is the RTL of every figure
@@ -53,28 +55,28 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +101.9 ps (func SS) | -33.7 ps (func SS, 9 endpoints); -40.3 ps flat | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | +3.9 ps | -21.3 ps (SS, both modes, 28 endpoints), -8.0 ps (func FF, 76), -7.3 ps (shift FF, 41), -2.0 ps (TT); flat -18.9 ps func FF, -24.9 ps shift SS, -36.1 ps shift FF | `signoff run` slack |
+| setup, every mode and corner | slack >= 0 | +101.9 ps (func SS) | -5.9 ps (func SS, 1 endpoint); flat in the row below | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +3.9 ps | -5.1 ps (FF, both modes, 4 scan paths); +2.3 ps at SS, +4.6 ps at TT; flat in the row below | `signoff run` slack |
 | routing | no violation, no open or short | 0 router violations | 0 router violations | `signoff run` routing |
 | DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean on the 391 of 1,952 windows that the command drew / clean | `signoff run` drc, lvs |
-| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 35 pins over 320 ps at SS, 8 at TT, 6 at FF, worst 405.9 ps | `signoff run` electrical |
+| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 16 pins over 320 ps at SS (worst 347.5 ps), 1 at TT (321.7 ps), none at FF | `signoff run` electrical |
 | static IR drop | 1% partition, 2% top | 0.23% | 0.86% (VDD), 0.81% (VSS) | `signoff run` ir |
-| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,406 routed | 30,298 own at synthesis, 60,466 placed at the end | synthesis, `signoff run` placement |
+| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,406 routed | 30,298 own at synthesis, 60,831 placed at the end | synthesis, `signoff run` placement |
 | utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.0% routed | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 195.9 ps from its pin (mean 184.4 ps) | 756.3 ps (flop mean 693.8 ps) | `make clock_checks` |
+| core_clk insertion | <= 600 ps from the corner | 195.9 ps from its pin (mean 184.4 ps) | 752.6 ps (flop mean 698.0 ps) | `make clock_checks` |
 | FC clock insertion | <= 350 ps | 134.4 / 104.8 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 33.5 ps | 145.6 ps | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 33.5 ps | 86.8 ps | `make clock_checks` |
 | FC clock skew | <= 80 ps | 6.1 / 8.9 ps | 6.1 / 8.9 ps | `make clock_checks` |
-| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | 9 of 17 SRAM pins outside 20 ps of the planned -100 ps, from -172.7 to -35.9 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
-| hold buffers | < 8% / < 10% of cell area | 4.26% (2,756) | 8.44% (10,253) | `make cell_checks` |
-| SLVT share | <= 28% of cells | 0.79% | 0.91% | `make cell_checks` |
+| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, from -109.9 to -82.1 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
+| hold buffers | < 8% / < 10% of cell area | 4.26% (2,756) | 8.62% (10,519) | `make cell_checks` |
+| SLVT share | <= 28% of cells | 0.79% | 0.92% | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 27 / 19 | 29 / 18 | `signoff run` mutants |
-| power, workload at TT | - | 9.50 mW | 216.5 mW | `signoff run` power |
+| power, workload at TT | - | 9.50 mW | 216.7 mW | `signoff run` power |
 | flat timing, both modes, SS and FF | slack >= 0 | - | setup -40.3 ps (SS); hold -21.3 ps (func SS), -18.9 ps (func FF), -24.9 ps (shift SS), -36.1 ps (shift FF) | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
@@ -104,18 +106,22 @@ Closed:
   ends `SIGNOFF PASS` and passes the own clock, cell and scan shift checks (the scan
   shift simulation on its rebuild from an empty build folder at `e8f462a`).
 - The top from synthesis to GDS on the signed-off partition's abstract and views (sixth
-  rebuild): its trunk from the southwest corner to a tap in each column group, a local
-  tree below each tap, a copy of each clock gate in every tap group with 16 or more of its
-  registers, the SRAM clocks on runs of their own from the trunk and set again after
-  legalization, the partitions' core_clk and scan_clk trunks balanced at the partition's
-  measured latency in each mode, repair in both modes, a global route without overflow
-  and a detailed route without a violation. The command's full run passes on it every
-  check but slack, clocks and electrical (and fails routing, LVS and record only on stale
-  pending rows and the older record, now updated): the bench at gate level (all 24 runs),
-  equivalence with the synthesized netlist and the RTL, power, IR drop, DRC on the windows
-  drawn, LVS, routing, crossings, structure, sdc, constrained, exceptions, macros, grid,
-  parasitics, corners and the level check. The scan shift simulation passes through all
-  216 chains of both final netlists, and hold buffers are 8.44% of the cell area.
+  rebuild and its ECO round): its trunk from the southwest corner to a tap in each column
+  group, a local tree below each tap, a copy of each clock gate in every tap group with 16
+  or more of its registers, the SRAM clocks on runs of their own from the trunk, the
+  partitions' core_clk and scan_clk trunks balanced at the partition's measured latency in
+  each mode, repair in both modes, a global route without overflow, a detailed route
+  without a violation, and one functional ECO round that balances the clocks again on the
+  extracted parasitics (taps and partition branches to the partitions' mean, SRAM pins to
+  their offset, slow leaves split), repairs slew, setup and hold at SS and FF, and routes
+  the level again without a violation. The command's full run passes on it every check but
+  slack, clocks and electrical (and fails record only on the setup figure, now recorded):
+  the bench at gate level (all 24 runs), equivalence with the synthesized netlist and the
+  RTL, power, IR drop, DRC on the windows drawn, LVS, routing, crossings, structure, sdc,
+  constrained, exceptions, macros, grid, parasitics, corners and the level check. The
+  core_clk skew is 86.8 ps against 100 and all 17 SRAM clock pins are within 20 ps of
+  their offset; the scan shift simulation passes through all 216 chains of both final
+  netlists, and hold buffers are 8.62% of the cell area.
 - The top's own tree steps (`flow/common/top.tcl`), which only the top's stages read: a
   tie cell beside each constant load, the taps, gate copies and trunks, the SRAM feeds
   at their planned offset, and the trunk rule at twice the spacing (a rule at twice the
@@ -125,33 +131,27 @@ Closed:
   timing and the floorplan and scan check.
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure):
-- The top's core_clk tree misses its targets on the sixth rebuild's routed netlists:
-  756.3 ps of insertion against 600 ps (956.3 ps on the third rebuild), 145.6 ps of skew
-  against 100 ps, where global routing had read 776.7 and 101.9 ps on placement
-  parasitics, and 334 clock pins over the 60 ps clock slew limit at TT (worst 202.3 ps).
-  Routing moved the clocks off their estimate: about 2,500 of the top's registers (the
-  staging-bank controllers of ports 5 to 7, the transmit read registers) came 30 to 80
-  ps before the rest, and 9 of the 17 SRAM pins left their 20 ps window (from -172.7 to
-  -35.9 ps against -100 ps). The 9 hang on feed wires of 124 to 293 um; the flow now
-  takes feeds within 150 um, not yet run. Read tap by tap, every tap came earlier than
-  its placement estimate, the north band by 12 to 27 ps and the south band east of
-  200 um by 39 to 79 ps, growing eastward along the south lane; the taps are balanced
-  on that estimate.
-- Setup misses by 33.7 ps on 9 endpoints: the enables of the copies of
-  `u_stream_out1.u_beat_gate` far from the `m_axis1_tready` port, checked at a copy's
-  clock pin at 506.3 ps, 181 ps before the register (687.4 ps) that the port's budget
-  counts from, with 51.4 ps of the gate's setup time. The top repairs no setup after
-  global routing, which read -37.4 ps on 5 endpoints.
-- Hold misses by 21.3 ps at SS (28 endpoints) and up to 8.0 ps at FF (76) in both modes,
-  on SRAM read and write paths whose SRAM pin routing moved off its offset; flat timing
-  also reads up to -36.1 ps in shift mode at FF into the context SRAMs.
-- 35 pins over the 320 ps slew limit at SS (worst 405.9 ps), 8 at TT, 6 at FF.
-- The top has no ECO round on its routed database (`eco_modes {}` in its settings): the
-  round routes the whole level again in detail, about an hour on 14 threads. A round on a
-  copy of the routed database mended slew, setup and hold on the extracted parasitics,
-  but with only the touched nets' wires destroyed its detailed route stood at 1,534,145
-  violations a fifth of the way through its first pass and was stopped
-  (`runs/scupper_fcb_route.rst`).
+- The top's core_clk insertion is 752.6 ps against 600 ps after its ECO round (956.3 ps on
+  the third rebuild, 756.3 ps before the round): the trunk and its balancing delay buffers
+  take 484 to 630 ps to the taps on placement parasitics, a tap's tree 91 to 236 ps, and a
+  partition's own tree 186.2 ps behind its pin (`runs/scupper_fcb_cts.rst`).
+- Setup misses by 5.9 ps on 1 endpoint (`u_port6/cfg_rvalid` to `rsp_data[69]`) and hold
+  by 5.1 ps at FF in both modes on 4 scan paths between taps, where the ECO round's own
+  repair read +10.1 and +5.0 ps. The likely cause, from reading the round: a net whose
+  pins change loses its extracted parasitics for the rest of the session, so the repairs
+  after the clock steps timed the changed taps' feed wires and the split leaves as if
+  they had none. The flow now puts the delay buffers on the short net behind each tap,
+  not yet run; the split leaves' nets are still timed so.
+- 16 pins over the 320 ps slew limit at SS (worst 347.5 ps) and 1 at TT (321.7 ps, an
+  SRAM feed), and 6 clock pins over the 60 ps clock slew limit at TT (worst 71.7 ps at
+  `u_bank_ctrl4.rxb_free`, also the latest register), none read one by one.
+- Flat timing of the routed top with its partitions (`runs/flat_timing.rst`); see its
+  pending row for the figures.
+- The top has one ECO round, in functional mode; each round routes every signal net again
+  in detail (1 hour 6 minutes on 14 threads here), since a round that kept the untouched
+  nets' wires stood at 1,534,145 violations a fifth of the way through its first pass
+  (`runs/scupper_fcb_route.rst`). From the stage times of these runs, the whole build
+  from an empty folder with both sign-off runs comes to about six hours on 15 cores.
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
