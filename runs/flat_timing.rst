@@ -273,3 +273,27 @@ endpoints in functional mode, ``u_port1/ctx_wdata[45]`` to ``u_ctx1.u_macro/wd_i
 SRAMs ``u_ctx1`` and ``u_ctx7`` are among the routed pins that came 45 and 30 ps later than
 their offset (``runs/scupper_fcb_skew_schedule.txt``), which takes that from the hold of
 each write path into them.
+
+The sixth rebuild after its ECO round
+-------------------------------------
+
+``make flat_timing`` on the final netlists and SPEF of the partition's sixth pass and the
+top's sixth rebuild after its ECO round (``scupper_fcb_route.rst``), after the top's sign-off
+run, failed on negative hold slack::
+
+    func slow: result: func slow, setup WNS 0.6 ps, hold WNS 2.3 ps, 427 s
+    func fast: result: func fast, setup WNS 276.8 ps, hold WNS -5.1 ps, 442 s
+    shift slow: result: shift slow, setup WNS 259.2 ps, hold WNS -25.9 ps, 272 s
+    shift fast: result: shift fast, setup WNS 634.3 ps, hold WNS -37.2 ps, 276 s
+
+Setup passes in both modes at both corners (worst +0.6 ps, ``u_port6/cfg_rvalid`` into
+``rsp_data[5]``, where the sign-off command, timing the partitions by their views, reads
+-5.9 ps into ``rsp_data[69]``). Functional hold passes at SS and fails at FF on 13
+endpoints (-5.1 ps, the scan path that the command also reads worst, and -3.6 ps into
+``u_ctx1``'s write data across ``u_port1``). Shift-mode hold fails on the partitions' pins
+into the top: at SS -25.9 ps on 16 endpoints (``u_port7/txb_rreq`` into
+``u_bank_ctrl7.read_requests[0]``, -24.9 ps before the round) and at FF -37.2 ps on 252
+(``u_port7/ctx_addr[3]`` into ``u_ctx7.u_macro/addr_in[3]``, -36.1 ps on 238 before). The
+round is functional only and these paths are shift-mode ones, which the sign-off command
+judges by the partitions' functional views; the functional misses into the context SRAMs
+fell from -18.9 ps on 116 endpoints to -3.6 ps on 8.

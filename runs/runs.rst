@@ -304,7 +304,7 @@ standard cells and taps, without macros or partitions.
      - GDS, the own checks, flat timing, the command's full run
      - -5.9
      - -5.9
-     - -5.1 ps func and shift FF (4 endpoints)
+     - -5.1 ps func and shift FF (4 endpoints); flat -37.2 ps shift FF
      - 0
      - 0
      - 8,900

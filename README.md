@@ -77,7 +77,7 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 27 / 19 | 29 / 18 | `signoff run` mutants |
 | power, workload at TT | - | 9.50 mW | 216.7 mW | `signoff run` power |
-| flat timing, both modes, SS and FF | slack >= 0 | - | setup -40.3 ps (SS); hold -21.3 ps (func SS), -18.9 ps (func FF), -24.9 ps (shift SS), -36.1 ps (shift FF) | `make flat_timing` |
+| flat timing, both modes, SS and FF | slack >= 0 | - | setup +0.6 ps (func SS); hold +2.3 ps (func SS), -5.1 ps (func FF), -25.9 ps (shift SS), -37.2 ps (shift FF) | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
 um (7,786 um2), eight of them 62,287 um2; the 17 macros take 31,349 um2 (eight 33.25 x
@@ -145,8 +145,11 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
 - 16 pins over the 320 ps slew limit at SS (worst 347.5 ps) and 1 at TT (321.7 ps, an
   SRAM feed), and 6 clock pins over the 60 ps clock slew limit at TT (worst 71.7 ps at
   `u_bank_ctrl4.rxb_free`, also the latest register), none read one by one.
-- Flat timing of the routed top with its partitions (`runs/flat_timing.rst`); see its
-  pending row for the figures.
+- Flat timing of the routed top with its partitions (`runs/flat_timing.rst`) passes setup
+  in both modes but fails hold: -5.1 ps at FF in functional mode, and in shift mode -25.9
+  ps at SS and -37.2 ps at FF on the partitions' pins into the top (252 endpoints at FF,
+  `u_port7/ctx_addr[3]` into `u_ctx7`'s address), which the functional ECO round does not
+  repair and the sign-off command judges by the partitions' functional views.
 - The top has one ECO round, in functional mode; each round routes every signal net again
   in detail (1 hour 6 minutes on 14 threads here), since a round that kept the untouched
   nets' wires stood at 1,534,145 violations a fifth of the way through its first pass
