@@ -155,6 +155,9 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   nets' wires stood at 1,534,145 violations a fifth of the way through its first pass
   (`runs/scupper_fcb_route.rst`). From the stage times of these runs, the whole build
   from an empty folder with both sign-off runs comes to about six hours on 15 cores.
+- Flow changes after the runs of these figures, not yet run through a build: the SRAM
+  feeds within 150 um at 1 ps a micron of wire (`e3a579a`), the trim's second-pass step
+  (`bfd0b98`), and the ECO round's delay buffers behind each tap (`a8f4462`).
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
