@@ -74,11 +74,13 @@ set clock_cluster_diameter 50
 set hold_margin 8
 set scan_input_hold_margin 60
 # The routed database's last misses, repaired on its extracted parasitics (flow/common/eco.tcl): in
-# functional mode the clocks balanced again, then slew, setup and hold at SS and FF. A round that mends
-# routes the whole level again in detail, over an hour on 14 threads, so the top has this one round; shift
-# mode gets none, and its hold at FF is read by the sign-off run (the sixth rebuild's shift-mode misses were
-# the functional round's SRAM paths).
-set eco_modes {func}
+# functional mode the clocks balanced again, then slew, setup and hold at SS and FF; then hold in shift mode
+# at SS and FF. A round that mends routes the whole level again in detail, about an hour on 14 threads. The
+# shift round is needed since sign-off's run at this level times the partitions by their functional views in
+# both modes: flat timing after the functional round alone read -25.9 ps at SS and -37.2 ps at FF in shift
+# mode, on the partitions' pins into the top (runs/flat_timing.rst).
+set eco_modes {func shift}
+set eco_shift_corners {slow fast}
 set eco_setup 1
 set eco_hold_margin 5
 set eco_slew_margin 5

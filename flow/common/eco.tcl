@@ -1,13 +1,50 @@
+# Each signal net's pins, by net id, to find the nets that a step outside the repairs changed.
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getId]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins b[$bterm getId]
+    }
+    dict set signatures [$net getId] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Nets that are new or whose pins changed since the signatures were taken get placement estimates in place
+# of the extracted parasitics that they lost.
+proc estimate_changed_nets {block signatures} {
+  set estimated 0
+  dict for {id pins} [net_signatures $block] {
+    if {![dict exists $signatures $id] || [dict get $signatures $id] ne $pins} {
+      est::estimate_parasitic_net [sta::find_net [[odb::dbNet_getNet $block $id] getName]]
+      incr estimated
+    }
+  }
+  puts "eco: $estimated nets changed by the clock steps estimated from their placement"
+}
+
 # One round of repair on a routed database, in one mode's constraints, since a session takes one mode's.
 # The parasitics are extracted from the routes, the misses are repaired with every unchanged cell held in
 # place, and the level is routed again in detail from its global routes.
 proc eco_round {mode in_db out_db} {
-  global out level platform_dir dont_use eco_modes eco_hold_margin eco_slew_margin eco_setup
-  # Shift mode has only hold to mend, and is timed at the fast corner alone, as sign-off times each corner in
-  # a session of its own. With both corners loaded the SDC's at_mean_arrival takes the register nearest the
-  # mean at both, and the partition's input budgets then started up to 8 ps later at FF than in sign-off's
-  # session: the flow read +0.7 ps where sign-off read -7.5 ps (tag_rdata[19] to u_rx_parse.tag_login_q[3]).
-  set corners [expr {$mode eq "shift" ? {fast} : {slow fast}}]
+  global out level platform_dir dont_use eco_modes eco_hold_margin eco_slew_margin eco_setup eco_shift_corners
+  # Shift mode has only hold to mend, and is timed at the fast corner alone unless the level names its
+  # corners, as sign-off times each corner in a session of its own. With both corners loaded the SDC's
+  # at_mean_arrival takes the register nearest the mean at both, and the partition's input budgets then started
+  # up to 8 ps later at FF than in sign-off's session: the flow read +0.7 ps where sign-off read -7.5 ps
+  # (tag_rdata[19] to u_rx_parse.tag_login_q[3]).
+  if {$mode eq "shift"} {
+    set corners [expr {[info exists eco_shift_corners] ? $eco_shift_corners : {fast}}]
+  } else {
+    set corners {slow fast}
+  }
   open_corners $out/$in_db $corners $mode
   if {$mode ni $eco_modes} {
     puts "eco: no $mode-mode repair on the routed database at this level, which goes on unchanged"
@@ -20,9 +57,6 @@ proc eco_round {mode in_db out_db} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef ${stem}_before.spef
-  foreach corner $corners {
-    read_spef -corner $corner ${stem}_before.spef
-  }
 
   set block [ord::get_db_block]
   set before {}
@@ -30,6 +64,9 @@ proc eco_round {mode in_db out_db} {
     dict set before [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName]]
   }
 
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_before.spef
+  }
   global_route -start_incremental
   set ::clock_tree_built 1
   if {$mode eq "shift"} {
@@ -42,7 +79,24 @@ proc eco_round {mode in_db out_db} {
   # the top's clocks, balanced again on the routed parasitics before the repairs (flow/common/top.tcl)
   if {$mode eq "func" && [info exists ::partition]} {
     uplevel #0 {source flow/common/top.tcl}
+    set signatures [net_signatures $block]
     routed_clock_steps
+  }
+  # A net that the clock steps or the repairs change loses its extracted parasitics. With no source of
+  # estimates set, the repairs then timed such nets by a wire load model (EST-0027), that is, without their
+  # wires: the top's first ECO round read +10.1 ps of setup and +5.0 ps of hold at FF where sign-off then read
+  # -5.9 and -5.1 ps (runs/scupper_fcb_route.rst). Every net is now estimated from its placement (Steiner
+  # tree, the platform's layer RC), the extraction is read over the estimates again, and the nets that the
+  # clock steps changed get their estimates back; the repairs then estimate each net that they change. The
+  # estimates come after the clock steps, whose edits are then tracked by nothing: global-route estimates
+  # taken before them stopped the repairs with EST-0104 (edits left pending outside the estimator's
+  # incremental guard), and estimating one net before any full estimate crashed the estimator.
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_before.spef
+  }
+  if {[info exists signatures]} {
+    estimate_changed_nets $block $signatures
   }
   # slew is repaired in the functional session only: the limits are the same in both modes
   if {$mode eq "func"} {
