@@ -28,10 +28,10 @@ define run_stage
 	@echo "$(1): $(2)"
 	@LEVEL=$(1) $(OPENROAD) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; }
-	@grep -E '^(floorplan|pins|scan|macros|supplies|constraints|clock|saved|wrote|route|picture):' build/$(1)/logs/$(2).log || true
+	@grep -E '^(floorplan|pins|scan|macros|supplies|constraints|clock|saved|wrote|route|picture|eco_vt):' build/$(1)/logs/$(2).log || true
 endef
 
-.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt grt_shift route eco eco_shift final gds views report check_floorplan clean_level
+.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt grt_shift route eco eco_shift eco_vt final gds views report check_floorplan clean_level
 all: $(PARTITION) $(TOP)
 
 $(PARTITION): build/$(PARTITION)/6_final.gds $$(call level_views_all,$(PARTITION)) runs/$(PARTITION)_layout.png
@@ -53,6 +53,7 @@ grt_shift: build/$(LEVEL)/5_1_grt.odb
 route: build/$(LEVEL)/5_route.odb
 eco: build/$(LEVEL)/5_2_eco_func.odb
 eco_shift: build/$(LEVEL)/5_2_eco.odb
+eco_vt: build/$(LEVEL)/5_3_eco.odb
 final: build/$(LEVEL)/6_final.odb
 gds: build/$(LEVEL)/6_final.gds
 views: build/$(LEVEL)/views/$(LEVEL).lef
@@ -77,6 +78,7 @@ sources_grt_shift = flow/grt_shift.tcl flow/common/report.tcl constraints/$(1).s
 sources_route = flow/route.tcl $(call common,$(1))
 sources_eco = flow/eco.tcl flow/common/eco.tcl flow/common/report.tcl $(call top_steps,$(1)) $(call top_latency,$(1)) constraints/$(1).func.sdc $(call common,$(1))
 sources_eco_shift = flow/eco_shift.tcl flow/common/eco.tcl flow/common/report.tcl constraints/$(1).shift.sdc $(call common,$(1))
+sources_eco_vt = flow/eco_vt.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_final = flow/final.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_gds = flow/gds.sh $(call common,$(1))
 sources_report = flow/report.tcl flow/common/report.tcl $(call common,$(1))
@@ -139,7 +141,10 @@ build/%/5_2_eco_func.odb: build/%/5_route.odb build/%/stamps/eco.sum
 build/%/5_2_eco.odb: build/%/5_2_eco_func.odb build/%/stamps/eco_shift.sum
 	$(call run_stage,$*,eco_shift)
 
-build/%/6_final.odb: build/%/5_2_eco.odb build/%/stamps/final.sum
+build/%/5_3_eco.odb: build/%/5_2_eco.odb build/%/stamps/eco_vt.sum
+	$(call run_stage,$*,eco_vt)
+
+build/%/6_final.odb: build/%/5_3_eco.odb build/%/stamps/final.sum
 	$(call run_stage,$*,final)
 
 # the final stage writes its netlist and parasitics with the database

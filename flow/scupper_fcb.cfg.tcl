@@ -83,6 +83,8 @@ set eco_modes {func shift}
 set eco_shift_corners {slow fast}
 set eco_setup 1
 set eco_hold_margin 5
+# the routed database's last setup misses mended by threshold swaps, which change no route (flow/eco_vt.tcl)
+set eco_vt_swap 1
 set eco_slew_margin 5
 set repair_hold 1
 # Slew repair after the tree and at global routing aims 20% under the limit: the routed top had 192 pins
