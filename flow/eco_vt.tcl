@@ -20,9 +20,9 @@ proc slower_flavour {master} {
   return ""
 }
 
-# The last hold misses at FF, each mended by one cell of its data path swapped to a slower flavour: the cell
-# nearest the endpoint whose swap brings the endpoint's hold up and leaves setup no worse than the swaps
-# found it. Each swap keeps the footprint and pins, as the setup swaps do.
+# The last hold misses at FF, each mended by cells of its worst data path swapped to a slower flavour, from
+# the endpoint back, each swap kept where it brings the endpoint's hold up and leaves setup no worse than the
+# swaps found it, until the endpoint meets the margin. Each swap keeps the footprint and pins, as the setup swaps do.
 proc hold_vt_swaps {margin limit} {
   set swaps 0
   set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
@@ -59,13 +59,17 @@ proc hold_vt_swaps {margin limit} {
         puts "eco_vt: hold at $endpoint from [format %.1f $hold_before] to [format %.1f $hold_after] ps,\
           [$inst getName] $old to $slower"
         incr swaps
-        set done 1
-        break
+        if {$hold_after >= $margin} {
+          set done 1
+          break
+        }
+        continue
       }
       $inst swapMaster [[ord::get_db] findMaster $old]
     }
     if {!$done} {
-      puts "eco_vt: hold at $endpoint not mended by a swap"
+      puts "eco_vt: hold at $endpoint not mended by swaps on its worst path\
+        ([format %.1f [get_property $endpin slack_min]] ps)"
     }
   }
   return $swaps
@@ -79,10 +83,11 @@ proc eco_vt_swaps {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef ${stem}_before.spef
-  # as in the ECO rounds (flow/common/eco.tcl): placement estimates under the extraction, so that a net that
-  # a swap touches is estimated rather than timed without its wire, and the global router's incremental mode,
-  # without which the swaps' callbacks crashed it
-  estimate_parasitics -placement
+  # No estimates: a threshold swap keeps the cell's pins, so every net keeps its extracted parasitics, and
+  # estimates under the extraction gave the nets of swapped cells placement estimates (the first run of this
+  # stage read hold +1.2 ps where the final extraction read -14.1 ps at u_bank1.u_macro/wd_in[173]; the
+  # placement estimate alone put that pin at -233 ps). The global router's incremental mode is needed all the
+  # same: without it the swaps' callbacks crashed it.
   foreach corner {slow fast} {
     read_spef -corner $corner ${stem}_before.spef
   }
@@ -104,11 +109,10 @@ proc eco_vt_swaps {} {
 
   # the hold misses that the setup swaps or the rounds' estimates left, at FF with a margin of 2 ps
   set hold_swaps [hold_vt_swaps 2.0 200]
-  global_route -end_incremental
-
-  # Nothing may have been added, removed or moved, and a swapped cell keeps its size: otherwise the routes no
-  # longer fit the cells and the stage fails.
-  set swapped 0
+  # The swaps are written down, and applied in a session of their own to the routed database as it was
+  # read: in this session the global router, once started, took the wires of the swapped cells' nets when
+  # it ended (79 nets left unrouted on the first run of this stage).
+  set swaps {}
   set faults {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -121,7 +125,7 @@ proc eco_vt_swaps {} {
     if {$origin ne [$inst getOrigin] || $width != [$master getWidth] || $height != [$master getHeight]} {
       lappend faults "$name moved or resized"
     } elseif {$old ne [$master getName]} {
-      incr swapped
+      lappend swaps [list $name [$master getName]]
     }
   }
   if {[llength [$block getInsts]] != [dict size $before]} {
@@ -130,15 +134,50 @@ proc eco_vt_swaps {} {
   if {[llength $faults]} {
     error "eco_vt: the swaps changed the layout: [lrange $faults 0 9]"
   }
-  puts "eco_vt: $swapped threshold swaps ($hold_swaps of them for hold), no cell moved or resized, routes unchanged; after them:"
+  set stream [open ${stem}_swaps.txt w]
+  foreach swap $swaps {
+    puts $stream $swap
+  }
+  close $stream
+  set swapped [llength $swaps]
+  puts "eco_vt: $swapped threshold swaps ($hold_swaps of them for hold), no cell moved or resized; after them:"
   report_clock_timing ${stem}_setup.txt
   report_worst_hold ${stem}_hold.txt
 }
 
-open_corners $out/5_2_eco.odb {slow fast} func
-if {[info exists eco_vt_swap] && $eco_vt_swap} {
-  eco_vt_swaps
+if {[info exists ::env(ECO_VT_APPLY)]} {
+  # second session: the listed swaps on the routed database, by the database alone, and every net keeps its wire
+  read_db $out/5_2_eco.odb
+  set block [ord::get_db_block]
+  set routed [llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
+  set stream [open $out/reports/5_3_eco_swaps.txt]
+  set count 0
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "eco_vt: cannot swap $name to $master"
+    }
+    $inst swapMaster $new
+    incr count
+  }
+  close $stream
+  set after [llength [lmap net [$block getNets] {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
+  if {$after != $routed} {
+    error "eco_vt: $routed routed nets before the swaps, $after after"
+  }
+  puts "eco_vt: $count swaps applied, $after routed nets kept their wires"
+  save_stage $out/5_3_eco.odb
 } else {
-  puts "eco_vt: no threshold swaps at this level; the routed database goes on unchanged"
+  open_corners $out/5_2_eco.odb {slow fast} func
+  if {[info exists eco_vt_swap] && $eco_vt_swap} {
+    eco_vt_swaps
+  } else {
+    set stream [open $out/reports/5_3_eco_swaps.txt w]
+    close $stream
+    puts "eco_vt: no threshold swaps at this level"
+  }
+  exec env ECO_VT_APPLY=1 LEVEL=$level [info nameofexecutable] -no_init -no_splash -exit flow/eco_vt.tcl >@ stdout 2>@ stderr
 }
-save_stage $out/5_3_eco.odb
