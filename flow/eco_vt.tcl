@@ -160,6 +160,10 @@ if {[info exists ::env(ECO_VT_APPLY)]} {
     if {$inst eq "NULL" || $new eq "NULL"} {
       error "eco_vt: cannot swap $name to $master"
     }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "eco_vt: $name, [$old getName] to $master changes the cell's size"
+    }
     $inst swapMaster $new
     incr count
   }

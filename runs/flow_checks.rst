@@ -39,12 +39,18 @@ with status 1.
      - ``check_floorplan``
      - ``MISS  pins by interface on their sides (1 misplaced: mac_rx_valid on the south
        edge, not north)``
+   * - a swap list for the top's threshold-swap stage that turns ``_32285_`` from
+       ``INVx1_ASAP7_75t_L`` into ``INVx2_ASAP7_75t_R``, applied to the top's
+       ``5_2_eco.odb`` (the stage's second session, ``ECO_VT_APPLY=1``)
+     - ``eco_vt``, before any swap is saved
+     - ``eco_vt: _32285_, INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_R changes the cell's size``
 
 Only 27 of the 32 ``cfg_rdata`` bits are reported in the second case, because synthesis
 ties the other five to constants. The last case also reports the scan miss that the
 committed design has at ``FIFO_DEPTH`` 8 (``MISS chains of 92 to 277 flops (at most
 250)``), which ``fcb_port_place.rst`` explains.
 
-Not shown: a macro in an orientation other than R0 or MY, a macro off the manufacturing
+Not shown: the threshold-swap stage's other checks (a cell added or moved in its first session, a routed
+net that loses its wire in its second), a macro in an orientation other than R0 or MY, a macro off the manufacturing
 grid or outside the core, and a loop or unclocked register. The same procedures check
 them, but no bad input was made for them.
