@@ -297,3 +297,32 @@ into the top: at SS -25.9 ps on 16 endpoints (``u_port7/txb_rreq`` into
 round is functional only and these paths are shift-mode ones, which the sign-off command
 judges by the partitions' functional views; the functional misses into the context SRAMs
 fell from -18.9 ps on 116 endpoints to -3.6 ps on 8.
+
+The sixth rebuild after its second ECO round
+--------------------------------------------
+
+``make flat_timing`` on the final netlists and SPEF of the partition's sixth pass and the
+top's sixth rebuild after its second ECO round, its shift-mode round and its threshold
+swaps (flow of commit ``88e0392``, ``scupper_fcb_route.rst``), beside a partial run of the
+sign-off command, failed on negative hold slack in shift mode at FF alone::
+
+    func slow: result: func slow, setup WNS 8.0 ps, hold WNS 3.7 ps, 367 s
+    func fast: result: func fast, setup WNS 271.8 ps, hold WNS 0.9 ps, 379 s
+    shift slow: result: shift slow, setup WNS 261.8 ps, hold WNS 3.3 ps, 215 s
+    shift fast: result: shift fast, setup WNS 637.7 ps, hold WNS -8.3 ps, 220 s
+
+Functional mode now passes at both corners (setup +8.0 ps, ``u_port6/cfg_rvalid`` into
+``rsp_data[5]``; hold +0.9 ps at FF across ``u_port3/tag_wdata``). Shift mode passes at SS
+(hold +3.3 ps, was -25.9 ps) and fails at FF on 58 endpoints (was 252), all the context
+SRAMs' write data from the partitions' ``ctx_wdata`` pins, worst -8.3 ps on 30 of them into
+``u_ctx7.u_macro/wd_in[50]``; ports 5 and 6 have 8 and 1. The shift-mode round repaired
+hold at SS and FF in one session on the partitions' shift views and read +3.3 ps after its
+repair; where flat timing reads the same pins 10 to 12 ps worse is not yet traced. Two
+known differences are in the record: with both corners in one session, the SDC's
+``at_mean_arrival`` takes one register for both corners (the reason the partition's shift
+round times FF alone), and hold inside a partition reads a few picoseconds worse flat than
+by its view.
+
+A first run on the layout of the threshold-swap stage's first version stopped before
+timing on 79 unannotated drivers with loads: the nets of the swapped cells, which that
+stage had left without wires (``scupper_fcb_route.rst``).

@@ -309,6 +309,15 @@ standard cells and taps, without macros or partitions.
      - 0
      - 8,900
      - ``scupper_fcb_route.rst``
+   * - ``scupper_fcb``, the sixth rebuild's second ECO round (changed nets estimated from their placement), a shift-mode round and threshold swaps, flow of commit ``88e0392``
+     - GDS, the own checks, flat timing, a partial run of the command (timing, layout, equivalence, LVS)
+     - +3.5
+     - 0
+     - +1.2 ps at FF (both modes); flat -8.3 ps shift FF
+     - 0
+     - 0
+     - 9,003
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

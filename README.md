@@ -22,14 +22,19 @@ folder at commit `e8f462a` on another machine, it gave the same picture byte for
 same figures and `SIGNOFF PASS` again, and its scan shift simulation passes.
 The top level is not signed off. Its sixth rebuild (the flow of commit `21baac8`, from the
 tree stage on the placed database of the fifth, on the signed-off partition) routed
-without a violation, and its first ECO round (the flow of commit `885574f`) balanced the
-clocks again on the extracted parasitics, repaired slew, setup and hold, and routed the
-level again without a violation. The command's full run on that layout ends `SIGNOFF
-FAIL`: slack, clocks and electrical stay open, and record failed only on the setup figure,
-now recorded. Setup misses by 5.9 ps on 1 endpoint, hold by 5.1 ps at FF on 4 scan paths,
-16 pins exceed the slew limit at SS and 6 clock pins the clock slew limit at TT, and
-core_clk insertion is 752.6 ps against 600. The core_clk skew (86.8 ps against 100) and
-all 17 SRAM clock offsets (within 20 ps) now meet their targets.
+without a violation. Its second ECO round (the flow of commit `88e0392`) balanced the
+clocks again on the extracted parasitics, repaired slew, setup and hold with the changed
+nets estimated from their placement (the first round had timed them without wires), added
+a shift-mode hold round and a threshold-swap stage that mends the last setup and hold
+misses without rerouting, and routed the level again without a violation. A partial run
+of the sign-off command on that layout (timing, layout, equivalence and LVS; the full run,
+with DRC, takes about 1 hour 45 minutes and was not run on it) passes setup (+3.5 ps) and
+hold (+1.2 ps at FF) in both modes at every corner, LVS, power, placement, grid and
+equivalence, and fails on slew (18 pins at SS, worst 353.3 ps against 320); it was stopped
+before its routing, IR drop, macro and clock checks ended. Flat
+timing passes in functional mode and at SS in shift mode, and fails hold in shift mode at
+FF by 8.3 ps on 58 context SRAM write-data pins. core_clk insertion is 753.1 ps against 600;
+skew (88.8 ps against 100) and all 17 SRAM clock offsets (within 20 ps) meet their targets.
 
 ## Targets and measured results
 
@@ -40,10 +45,14 @@ commit `e8f462a` with the same figures. The `scupper_fcb` column is the top's si
 rebuild on that partition: the fifth rebuild's placed database (`make place_dp
 LEVEL=scupper_fcb NUM_THREADS=8` with the flow of commit `6a294c7`), then its stages from
 the tree to detailed routing by `make do-STAGE LEVEL=scupper_fcb` with the flow of commit
-`21baac8` (8 threads to global routing, 14 for detailed routing), then its ECO round and
-the stages after it with the flow of commit `885574f` (14 threads), the command's full run
-(`-j 9`, `runs/scupper_fcb_signoff.txt`) and the project's own checks
-(`runs/scupper_fcb_route.rst`, the sixth rebuild's ECO round).
+`21baac8` (8 threads to global routing, 14 for detailed routing), then its second ECO
+round, shift-mode round, threshold swaps and the stages after them with the flow of commit
+`88e0392` (14 threads), a partial run of the sign-off command (`signoff run
+signoff/scupper_fcb.toml --only timing,layout,equiv,lvs -j 10`,
+`runs/scupper_fcb_signoff.txt`) and the project's own checks (`runs/scupper_fcb_route.rst`,
+the sixth rebuild's second ECO round). The rows that the partial run leaves out (DRC, the
+bench, gate-level simulation, mutants, coverage, crossings, the level check) are from the
+command's full run on the first ECO round's layout (flow of commit `885574f`), and say so.
 
 The RTL was frozen at commit `b8fbb03`; one later change, commit `3a7015b` (a third
 reset synchronizer stage, asked for by the crossings check), is the RTL of every figure
@@ -55,29 +64,29 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +101.9 ps (func SS) | -5.9 ps (func SS, 1 endpoint); flat in the row below | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | +3.9 ps | -5.1 ps (FF, both modes, 4 scan paths); +2.3 ps at SS, +4.6 ps at TT; flat in the row below | `signoff run` slack |
-| routing | no violation, no open or short | 0 router violations | 0 router violations | `signoff run` routing |
-| DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean on the 391 of 1,952 windows that the command drew / clean | `signoff run` drc, lvs |
-| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 16 pins over 320 ps at SS (worst 347.5 ps), 1 at TT (321.7 ps), none at FF | `signoff run` electrical |
-| static IR drop | 1% partition, 2% top | 0.23% | 0.86% (VDD), 0.81% (VSS) | `signoff run` ir |
-| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,406 routed | 30,298 own at synthesis, 60,831 placed at the end | synthesis, `signoff run` placement |
-| utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.0% routed | floorplan, `make cell_checks` |
+| setup, every mode and corner | slack >= 0 | +101.9 ps (func SS) | +3.5 ps (func SS); flat in the row below | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +3.9 ps | +1.2 ps (FF, both modes), +3.7 ps at SS, +6.8 ps at TT; flat in the row below | `signoff run` slack |
+| routing | no violation, no open or short | 0 router violations | 0 router violations (the command's routing check did not end on this layout; it passed on the first ECO round's) | router, `signoff run` routing |
+| DRC / LVS | kit deck clean beyond stock classes | clean / clean | DRC not run on this layout (clean on the 391 of 1,952 windows drawn on the first ECO round's layout) / clean | `signoff run` drc, lvs |
+| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 18 pins over 320 ps at SS (worst 353.3 ps), 2 at TT (329.8 ps), 1 at FF (322.0 ps, an SRAM feed) | `signoff run` electrical |
+| static IR drop | 1% partition, 2% top | 0.23% | 0.86% (VDD), 0.81% (VSS) on the first ECO round's layout; not ended on this one | `signoff run` ir |
+| cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,406 routed | 30,298 own at synthesis, 62,197 at the end | synthesis, `make cell_checks` |
+| utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.1% routed | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
-| scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 195.9 ps from its pin (mean 184.4 ps) | 752.6 ps (flop mean 698.0 ps) | `make clock_checks` |
+| scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through (49,818 scan flops) | `make scan_shift`, `make check_floorplan` |
+| core_clk insertion | <= 600 ps from the corner | 195.9 ps from its pin (mean 184.4 ps) | 753.1 ps (flop mean 696.7 ps) | `make clock_checks` |
 | FC clock insertion | <= 350 ps | 134.4 / 104.8 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 33.5 ps | 86.8 ps | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 33.5 ps | 88.8 ps | `make clock_checks` |
 | FC clock skew | <= 80 ps | 6.1 / 8.9 ps | 6.1 / 8.9 ps | `make clock_checks` |
-| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, from -109.9 to -82.1 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
-| hold buffers | < 8% / < 10% of cell area | 4.26% (2,756) | 8.62% (10,519) | `make cell_checks` |
-| SLVT share | <= 28% of cells | 0.79% | 0.92% | `make cell_checks` |
+| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, from -112.1 to -83.5 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
+| hold buffers | < 8% / < 10% of cell area | 4.26% (2,756) | 9.63% (11,885) | `make cell_checks` |
+| SLVT share | <= 28% of cells | 0.79% | 0.95% | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
-| mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 27 / 19 | 29 / 18 | `signoff run` mutants |
-| power, workload at TT | - | 9.50 mW | 216.7 mW | `signoff run` power |
-| flat timing, both modes, SS and FF | slack >= 0 | - | setup +0.6 ps (func SS); hold +2.3 ps (func SS), -5.1 ps (func FF), -25.9 ps (shift SS), -37.2 ps (shift FF) | `make flat_timing` |
+| mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 27 / 19 | 29 / 18 (full run on the first ECO round's layout; RTL unchanged) | `signoff run` mutants |
+| power, workload at TT | - | 9.50 mW | 216.7 mW on the first ECO round's layout (the check passes on this one; its figure is in the report that the stopped run did not write) | `signoff run` power |
+| flat timing, both modes, SS and FF | slack >= 0 | - | setup +8.0 ps (func SS); hold +3.7 ps (func SS), +0.9 ps (func FF), +3.3 ps (shift SS), -8.3 ps (shift FF, 58 endpoints) | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
 um (7,786 um2), eight of them 62,287 um2; the 17 macros take 31,349 um2 (eight 33.25 x
@@ -106,22 +115,22 @@ Closed:
   ends `SIGNOFF PASS` and passes the own clock, cell and scan shift checks (the scan
   shift simulation on its rebuild from an empty build folder at `e8f462a`).
 - The top from synthesis to GDS on the signed-off partition's abstract and views (sixth
-  rebuild and its ECO round): its trunk from the southwest corner to a tap in each column
-  group, a local tree below each tap, a copy of each clock gate in every tap group with 16
-  or more of its registers, the SRAM clocks on runs of their own from the trunk, the
+  rebuild and its second ECO round): its trunk from the southwest corner to a tap in each
+  column group, a local tree below each tap, a copy of each clock gate in every tap group
+  with 16 or more of its registers, the SRAM clocks on runs of their own from the trunk, the
   partitions' core_clk and scan_clk trunks balanced at the partition's measured latency in
   each mode, repair in both modes, a global route without overflow, a detailed route
-  without a violation, and one functional ECO round that balances the clocks again on the
-  extracted parasitics (taps and partition branches to the partitions' mean, SRAM pins to
-  their offset, slow leaves split), repairs slew, setup and hold at SS and FF, and routes
-  the level again without a violation. The command's full run passes on it every check but
-  slack, clocks and electrical (and fails record only on the setup figure, now recorded):
-  the bench at gate level (all 24 runs), equivalence with the synthesized netlist and the
-  RTL, power, IR drop, DRC on the windows drawn, LVS, routing, crossings, structure, sdc,
-  constrained, exceptions, macros, grid, parasitics, corners and the level check. The
-  core_clk skew is 86.8 ps against 100 and all 17 SRAM clock pins are within 20 ps of
-  their offset; the scan shift simulation passes through all 216 chains of both final
-  netlists, and hold buffers are 8.62% of the cell area.
+  without a violation, a functional ECO round that balances the clocks again on the
+  extracted parasitics and repairs slew, setup and hold at SS and FF with every changed net
+  estimated from its placement, a shift-mode hold round at SS and FF, both routed again
+  without a violation, and a threshold-swap stage that mends the last setup and hold misses
+  with no route changed. The command's partial run on it passes setup and hold in both
+  modes at every corner, LVS, power, placement, grid, equivalence, parasitics and corners
+  (its routing, IR drop, macro and clock checks did not end before it was stopped; the
+  router reports no violation); the core_clk skew is 88.8 ps against 100, all 17 SRAM clock pins
+  are within 20 ps of their offset, hold buffers are 9.63% of the cell area, the scan shift
+  simulation passes through all 216 chains of both final netlists, and flat timing passes
+  in functional mode at SS and FF.
 - The top's own tree steps (`flow/common/top.tcl`), which only the top's stages read: a
   tie cell beside each constant load, the taps, gate copies and trunks, the SRAM feeds
   at their planned offset, and the trunk rule at twice the spacing (a rule at twice the
@@ -131,33 +140,37 @@ Closed:
   timing and the floorplan and scan check.
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure):
-- The top's core_clk insertion is 752.6 ps against 600 ps after its ECO round (956.3 ps on
-  the third rebuild, 756.3 ps before the round): the trunk and its balancing delay buffers
-  take 484 to 630 ps to the taps on placement parasitics, a tap's tree 91 to 236 ps, and a
-  partition's own tree 186.2 ps behind its pin (`runs/scupper_fcb_cts.rst`).
-- Setup misses by 5.9 ps on 1 endpoint (`u_port6/cfg_rvalid` to `rsp_data[69]`) and hold
-  by 5.1 ps at FF in both modes on 4 scan paths between taps, where the ECO round's own
-  repair read +10.1 and +5.0 ps. The likely cause, from reading the round: a net whose
-  pins change loses its extracted parasitics for the rest of the session, so the repairs
-  after the clock steps timed the changed taps' feed wires and the split leaves as if
-  they had none. The flow now puts the delay buffers on the short net behind each tap,
-  not yet run; the split leaves' nets are still timed so.
-- 16 pins over the 320 ps slew limit at SS (worst 347.5 ps) and 1 at TT (321.7 ps, an
-  SRAM feed), and 6 clock pins over the 60 ps clock slew limit at TT (worst 71.7 ps at
-  `u_bank_ctrl4.rxb_free`, also the latest register), none read one by one.
-- Flat timing of the routed top with its partitions (`runs/flat_timing.rst`) passes setup
-  in both modes but fails hold: -5.1 ps at FF in functional mode, and in shift mode -25.9
-  ps at SS and -37.2 ps at FF on the partitions' pins into the top (252 endpoints at FF,
-  `u_port7/ctx_addr[3]` into `u_ctx7`'s address), which the functional ECO round does not
-  repair and the sign-off command judges by the partitions' functional views.
-- The top has one ECO round, in functional mode; each round routes every signal net again
-  in detail (1 hour 6 minutes on 14 threads here), since a round that kept the untouched
-  nets' wires stood at 1,534,145 violations a fifth of the way through its first pass
-  (`runs/scupper_fcb_route.rst`). From the stage times of these runs, the whole build
-  from an empty folder with both sign-off runs comes to about six hours on 15 cores.
+- The command's full run has not been made on the top's layout of record; its partial run
+  (timing, layout, equivalence, LVS) left out DRC and the function and project checks,
+  whose figures in the table come from the full run on the first ECO round's layout.
+- The top's core_clk insertion is 753.1 ps against 600 ps (956.3 ps on the third
+  rebuild, 756.3 ps before the ECO rounds), missed by three tree plans: the trunk and its
+  balancing delay buffers take 484 to 630 ps to the taps on placement parasitics, a tap's
+  tree 91 to 236 ps, and a partition's own tree 186.2 ps behind its pin
+  (`runs/scupper_fcb_cts.rst`).
+- 18 pins over the 320 ps slew limit at SS (worst 353.3 ps at `place43832/Y`, then the
+  SRAM feed `clock_sram_trim4/A` at 344.9 ps), 2 at TT and 1 at FF, none read one by
+  one. The clock slew limit (60 ps at TT) was not judged on this layout; the first
+  round's layout had 6 clock pins over it.
+- Flat timing of the routed top with its partitions (`runs/flat_timing.rst`) fails hold in
+  shift mode at FF by 8.3 ps on 58 endpoints, the context SRAMs' write data from the
+  partitions' `ctx_wdata` pins, where the shift-mode round read +3.3 ps after its repair;
+  not yet traced.
+- The top's ECO rounds route every signal net again in detail (50 and 59 minutes on 14
+  threads here), since a round that kept the untouched nets' wires stood at 1,534,145
+  violations a fifth of the way through its first pass (`runs/scupper_fcb_route.rst`).
+  From the stage times of these runs, the whole build from an empty folder with both
+  sign-off runs comes to about seven hours on 15 cores.
+- The functional round's hold repair inserted 1,499 hold buffers where its summary line
+  printed 301, and the shift round's 133 where it printed 2; hold buffers are at 9.63%
+  against the 10% target.
 - Flow changes after the runs of these figures, not yet run through a build: the SRAM
   feeds within 150 um at 1 ps a micron of wire (`e3a579a`), the trim's second-pass step
-  (`bfd0b98`), and the ECO round's delay buffers behind each tap (`a8f4462`).
+  (`bfd0b98`), and the threshold-swap stage's size check on its swap list (`6d5af7e`).
+  The partition's layout of record predates the ECO round's placement estimates
+  (`a5cb0fe`) and the threshold-swap stage, which passes the partition's database on
+  unchanged; make sees its later stages as stale, and a build from an empty folder will
+  run them again.
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
