@@ -29,9 +29,10 @@ a shift-mode hold round and a threshold-swap stage that mends the last setup and
 misses without rerouting, and routed the level again without a violation. A partial run
 of the sign-off command on that layout (timing, layout, equivalence and LVS; the full run,
 with DRC, takes about 1 hour 45 minutes and was not run on it) passes setup (+3.5 ps) and
-hold (+1.2 ps at FF) in both modes at every corner, LVS, power, placement, grid and
-equivalence, and fails on slew (18 pins at SS, worst 353.3 ps against 320); it was stopped
-before its routing, IR drop, macro and clock checks ended. Flat
+hold (+1.2 ps at FF) in both modes at every corner, LVS, IR drop, power, placement, grid,
+macros, sdc, constraints, exceptions and equivalence, and fails on slew (18 pins at SS,
+worst 353.3 ps against 320) and on clock slew (12 clock pins over 60 ps at TT, worst 72.6
+ps); it was stopped before its routing check ended. Flat
 timing passes in functional mode and at SS in shift mode, and fails hold in shift mode at
 FF by 8.3 ps on 58 context SRAM write-data pins. core_clk insertion is 753.1 ps against 600;
 skew (88.8 ps against 100) and all 17 SRAM clock offsets (within 20 ps) meet their targets.
@@ -69,7 +70,7 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | routing | no violation, no open or short | 0 router violations | 0 router violations (the command's routing check did not end on this layout; it passed on the first ECO round's) | router, `signoff run` routing |
 | DRC / LVS | kit deck clean beyond stock classes | clean / clean | DRC not run on this layout (clean on the 391 of 1,952 windows drawn on the first ECO round's layout) / clean | `signoff run` drc, lvs |
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | 18 pins over 320 ps at SS (worst 353.3 ps), 2 at TT (329.8 ps), 1 at FF (322.0 ps, an SRAM feed) | `signoff run` electrical |
-| static IR drop | 1% partition, 2% top | 0.23% | 0.86% (VDD), 0.81% (VSS) on the first ECO round's layout; not ended on this one | `signoff run` ir |
+| static IR drop | 1% partition, 2% top | 0.23% | passes (its figures are in the report that the stopped run did not write); 0.86% (VDD), 0.81% (VSS) on the first ECO round's layout | `signoff run` ir |
 | cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,406 routed | 30,298 own at synthesis, 62,197 at the end | synthesis, `make cell_checks` |
 | utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.1% routed | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
@@ -125,9 +126,9 @@ Closed:
   estimated from its placement, a shift-mode hold round at SS and FF, both routed again
   without a violation, and a threshold-swap stage that mends the last setup and hold misses
   with no route changed. The command's partial run on it passes setup and hold in both
-  modes at every corner, LVS, power, placement, grid, equivalence, parasitics and corners
-  (its routing, IR drop, macro and clock checks did not end before it was stopped; the
-  router reports no violation); the core_clk skew is 88.8 ps against 100, all 17 SRAM clock pins
+  modes at every corner, LVS, IR drop, power, placement, grid, macros, sdc, constraints,
+  exceptions, equivalence, parasitics and corners (its routing check did not end before
+  it was stopped; the router reports no violation); the core_clk skew is 88.8 ps against 100, all 17 SRAM clock pins
   are within 20 ps of their offset, hold buffers are 9.63% of the cell area, the scan shift
   simulation passes through all 216 chains of both final netlists, and flat timing passes
   in functional mode at SS and FF.
@@ -150,8 +151,9 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   (`runs/scupper_fcb_cts.rst`).
 - 18 pins over the 320 ps slew limit at SS (worst 353.3 ps at `place43832/Y`, then the
   SRAM feed `clock_sram_trim4/A` at 344.9 ps), 2 at TT and 1 at FF, none read one by
-  one. The clock slew limit (60 ps at TT) was not judged on this layout; the first
-  round's layout had 6 clock pins over it.
+  one; and 12 of 11,237 clock pins over the 60 ps clock slew limit at TT in both modes
+  (worst 72.6 ps at `u_bank_ctrl4.rxb_free`, also the latest register; 6 after the first
+  round).
 - Flat timing of the routed top with its partitions (`runs/flat_timing.rst`) fails hold in
   shift mode at FF by 8.3 ps on 58 endpoints, the context SRAMs' write data from the
   partitions' `ctx_wdata` pins, where the shift-mode round read +3.3 ps after its repair;
