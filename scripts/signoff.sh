@@ -4,6 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 threads="${NUM_THREADS:-8}"
+release=()
+[ "${RELEASE:-0}" = 1 ] && release=(--release)
 out=build/signoff_steps
 rm -rf "$out"
 mkdir -p "$out"
@@ -19,19 +21,22 @@ step() {
   fi
 }
 
-# The partition first. Its sign-off run and scan shift simulation then go beside the top's build, on three
-# cores of their own; the top's run comes after both, since its levels check needs the partition's whole run.
+# The partition first. Its sign-off run, scan shift simulation and hand-off views then go beside the top's
+# build, on three cores of their own; the top's run comes after both, since its levels check needs the
+# partition's whole run.
 side=3
 step build_fcb_port make fcb_port NUM_THREADS="$threads"
 {
-  step signoff_fcb_port signoff run signoff/fcb_port.toml -j "$side"
+  step signoff_fcb_port signoff run signoff/fcb_port.toml -j "$side" "${release[@]}"
   step scan_shift_fcb_port make scan_shift LEVEL=fcb_port
+  step handoff_fcb_port make build/handoff/fcb_port/manifest.txt NUM_THREADS="$side"
 } &
 step build_scupper_fcb make scupper_fcb NUM_THREADS="$threads"
 wait
-# The top's run takes most cores; the project's own checks go beside it on two threads, one after another.
+# The top's run takes most cores; the project's own checks and the top's hand-off views go beside it on two
+# threads, one after another.
 side_threads=2
-step signoff_scupper_fcb signoff run signoff/scupper_fcb.toml -j "$threads" &
+step signoff_scupper_fcb signoff run signoff/scupper_fcb.toml -j "$threads" "${release[@]}" &
 {
   step scan_shift_scupper_fcb make scan_shift LEVEL=scupper_fcb
   step flat_timing make flat_timing NUM_THREADS="$side_threads"
@@ -40,9 +45,9 @@ step signoff_scupper_fcb signoff run signoff/scupper_fcb.toml -j "$threads" &
     step "cell_checks_$level" make cell_checks LEVEL=$level NUM_THREADS="$side_threads"
   done
   step reset_xprop bash scripts/reset_xprop.sh
+  step handoff make handoff NUM_THREADS="$side_threads"
 }
 wait
-step handoff make handoff NUM_THREADS="$threads"
 
 passed=$(grep -l '^pass' "$out"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$out"/*.result | wc -l)
