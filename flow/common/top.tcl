@@ -795,12 +795,17 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
       lassign $item inst measured feed allowed share
       lassign [$inst getOrigin] x y
       set best ""
+      set earliest ""
       foreach source $sources {
         lassign $source driver net arrival bx by
         if {![dict exists $allowed [$driver getName]]} continue
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / $scale}]
         if {$distance > 150.0} continue
         set padding [expr {$target - ($arrival + 0.5 * $distance + $share)}]
+        if {$earliest eq "" || $padding > $earliest_padding} {
+          set earliest $source
+          set earliest_padding $padding
+        }
         if {$padding < 15.0} continue
         # padding costs delay buffers, distance costs an estimate that routing does not keep
         set cost [expr {$padding + 1.0 * $distance}]
@@ -809,8 +814,16 @@ proc attach_macro_clocks {detached offset buffer gate_master} {
           set best_cost $cost
         }
       }
+      # With the share measured in the pass before, no buffer may leave 15 ps of padding (the release build's
+      # tree stage: u_bank7 in the second pass). The buffer that leaves the most then feeds the pin, and the
+      # pass that left the pins late by the least stands, as below.
+      if {$best eq "" && $earliest ne ""} {
+        puts [format "clock: SRAM feed pass %d, %s left %.1f ps of padding at best within 150 um" $pass \
+          [[$measured getInst] getName] $earliest_padding]
+        set best $earliest
+      }
       if {$best eq ""} {
-        error "clock: no trunk buffer of its own clock within 150 um early enough for [[$measured getInst] getName]"
+        error "clock: no trunk buffer of its own clock within 150 um of [[$measured getInst] getName]"
       }
       lassign $best driver net arrival bx by
       set input [$feed findITerm A]
