@@ -11,15 +11,18 @@ ports, formats and reset behaviour are given in the Scupper-FCB interface, and
 its structure, floorplan and budgets in the Scupper-FCB specification.
 
 The partition is signed off. The top level is not, and its clock tree and
-routing are being reworked, so every figure of the top in these notes is that
-of its current layout and will change. That layout is the third rebuild of the
-top, made with the flow of commit ``ad6c950`` and judged by the sign-off command
-and the project's own checks at commit ``cdbd152`` (run record "Top: synthesis
-to global routing", section "Third rebuild, from the tree stage"). The
-partition's figures are those of its layout of record, built by
-``make fcb_port NUM_THREADS=8`` at commit ``51dd891`` from an empty build folder
-(run record "fcb_port: clock tree, routing, GDS and sign-off", section "Fourth
-pass: both changes, from an empty build folder"). Timing is given at the slow
+hold closure are still being worked on, so every figure of the top in these
+notes is that of its current layout of record and will change. That layout is
+the top's sixth rebuild after its third ECO round (flow of commit ``b62558a``),
+judged by the sign-off command's full run and the project's own checks (run
+record "Top: synthesis to global routing", section "The sixth rebuild's third
+ECO round: one detailed route, shift hold one corner a session"). The
+partition's figures are those of its layout of record, with its own clock tree,
+built by ``make fcb_port NUM_THREADS=12`` from an empty build folder at commit
+``e2ec237`` and again at ``e8f462a`` with the same figures (run record
+"fcb_port: clock tree, routing, GDS and sign-off", sections "Sixth pass: the
+partition's own tree" and "Sixth pass again, from an empty build folder on
+another machine"). Timing is given at the slow
 corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold, with
 5% on-chip variation and extracted parasitics, unless a table says otherwise.
 
@@ -136,18 +139,18 @@ Clocks
      - chip clock generator
      - 1,250 ps
      - 600 ps from the corner to every flop and SRAM
-     - latest flop 956.3 ps, mean 845.9 ps, SRAM clock pins 706.2 to
-       745.3 ps
+     - latest flop 809.4 ps, mean 698.0 ps, SRAM clock pins within 20 ps
+       of their offset of -100 ps
    * - ``fc_rx_clk_N``
      - recovered clock of SerDes lane ``N``
      - 2,290 ps
      - 350 ps
-     - 130.7 to 137.4 ps
+     - up to 136.0 ps
    * - ``fc_tx_clk_N``
      - transmit PLL clock of SerDes lane ``N``
      - 2,290 ps
      - 350 ps
-     - 100.8 to 109.1 ps
+     - up to 106.3 ps
    * - ``scan_clk``
      - tester
      - 10,000 ps
@@ -155,21 +158,22 @@ Clocks
      - not measured
 
 The insertion figures come from ``make clock_checks LEVEL=scupper_fcb`` on the
-third rebuild's routed netlists. The check times both levels flat, with the
-partition's netlist and parasitics in each copy, so these figures do not rest
-on the partition's abstract or timing view.
+routed netlists of the layout of record. The check times both levels flat, with
+the partition's netlist and parasitics in each copy, so these figures do not
+rest on the partition's abstract or timing view.
 
 ``core_clk`` enters at the southwest corner, where the chip's generator sits,
-and the block's own trunk and tree carry it from there (the specification's
-section "Clock tree and useful skew"). The chip must balance its neighbours
-with the block's insertion. The stream budgets count from the mean arrival of
-``core_clk`` at the block's registers, so the PCIe controller's registers on
-the stream channels must be clocked at that mean for the budgets of section
-Interface timing to hold. In the current layout the mean is 845.9 ps and the
-latest register arrives at 956.3 ps, against the specification's limit of
-600 ps. The breakdown is given below. These are the figures of the current
-layout, which is being reworked to meet the limit, and the chip's balancing
-must be taken from the layout that is finally delivered.
+and the block's own trunk carries it to one tap for each column of a partition
+and its bank, to taps for the tag table and configuration decoder and to taps
+for the stream logic on the south edge; each tap drives a local tree of its own
+registers (the specification's section "Clock tree and useful skew"). The chip
+must balance its neighbours with the block's insertion. The stream budgets
+count from the mean arrival of ``core_clk`` at the block's registers, so the
+PCIe controller's registers on the stream channels must be clocked at that
+mean for the budgets of section Interface timing to hold. In the current
+layout the mean is 698.0 ps and the latest register arrives at 809.4 ps,
+against the specification's limit of 600 ps. The chip's balancing must be
+taken from the layout that is finally delivered.
 
 .. list-table::
    :header-rows: 1
@@ -178,41 +182,31 @@ must be taken from the layout that is finally delivered.
    * - sinks
      - arrival from the corner
      - mean
-   * - the top's 11,237 registers
-     - 754.0 to 956.3 ps
-     - 834.9 ps
-   * - the 34,480 registers of the eight partitions
-     - 825.9 to 887.8 ps
-     - 849.5 ps
-   * - the 17 SRAM clock pins, planned 100 ps ahead of the top's registers
-     - 706.2 to 745.3 ps
-     - 725.1 ps
-   * - all registers and SRAM pins
-     - 706.2 to 956.3 ps
-     - 845.9 ps
+   * - all 45,717 registers of both levels and the 17 SRAM clock pins
+     - 666.7 to 809.4 ps at the registers
+     - 698.0 ps
+   * - the 17 SRAM clock pins, planned 100 ps ahead of the registers' mean
+     - within 20 ps of the plan, the farthest 116.7 ps ahead (``u_ctx1``)
+     -
    * - each partition's own tree, from its clock pin
-     - up to 294.6 ps
-     - 266.3 ps
+     - up to 195.9 ps
+     - 184.4 ps
 
-The check reports 250.1 ps of skew off the useful-skew schedule, against
-100 ps. It lists each SRAM clock pin among the registers as well, without its
-planned offset, and the early end of that figure is such a pin (``u_bank6`` at
-706.2 ps). With the SRAM pins at their planned offset alone, the spread runs
-from 754.0 to 956.3 ps, 202.3 ps, which misses the limit too. Three staging
-banks' clock pins lie 20.6 to 28.6 ps beyond their planned offset of -100 ps.
-The partition's own figures come from ``make clock_checks LEVEL=fcb_port`` on
-the layout that the top was built on. The partition's new layout, with its own
-tree steps, takes 195.9 ps to its last flop and 184.4 ps on mean; the top has
-not yet been delivered on it.
+The check reports 142.7 ps of skew off the useful-skew schedule, against
+100 ps, from ``u_port3/u_rx_parse.record_kind[0]`` at 666.7 ps to
+``u_bank_ctrl4.read_requests[0]`` at 809.4 ps. The late registers hang on
+leaves that the last ECO round's new leaf buffers slowed. The useful-skew
+schedule delivered with the block (``make handoff``) lists each SRAM clock
+pin's planned and routed offset at SS and FF.
 
 Each pair of FC clocks enters right above its partition and reaches the
 partition's pin without a buffer at the top, so their insertion is the
-partition's own tree, the same in every copy (skew 6.7 ps on receive and
-8.0 ps on transmit). The FC clocks are asynchronous to each other and to
+partition's own tree, the same in every copy (skew 6.1 ps on receive and
+8.9 ps on transmit). The FC clocks are asynchronous to each other and to
 ``core_clk``. Every crossing lies inside a partition, so the chip needs no
 phase relation between them. The top has no register on an FC clock, and its
 MAC budgets count from the clock's edge at the block's pin. The FC registers
-therefore sit 100.8 to 137.4 ps behind the edge that the MAC's timing refers
+therefore sit up to 136.0 ps (receive) and 106.3 ps (transmit) behind the edge that the MAC's timing refers
 to, and the top's hold repair on the MAC inputs covers that difference.
 
 ``scan_clk`` runs in shift mode only. In that mode the partitions' flops take
@@ -262,7 +256,7 @@ In functional mode ``test_mode`` and ``scan_en`` are held at 0, and every
 ``scan_clk``, the clock gates are open and the synchronized resets are held
 off. The 216 chains hold 93 to 240 flops each, one clock domain per chain, and
 all 49,818 scan flops of both levels pass the scan shift simulation
-(``make scan_shift LEVEL=scupper_fcb`` on the third rebuild).
+(``make scan_shift LEVEL=scupper_fcb`` on the layout of record).
 
 
 Supplies
@@ -292,19 +286,22 @@ of it.
      - run
    * - ``fcb_port``, from its M6 pins
      - 1%
-     - 0.22% (1.5 mV)
+     - 0.23%
      - layout of record, ``signoff run signoff/fcb_port.toml``
    * - ``scupper_fcb``, from its M9 pins
      - 2%
-     - 0.85% on ``VDD``, 0.88% on ``VSS`` (6.1 mV)
-     - third rebuild, sign-off run at ``cdbd152``
+     - under the 2% share on both rails; the run's summary gives no figure for a
+       passed item, and 0.85% on ``VDD`` and 0.88% on ``VSS`` (6.1 mV) is the
+       last one printed, on the top's third rebuild
+     - layout of record, the command's full run
    * - both levels together
      - 3%
-     - at most 1.10%, the sum of the two
+     - under 3% (the sum of the shares); at most 1.11% by the last printed
+       figures
      -
 
 Both drops are taken at the power of the workload run at the typical corner,
-9.23 mW for the partition and 212.2 mW for the block. At the top the SRAMs
+9.50 mW for the partition and 217.1 mW for the block. At the top the SRAMs
 count at the specification's powers (8 mW for each staging bank, 3 mW for each
 context SRAM and 5 mW for the tag table, 93 mW in all), which are estimates, so
 the block's power, the top's drop and the sum of the two are estimates too.
@@ -364,7 +361,9 @@ an estimate at SS and FF, and at TT too. These are the bank reads into the
 receive and transmit read registers, the context loop between each
 partition's ``ctx_*`` pins and its SRAM, the tag table's request and response
 registers, hold at the SRAM inputs and the SRAMs' minimum-period checks. The
-worst paths of the top's setup and hold misses do not pass through an SRAM.
+worst paths of the top's setup and hold in the command's run do not pass
+through an SRAM; the flat timing's shift-mode hold miss at FF on the context
+SRAMs' write data (-8.8 ps at ``u_ctx7.u_macro/wd_in[26]``) does.
 The slacks and routed offsets of the useful-skew schedule rest on the typical
 view, and the schedule marks them as estimates. The port arcs of the block's
 timing views do not pass through an SRAM.
@@ -373,10 +372,11 @@ At the top the partitions are seen through their abstract and their timing
 view. The top's flow and the sign-off command time each partition by its
 functional view of the corner, which leaves out the paths inside the partition
 and models its pins by the view's arcs. Every top-level timing figure of the
-sign-off command at the partitions' pins is therefore an estimate, among them
-the setup miss of -123.0 ps from ``u_port6/cfg_rvalid``. The project's flat
-timing (``make flat_timing``) reads both levels' netlists and parasitics in
-place of the view, and reads -125.5 ps on the same path. The top's own timing
+sign-off command at the partitions' pins is therefore an estimate. The
+project's flat timing (``make flat_timing``) reads both levels' netlists and
+parasitics in place of the view: on the layout of record it reads +0.1 ps of
+setup at func SS where the command reads +3.4 ps through the views, and hold
+at func FF of -29.1 ps, as the command does. The top's own timing
 views pass through the partitions' views on the MAC pins and on chains 0 to
 167, and their arcs on those pins are estimates too.
 
@@ -444,14 +444,12 @@ The top's views are the ones the chip reads.
 Open items
 ==========
 
-These items are open on the current layout. The sign-off command's last run
-of every check on the top ended ``SIGNOFF FAIL``, with 21 checks passed,
-routing and LVS failed on one short, and slack, clocks and electrical open.
-Equivalence and the RTL comparison failed there only on pending rows that were
-then removed, and passed in a later run on the same layout.
-Each miss of the command or of the project's own checks stands in the sign-off
-pending list with its figure, and the block is not signed off until one full
-build passes both at every level.
+These items are open on the current layout. The sign-off command's full run on
+the top ended ``SIGNOFF FAIL``, with 27 checks passed, slack failed on hold,
+clocks open, and electrical failed only on a pending row that no longer
+matched a miss and was then removed. Each miss of the command or of the
+project's own checks stands in the sign-off pending list with its figure, and
+the block is not signed off until one full build passes both at every level.
 
 .. list-table::
    :header-rows: 1
@@ -461,61 +459,37 @@ build passes both at every level.
      - figure now
      - effect on integration
    * - ``core_clk`` insertion
-     - 956.3 ps at the latest register, against 600 ps
-     - the chip's balancing must wait for the reworked tree
+     - 809.4 ps at the latest register, against 600 ps, missed by three tree
+       plans
+     - the chip's balancing must wait for the delivered tree
    * - ``core_clk`` skew off the schedule
-     - 250.1 ps as the check reports it, 202.3 ps with the SRAM pins at their
-       offset alone, against 100 ps
-     - leads to the setup miss and the share of hold buffers below
-   * - useful-skew schedule
-     - 3 of 17 SRAM clock pins beyond 20 ps of their offset, the farthest
-       at -128.6 ps
-     - the schedule delivered with the block gives these routed offsets
-   * - clock pin slew and port register arrival (the command's clocks check)
-     - 83 clock pins over 60 ps at TT, port registers up to 104.7 ps off the
-       mean at SS
-     - the port budgets count from a mean that some port registers miss by
-       up to 104.7 ps
-   * - setup
-     - -123.0 ps on 42 endpoints at func SS, -125.5 ps flat, from the
-       partitions' ``cfg_rvalid`` and ``tag_req`` to the top's response
-       registers
-     - the block does not yet run at 800 MHz at SS
+     - 142.7 ps against 100 ps
+     - leads to the hold miss below
    * - hold
-     - shift mode -34.4 ps at SS and -20.0 ps at TT and FF on the stream
-       inputs, functional mode -2.1 ps at SS on 1 endpoint and -2.4 ps at
-       FF on 8, flat -18.9 ps in shift mode at FF
-     - the shift-mode budget of the stream inputs is not yet met
-   * - slew
-     - 46 pins over 320 ps at SS, 6 at TT and FF, worst 416.1 ps
-     - none outside the block
-   * - hold buffers
-     - 12.72% of the top's cell area, against 10%
-     - none outside the block
-   * - routing and LVS
-     - one M6 short between ``VDD`` and the wire into ``u_port0``'s pin
-       ``scan_in[5]``
-     - the GDS is not yet clean
-   * - DRC
-     - the command's deck ran on 391 of the die's 1,952 windows, and the
-       others are not checked
-     - the GDS is not fully checked
+     - -29.1 ps at FF on 58 endpoints and -14.9 ps at TT on 7, both modes,
+       worst ``u_bank_ctrl2.hold_data0[74]`` to ``txd_data[218]``; flat
+       timing -29.1 ps at func FF, -25.6 ps at shift FF, -7.8 ps at shift SS
+     - the block does not yet hold at FF; the worst paths lie inside the block
+   * - clock pin slew and port register arrival (the command's clocks check)
+     - one clock pin at 61.5 ps against 60 ps at TT, and one port register
+       over the 62.5 ps port skew limit at SS (63.0 ps) and at FF (65.9 ps)
+     - the port budgets count from a mean that one port register misses by
+       up to 3.4 ps
    * - shift-mode timing of the partitions at the top
      - judged by the flat timing only (section Timing views by mode and
        corner)
      -
-   * - partition layout
-     - the top uses the layout of record of ``51dd891``. The current flow
-       rebuilds it with one cell mirrored differently, and that rebuild also
-       passes sign-off.
-     - none, while the layout of record is delivered
+   * - partition ``scan_clk`` latency
+     - 149 ps later than ``core_clk`` inside the partition, through an input
+       buffer and the test-mode gate left where placement put them
+     - none outside the block; the top's shift-mode trunk balances it
    * - SRAM timing views
      - typical only, derated by 10%
      - every figure on an SRAM path is an estimate
-   * - one surviving mutant
-     - a transmit reset during a descriptor that is being dropped, whose
-       outcome the specification must state first
-     - none on the layout
+   * - release
+     - no build from an empty folder has yet run ``make signoff`` and
+       ``make handoff`` through, so no release has been made
+     - the views of ``make handoff`` are those of the build that ran it
 
 
 Hand-off views
