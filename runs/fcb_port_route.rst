@@ -633,3 +633,42 @@ partition's tree steps move the mux beside the core_clk pin but leave that gate 
 input buffer where placement put them; moving them beside the mux, as the top does with
 its own, is the partition's next change. It was not made here, since the partition is
 signed off and the top now balances each mode with its measured figure.
+
+Seventh pass: ``make signoff`` from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff RELEASE=1 NUM_THREADS=12`` ran from an empty ``build/`` in a clean clone
+of commit ``bc97055`` on a new machine (15 cores, about 1.8 times slower in placement and
+detailed routing than the machine of the passes above). The partition's stages are those
+of the current flow, whose ECO on the routed database now runs as sessions of one mode
+(commit ``b62558a``) and routes again on the kept wires (``a3d8f66``). Its build took 81
+minutes, 37 of them in the detailed route (69 violations after the fourth pass, 0 after
+the last) and 15 in the ECO's detailed route on the kept wires (18, then 0). The ECO's
+functional session had nothing to repair; the shift session at FF added 7 hold buffers
+(14 nets changed, hold at scan_clk +5.0 ps), and no threshold swap was needed.
+
+The top's build stopped twice on faults of the flow at the top, each fixed in a commit of
+its own (``3e7b8ca``, a stamp that hashed the partition's latency file before it existed;
+``9c03bd2``, an SRAM feed step that stopped where no trunk buffer left 15 ps of padding).
+make was started again each time in the same build folder and redid no partition stage,
+since their sources' content had not changed.
+
+The command's run beside the top's build (``signoff run signoff/fcb_port.toml -j 3
+--release``, at ``9c03bd2``) ended::
+
+    SIGNOFF PASS fcb_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+with setup +101.68 ps, hold +4.55 ps, power 9.4931 mW at TT, IR drop 0.23%, cell area
+4,716.9 um2 and 202,600 um of wire. The lock check was not applicable, since the clone
+stood outside the project's folder, where the specification's locked limits are not
+found; the limits files in ``signoff/`` are the locked ones (``make ci`` compares them),
+but this run did not compare them. The project's own checks on this layout: ``make
+clock_checks LEVEL=fcb_port`` core_clk 196.3 ps to ``u_tx_unpack.word[107]`` (flop mean
+184.3 ps), skew 33.6 ps, fc_rx_clk 135.2 ps (skew 7.0 ps), fc_tx_clk 104.3 ps (8.2 ps);
+``make cell_checks LEVEL=fcb_port`` hold buffers 4.26% (2,756), SLVT 0.79% (272 of 34,406),
+utilization 64.3%; ``make scan_shift LEVEL=fcb_port`` passed all 21 chains. The picture
+``runs/fcb_port_layout.png`` is this build's. The partition's measured register latency
+behind its pins is 186.1 ps (core_clk) and 333.9 ps (scan_clk).
+
+``make handoff`` wrote the partition's views from this layout and read each of them back
+(``build/handoff/fcb_port/readback.txt``).

@@ -327,6 +327,24 @@ standard cells and taps, without macros or partitions.
      - 0
      - 8,994
      - ``scupper_fcb_route.rst``
+   * - ``fcb_port``, seventh pass: ``make signoff RELEASE=1 NUM_THREADS=12`` from an empty build folder (ECO in sessions, kept-wire ECO route), commits ``bc97055`` to ``9c03bd2``
+     - GDS, views and hand-off, the own checks, the command's run with the release bars
+     - +101.7
+     - 0
+     - +4.6 ps
+     - 0
+     - 0
+     - 4,717
+     - ``fcb_port_route.rst``
+   * - ``scupper_fcb``, seventh rebuild: the same build, the current flow from synthesis on
+     - global routing; the detailed route was stopped
+     - -16.7
+     - -28.9
+     - +5.3 ps
+     - 0
+     - not run
+     - 8,589
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -226,7 +226,7 @@ check proves clock gates as enables, so copies should pass it, but no copy has b
 routed or checked.
 
 Sixth tree: a gate copy in each group, SRAM runs from the trunk, each mode at its own latency
--------------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------------
 
 The third plan for the tree, after the die-wide family and the fifth tree's taps. It keeps
 the fifth tree's trunk and taps and changes three things (``flow/common/top.tcl``):

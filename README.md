@@ -11,15 +11,15 @@ copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 
 ![routed top level](runs/scupper_fcb_layout_small.png)
 
-The port partition `fcb_port` was signed off on its layout of commit `51dd891`: built
-from an empty build folder, its full run of the sign-off command ends `SIGNOFF PASS` (27
-checks passed, the rest not applicable), and the project's own clock, cell and scan shift
-checks pass. Its new layout, with the partition's own clock tree (commit `e2ec237`, built
-from an empty build folder), brings core_clk from 294.6 to 195.9 ps and is signed off:
-the command's full run at commit `81f55c1`, with the new layout's figures recorded, ends
-`SIGNOFF PASS` (28 checks passed, the rest not applicable). Rebuilt from an empty build
-folder at commit `e8f462a` on another machine, it gave the same picture byte for byte, the
-same figures and `SIGNOFF PASS` again, and its scan shift simulation passes.
+The port partition `fcb_port` is signed off. Its layout with its own clock tree (commit
+`e2ec237`, built from an empty build folder and again at `e8f462a` with the same picture
+byte for byte) ends `SIGNOFF PASS` (28 checks passed). Its latest build, by `make signoff
+RELEASE=1 NUM_THREADS=12` from an empty build folder with the current flow (commits
+`bc97055` to `9c03bd2`), changed only in the ECO's repairs and routes after the detailed
+route; the command's run on it with the release bars ends `SIGNOFF PASS fcb_port: 27
+passed`, with the lock check not applicable since that clone stood outside the project's
+folder, and the project's own clock, cell and scan shift checks pass. Its figures are the
+`fcb_port` column below.
 The top level is not signed off. Its sixth rebuild (the flow of commit `21baac8`, from the
 tree stage on the placed database of the fifth, on the signed-off partition) routed
 without a violation. Its ECO on the routed database now runs as sessions of one mode
@@ -33,14 +33,21 @@ port skew limit. The hold miss and a skew of 142.7 ps against 100 come from the 
 leaf buffers, which loaded the clock nets above them; the flow since hangs them on the
 leaf's own net, not yet run at the top. The second ECO round's layout had met hold and skew
 and missed slew and clock slew (a partial run). core_clk insertion is 809.4 ps against 600;
-all 17 SRAM clock offsets are within 20 ps.
+all 17 SRAM clock offsets are within 20 ps. The same build from an empty folder then
+took the top through global routing with the current flow (seventh rebuild): no overflow,
+setup -16.7 ps on 4 endpoints (the partitions' `cfg_rvalid` into the response registers),
+hold +5.3 ps, skew 82.8 ps and hold buffers 5.93% on placement parasitics, insertion
+761.3 ps at the top's own registers; its detailed route was stopped before it ended, so
+release 1.0 has not been made.
 
 ## Targets and measured results
 
-The `fcb_port` column is the partition's new layout (commit `e2ec237`, `make fcb_port
-NUM_THREADS=12` from an empty build folder, the command's full run `-j 3` and the own
-checks; `runs/fcb_port_route.rst`, sixth pass), repeated from an empty build folder at
-commit `e8f462a` with the same figures. The `scupper_fcb` column is the top's sixth
+The `fcb_port` column is the partition's latest build (`make signoff RELEASE=1
+NUM_THREADS=12` from an empty build folder, commits `bc97055` to `9c03bd2`; the command's
+run `-j 3 --release` and the own checks; `runs/fcb_port_route.rst`, seventh pass). The
+top's layout of record below was built on the partition of commit `e2ec237`, whose
+figures differ from these only in hold (+3.9 ps), clock insertion (195.9 ps) and power
+(9.50 mW). The `scupper_fcb` column is the top's sixth
 rebuild on that partition: the fifth rebuild's placed database (`make place_dp
 LEVEL=scupper_fcb NUM_THREADS=8` with the flow of commit `6a294c7`), then its stages from
 the tree to detailed routing by `make do-STAGE LEVEL=scupper_fcb` with the flow of commit
@@ -60,8 +67,8 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +101.9 ps (func SS) | +3.4 ps (func SS); flat in the row below | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | +3.9 ps | -29.1 ps at FF (58 endpoints) and -14.9 ps at TT (7), both modes; +4.4 ps at SS (+1.2 ps at FF after the second round) | `signoff run` slack |
+| setup, every mode and corner | slack >= 0 | +101.7 ps (func SS) | +3.4 ps (func SS); flat in the row below | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +4.6 ps | -29.1 ps at FF (58 endpoints) and -14.9 ps at TT (7), both modes; +4.4 ps at SS (+1.2 ps at FF after the second round) | `signoff run` slack |
 | routing | no violation, no open or short | 0 router violations | 0 router violations; the routing check passes | router, `signoff run` routing |
 | DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean / clean | `signoff run` drc, lvs |
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | pass (18 pins over at SS after the second round) | `signoff run` electrical |
@@ -70,10 +77,10 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.0% routed | floorplan, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through (49,818 scan flops) | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 195.9 ps from its pin (mean 184.4 ps) | 809.4 ps (flop mean 698.0 ps; 753.1 ps after the second round) | `make clock_checks` |
-| FC clock insertion | <= 350 ps | 134.4 / 104.8 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 33.5 ps | 142.7 ps (88.8 ps after the second round) | `make clock_checks` |
-| FC clock skew | <= 80 ps | 6.1 / 8.9 ps | 6.1 / 8.9 ps | `make clock_checks` |
+| core_clk insertion | <= 600 ps from the corner | 196.3 ps from its pin (mean 184.3 ps) | 809.4 ps (flop mean 698.0 ps; 753.1 ps after the second round) | `make clock_checks` |
+| FC clock insertion | <= 350 ps | 135.2 / 104.3 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 33.6 ps | 142.7 ps (88.8 ps after the second round) | `make clock_checks` |
+| FC clock skew | <= 80 ps | 7.0 / 8.2 ps | 6.1 / 8.9 ps | `make clock_checks` |
 | useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, farthest -116.7 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
 | hold buffers | < 8% / < 10% of cell area | 4.26% (2,756) | 8.86% (10,933) | `make cell_checks` |
 | SLVT share | <= 28% of cells | 0.79% | 0.92% | `make cell_checks` |
@@ -81,7 +88,7 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.34% / 96.49% | 97.84% / 96.46% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 27 / 19 | 29 / 18 | `signoff run` mutants |
-| power, workload at TT | - | 9.50 mW | 217.1 mW | `signoff run` power |
+| power, workload at TT | - | 9.49 mW | 217.1 mW | `signoff run` power |
 | flat timing, both modes, SS and FF | slack >= 0 | - | setup +0.1 ps (func SS); hold +4.4 ps (func SS), -29.1 ps (func FF, 62 endpoints), -7.8 ps (shift SS, 2), -25.6 ps (shift FF, 76) | `make flat_timing` |
 
 Areas from synthesis and the floorplan: each partition's outline is 64.368 x 120.960
@@ -157,24 +164,26 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   extraction, which rewrote every wire of its session's database and dropped the router's
   patches, runs in a session of its own, and a route stopped by DRT-1231 starts again with
   that pin's net unrouted, then falls back to a full reroute. On the partition it took 16.8
-  instead of 44.4 minutes at 3 threads and ended without a violation; at the top it is not
-  yet run (the third round's full reroute took 82.5 minutes on 10 threads). From the stage
-  times, and if the top's kept-wire route scales as the partition's did, the build from an
-  empty folder with both sign-off runs comes to about six hours on 15 cores.
-- Flow changes not yet run through a build at the top: the SRAM feeds within 150 um at
-  1 ps a micron of wire (`e3a579a`), the trim's second-pass step (`bfd0b98`), the kept
-  wires above and the leaf groups on the leaf's own net (`a3d8f66`). The partition's layout
-  of record predates the ECO's placement estimates and sessions; make sees its later
-  stages as stale, and a build from an empty folder will run them again.
+  instead of 44.4 minutes at 3 threads, and 15 minutes at 12 threads in the build from an
+  empty folder, each ending without a violation; at the top it is not yet run.
+- Flow changes run at the top only through global routing (the seventh rebuild): the SRAM
+  feeds within 150 um at 1 ps a micron of wire (`e3a579a`, with the fallback of
+  `9c03bd2`) and the trim's second-pass step (`bfd0b98`). Not yet run at the top: the kept
+  wires above and the leaf groups on the leaf's own net (`a3d8f66`).
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
 - The partition's scan_clk reaches its registers 149 ps later than core_clk, through an
   input buffer and the test_mode gate that its tree steps leave where placement put them;
   moving them beside the mux is the partition's next change.
-- `make signoff` has not yet run end to end from an empty build folder as one command.
-  It now runs the partition's sign-off and scan shift simulation beside the top's build,
-  and the own checks beside the top's sign-off run.
+- `make signoff` has not yet run end to end. From an empty build folder on the current
+  machine (15 cores) it took the partition to GDS in 81 minutes and the top to global
+  routing in another 160; with the top's detailed route (about 100 minutes at the same
+  pace), its ECO, the final stages and the top's sign-off run (99 minutes on the machine of
+  the records, slower here), one build from an empty folder comes to about ten hours.
+  `RELEASE=1` runs the command with its release bars. The partition's sign-off, scan
+  shift simulation and hand-off views run beside the top's build, and the own checks and
+  the top's hand-off beside the top's sign-off run. Release 1.0 has not been made.
 - Mutants that survive (`runs/mutants.rst`): four in the partition's draw and three in
   the top's, each with a reason, from reading the RTL, why no test can catch it from the
   ports. The tool proved none of them equivalent.
@@ -193,7 +202,7 @@ closes with a line `ci: N passed, N failed`.
 | `make ci` | the checks of every landing |
 | `make fcb_port` | partition: synthesis to GDS, abstract and timing views, picture |
 | `make scupper_fcb` | top level, from the partition's views, to GDS |
-| `make signoff` | both levels, `signoff run` at each, and every own check (hours) |
+| `make signoff` | both levels, `signoff run` at each, every own check and the hand-off views (hours); `RELEASE=1` runs the command with its release bars |
 | `make scan_shift LEVEL=...` | scan shift simulation through every chain of the final netlist |
 | `make clock_checks LEVEL=...` | insertion, skew and the useful-skew schedule |
 | `make cell_checks LEVEL=...` | hold-buffer and SLVT shares, final utilization |
