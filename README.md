@@ -20,6 +20,7 @@ route; the command's run on it with the release bars ends `SIGNOFF PASS fcb_port
 passed`, with the lock check not applicable since that clone stood outside the project's
 folder, and the project's own clock, cell and scan shift checks pass. Its figures are the
 `fcb_port` column below.
+
 The top level is not signed off. Its sixth rebuild (the flow of commit `21baac8`, from the
 tree stage on the placed database of the fifth, on the signed-off partition) routed
 without a violation. Its ECO on the routed database now runs as sessions of one mode
@@ -46,8 +47,8 @@ The `fcb_port` column is the partition's latest build (`make signoff RELEASE=1
 NUM_THREADS=12` from an empty build folder, commits `bc97055` to `9c03bd2`; the command's
 run `-j 3 --release` and the own checks; `runs/fcb_port_route.rst`, seventh pass). The
 top's layout of record below was built on the partition of commit `e2ec237`, whose
-figures differ from these only in hold (+3.9 ps), clock insertion (195.9 ps) and power
-(9.50 mW). The `scupper_fcb` column is the top's sixth
+figures were setup +101.9 ps, hold +3.9 ps, core_clk 195.9 ps (skew 33.5 ps), FC clocks
+134.4 / 104.8 ps (skew 6.1 / 8.9 ps) and power 9.50 mW, the rest as in the column. The `scupper_fcb` column is the top's sixth
 rebuild on that partition: the fifth rebuild's placed database (`make place_dp
 LEVEL=scupper_fcb NUM_THREADS=8` with the flow of commit `6a294c7`), then its stages from
 the tree to detailed routing by `make do-STAGE LEVEL=scupper_fcb` with the flow of commit
