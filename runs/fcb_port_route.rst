@@ -672,3 +672,30 @@ behind its pins is 186.1 ps (core_clk) and 333.9 ps (scan_clk).
 
 ``make handoff`` wrote the partition's views from this layout and read each of them back
 (``build/handoff/fcb_port/readback.txt``).
+
+Eighth pass: the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff RELEASE=1 NUM_THREADS=12`` ran from an empty ``build/`` in a clean clone
+of commit ``68fae28``, whose flow is that of the seventh pass (the commits since change
+only records, the README, the integration notes and the hand-off manifest), on another
+machine of the same kind (15 cores), about twice as fast as the seventh pass's. The
+partition's build took 37 minutes (the seventh pass's 81): synthesis to detailed
+placement 3, the tree and its repairs 4, global routing 6, the detailed route 17.5 (69
+violations after the fourth pass, 0 after the last), the ECO 1 (the shift session at FF
+added 7 hold buffers, 14 nets changed), its detailed route on the kept wires 7 (0
+violations, no restart), no threshold swap. The picture ``runs/fcb_port_layout.png`` and
+the path excerpt ``runs/fcb_port_paths.txt`` that this build wrote are byte for byte the
+committed ones of the seventh pass, so the partition repeats from an empty folder on
+another machine at the same thread count.
+
+The command's run beside the top's build (``signoff run signoff/fcb_port.toml -j 3
+--release``, 28 minutes, all its lines in ``runs/fcb_port_signoff.txt``) ended::
+
+    SIGNOFF PASS fcb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the lock check passing this time (the clone stood beside the project's folder), setup
++101.68 ps, hold +4.55 ps, power 9.4931 mW at TT, cell area 4,716.9 um2 and 202,600 um
+of wire, the seventh pass's figures. ``make scan_shift LEVEL=fcb_port`` passed all 21
+chains, and ``make build/handoff/fcb_port/manifest.txt`` wrote the partition's hand-off
+views and read each of them back (``handoff_check: every view of fcb_port read back``).
