@@ -488,7 +488,8 @@ the block is not signed off until one full build passes both at every level.
      - every figure on an SRAM path is an estimate
    * - release
      - no build from an empty folder has yet run ``make signoff`` and
-       ``make handoff`` through, so no release has been made
+       ``make handoff`` through, so no release has been made; the release build
+       of commit ``68fae28`` reached the top's detailed route after its ECO
      - the views of ``make handoff`` are those of the build that ran it
 
 

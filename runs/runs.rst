@@ -345,6 +345,24 @@ standard cells and taps, without macros or partitions.
      - not run
      - 8,589
      - ``scupper_fcb_route.rst``
+   * - ``fcb_port``, eighth pass: the release build, ``make signoff RELEASE=1 NUM_THREADS=12`` from an empty build folder at commit ``68fae28``, on another machine
+     - GDS, views and hand-off, the command's run with the release bars (lock compared); picture and paths byte for byte the seventh pass's
+     - +101.7
+     - 0
+     - +4.6 ps
+     - 0
+     - 0
+     - 4,717
+     - ``fcb_port_route.rst``
+   * - ``scupper_fcb``, eighth rebuild: the same build
+     - the ECO's sessions (hold +5.0 ps at their estimate); its detailed route restarted once on DRT-1231 and had not ended
+     - -16.7 at global routing, +3.1 after the ECO's setup repair (estimate)
+     - -28.9 at global routing
+     - +5.0 ps (estimate)
+     - 0
+     - not run
+     - 8,724
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

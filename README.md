@@ -14,12 +14,13 @@ copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 The port partition `fcb_port` is signed off. Its layout with its own clock tree (commit
 `e2ec237`, built from an empty build folder and again at `e8f462a` with the same picture
 byte for byte) ends `SIGNOFF PASS` (28 checks passed). Its latest build, by `make signoff
-RELEASE=1 NUM_THREADS=12` from an empty build folder with the current flow (commits
-`bc97055` to `9c03bd2`), changed only in the ECO's repairs and routes after the detailed
-route; the command's run on it with the release bars ends `SIGNOFF PASS fcb_port: 27
-passed`, with the lock check not applicable since that clone stood outside the project's
-folder, and the project's own clock, cell and scan shift checks pass. Its figures are the
-`fcb_port` column below.
+RELEASE=1 NUM_THREADS=12` from an empty build folder at commit `68fae28` (the release
+build, on another machine of the same kind), changed from that layout only in the ECO's
+repairs and routes after the detailed route, and repeated the build before it (commits
+`bc97055` to `9c03bd2`, where the own clock, cell and scan shift checks passed) picture
+and paths byte for byte; the command's run on it with the release bars ends `SIGNOFF
+PASS fcb_port: 28 passed`, the lock compared. Its figures are the `fcb_port` column
+below.
 
 The top level is not signed off. Its sixth rebuild (the flow of commit `21baac8`, from the
 tree stage on the placed database of the fifth, on the signed-off partition) routed
@@ -34,18 +35,24 @@ port skew limit. The hold miss and a skew of 142.7 ps against 100 come from the 
 leaf buffers, which loaded the clock nets above them; the flow since hangs them on the
 leaf's own net, not yet run at the top. The second ECO round's layout had met hold and skew
 and missed slew and clock slew (a partial run). core_clk insertion is 809.4 ps against 600;
-all 17 SRAM clock offsets are within 20 ps. The same build from an empty folder then
-took the top through global routing with the current flow (seventh rebuild): no overflow,
-setup -16.7 ps on 4 endpoints (the partitions' `cfg_rvalid` into the response registers),
-hold +5.3 ps, skew 82.8 ps and hold buffers 5.93% on placement parasitics, insertion
-761.3 ps at the top's own registers; its detailed route was stopped before it ended, so
-release 1.0 has not been made.
+all 17 SRAM clock offsets are within 20 ps. Builds from an empty folder with the current
+flow (seventh rebuild, and the release build of commit `68fae28`, the eighth, with the same figures) took the top through global
+routing: no overflow, setup -16.7 ps on 4 endpoints (the partitions' `cfg_rvalid` into
+the response registers), hold +5.3 ps, skew 82.8 ps and hold buffers 5.93% on placement
+parasitics, insertion 761.3 ps at the top's own registers. The release build went on
+through the detailed route (one violation left, for the ECO) and the ECO's sessions on the
+routed database (setup +3.1 ps and hold +5.0 ps on their estimate, hold buffers 6.53%);
+the ECO's detailed route restarted once on a pin without access and had not ended when
+these figures were written, so release 1.0 has not been made
+(`runs/scupper_fcb_route.rst`, eighth rebuild).
 
 ## Targets and measured results
 
-The `fcb_port` column is the partition's latest build (`make signoff RELEASE=1
-NUM_THREADS=12` from an empty build folder, commits `bc97055` to `9c03bd2`; the command's
-run `-j 3 --release` and the own checks; `runs/fcb_port_route.rst`, seventh pass). The
+The `fcb_port` column is the partition's latest layout (`make signoff RELEASE=1
+NUM_THREADS=12` from an empty build folder at commit `68fae28`, the eighth pass, whose
+picture and paths are the seventh pass's byte for byte; the command's run `-j 3
+--release`; the own checks of the seventh pass at commits `bc97055` to `9c03bd2`;
+`runs/fcb_port_route.rst`). The
 top's layout of record below was built on the partition of commit `e2ec237`, whose
 figures were setup +101.9 ps, hold +3.9 ps, core_clk 195.9 ps (skew 33.5 ps), FC clocks
 134.4 / 104.8 ps (skew 6.1 / 8.9 ps) and power 9.50 mW, the rest as in the column. The `scupper_fcb` column is the top's sixth
@@ -165,23 +172,29 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   extraction, which rewrote every wire of its session's database and dropped the router's
   patches, runs in a session of its own, and a route stopped by DRT-1231 starts again with
   that pin's net unrouted, then falls back to a full reroute. On the partition it took 16.8
-  instead of 44.4 minutes at 3 threads, and 15 minutes at 12 threads in the build from an
-  empty folder, each ending without a violation; at the top it is not yet run.
-- Flow changes run at the top only through global routing (the seventh rebuild): the SRAM
+  instead of 44.4 minutes at 3 threads, and 7 to 15 minutes at 12 threads in the builds from
+  an empty folder, each ending without a violation. At the top (eighth rebuild) the 2,390
+  changed nets lie all over the die, each of its passes took as long as a full route's (29
+  minutes), and a pin without access beside a new cell stopped it in its third pass and
+  started it again; it had not ended when these figures were written.
+- Flow changes run at the top only through the ECO's sessions (the eighth rebuild): the SRAM
   feeds within 150 um at 1 ps a micron of wire (`e3a579a`, with the fallback of
-  `9c03bd2`) and the trim's second-pass step (`bfd0b98`). Not yet run at the top: the kept
-  wires above and the leaf groups on the leaf's own net (`a3d8f66`).
+  `9c03bd2`), the trim's second-pass step (`bfd0b98`) and the leaf groups on the leaf's own
+  net (`a3d8f66`; 359 registers to 174 leaf buffers). No routed figure of them exists yet.
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
 - The partition's scan_clk reaches its registers 149 ps later than core_clk, through an
   input buffer and the test_mode gate that its tree steps leave where placement put them;
   moving them beside the mux is the partition's next change.
-- `make signoff` has not yet run end to end. From an empty build folder on the current
-  machine (15 cores) it took the partition to GDS in 81 minutes and the top to global
-  routing in another 160; with the top's detailed route (about 100 minutes at the same
-  pace), its ECO, the final stages and the top's sign-off run (99 minutes on the machine of
-  the records, slower here), one build from an empty folder comes to about ten hours.
+- `make signoff` has not yet run end to end. The release build (`make signoff RELEASE=1
+  NUM_THREADS=12` from an empty build folder at commit `68fae28`, 15 cores) took the
+  partition to GDS in 37 minutes (its sign-off run, scan shift simulation and hand-off
+  beside the top's build, 31 minutes more), the top to global routing in another 81, its
+  detailed route 73 and the ECO's sessions 10; the ECO's detailed route had run 75 minutes,
+  with one restart, when these figures were written. With the final stages and the top's
+  sign-off run (99 minutes on the machine of the records) one build from an empty folder
+  comes to about seven to eight hours.
   `RELEASE=1` runs the command with its release bars. The partition's sign-off, scan
   shift simulation and hand-off views run beside the top's build, and the own checks and
   the top's hand-off beside the top's sign-off run. Release 1.0 has not been made.
