@@ -489,7 +489,7 @@ the block is not signed off until one full build passes both at every level.
    * - release
      - no build from an empty folder has yet run ``make signoff`` and
        ``make handoff`` through, so no release has been made; the release build
-       of commit ``68fae28`` reached the top's detailed route after its ECO
+       of commit ``68fae28`` reached the top's threshold swaps after its ECO
      - the views of ``make handoff`` are those of the build that ran it
 
 

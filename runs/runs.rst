@@ -355,12 +355,12 @@ standard cells and taps, without macros or partitions.
      - 4,717
      - ``fcb_port_route.rst``
    * - ``scupper_fcb``, eighth rebuild: the same build
-     - the ECO's sessions (hold +5.0 ps at their estimate); its detailed route restarted once on DRT-1231 and had not ended
-     - -16.7 at global routing, +3.1 after the ECO's setup repair (estimate)
-     - -28.9 at global routing
-     - +5.0 ps (estimate)
+     - the ECO and its threshold swaps (extracted wires); its detailed route restarted once on DRT-1231; the final stage and the sign-off run not reached
+     - +7.5
      - 0
-     - not run
+     - -9.6 ps at FF
+     - 0
+     - 1 router violation (M2 spacing at ``u_port5``)
      - 8,724
      - ``scupper_fcb_route.rst``
 

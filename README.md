@@ -33,7 +33,7 @@ drop, power and every function check, and fails hold at TT and FF (-29.1 ps at F
 endpoints) and, open, one clock pin at 61.5 ps against 60 and two port registers over the
 port skew limit. The hold miss and a skew of 142.7 ps against 100 come from the round's new
 leaf buffers, which loaded the clock nets above them; the flow since hangs them on the
-leaf's own net, not yet run at the top. The second ECO round's layout had met hold and skew
+leaf's own net, run in the release build below. The second ECO round's layout had met hold and skew
 and missed slew and clock slew (a partial run). core_clk insertion is 809.4 ps against 600;
 all 17 SRAM clock offsets are within 20 ps. Builds from an empty folder with the current
 flow (seventh rebuild, and the release build of commit `68fae28`, the eighth, with the same figures) took the top through global
@@ -41,9 +41,11 @@ routing: no overflow, setup -16.7 ps on 4 endpoints (the partitions' `cfg_rvalid
 the response registers), hold +5.3 ps, skew 82.8 ps and hold buffers 5.93% on placement
 parasitics, insertion 761.3 ps at the top's own registers. The release build went on
 through the detailed route (one violation left, for the ECO) and the ECO's sessions on the
-routed database (setup +3.1 ps and hold +5.0 ps on their estimate, hold buffers 6.53%);
-the ECO's detailed route restarted once on a pin without access and had not ended when
-these figures were written, so release 1.0 has not been made
+routed database (hold buffers 6.53%), the ECO's detailed route (restarted once on a pin
+without access, 133 minutes, one violation left at `u_port5`'s edge, as after the detailed
+route) and the threshold swaps: setup +7.5 ps and hold -9.6 ps at FF in functional mode on
+the extracted wires. Its final stage was running and the top's sign-off run was not
+reached when these figures were written, so release 1.0 has not been made
 (`runs/scupper_fcb_route.rst`, eighth rebuild).
 
 ## Targets and measured results
@@ -176,11 +178,15 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   an empty folder, each ending without a violation. At the top (eighth rebuild) the 2,390
   changed nets lie all over the die, each of its passes took as long as a full route's (29
   minutes), and a pin without access beside a new cell stopped it in its third pass and
-  started it again; it had not ended when these figures were written.
+  started it again: 133 minutes in all.
 - Flow changes run at the top only through the ECO's sessions (the eighth rebuild): the SRAM
   feeds within 150 um at 1 ps a micron of wire (`e3a579a`, with the fallback of
   `9c03bd2`), the trim's second-pass step (`bfd0b98`) and the leaf groups on the leaf's own
-  net (`a3d8f66`; 359 registers to 174 leaf buffers). No routed figure of them exists yet.
+  net (`a3d8f66`; 359 registers to 174 leaf buffers): hold -9.6 ps at FF on the routed
+  wires after the swaps (`eco_vt`), no run of the command or the own checks yet.
+- One routing violation at the top in the release build, after the detailed route and after
+  both of the ECO's routes: an M2 spacing between the top's `cfg_rdata[167]` and
+  `u_port5`'s abstract at (385.33, 223.94) um, not yet traced to its cause.
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
@@ -191,10 +197,10 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure)
   NUM_THREADS=12` from an empty build folder at commit `68fae28`, 15 cores) took the
   partition to GDS in 37 minutes (its sign-off run, scan shift simulation and hand-off
   beside the top's build, 31 minutes more), the top to global routing in another 81, its
-  detailed route 73 and the ECO's sessions 10; the ECO's detailed route had run 75 minutes,
-  with one restart, when these figures were written. With the final stages and the top's
-  sign-off run (99 minutes on the machine of the records) one build from an empty folder
-  comes to about seven to eight hours.
+  detailed route 73, the ECO's sessions 10, the ECO's detailed route 133 with one restart
+  and the threshold swaps 4. With the final stages and the top's sign-off run (99 minutes
+  on the machine of the records) one build from an empty folder comes to about seven and a
+  half hours.
   `RELEASE=1` runs the command with its release bars. The partition's sign-off, scan
   shift simulation and hand-off views run beside the top's build, and the own checks and
   the top's hand-off beside the top's sign-off run. Release 1.0 has not been made.
