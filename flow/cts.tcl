@@ -7,7 +7,7 @@ read_constraints constraints/$level.func.sdc
 set_dont_use $dont_use
 set_level_routing_layers
 
-# The kit's clock estimate is 51 ohm/um. The tree is routed on M5 and above, which has 19.
+# The kit's clock estimate is 51 ohm/um. Both levels route the tree on M5 and above (clock_layers), which has 19.
 set_wire_rc -clock -layer M5
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets]

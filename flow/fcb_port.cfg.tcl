@@ -42,6 +42,10 @@ set reset_inputs {core_rst_n fc_rx_rst_n fc_tx_rst_n}
 set top_routing_layer M6
 set supply_pin_layer M6
 
+# The tree is estimated on M5 from the tree stage to global routing, so its wires are kept on M5 and M6.
+# With M2 to M6 open to them they could take M2 and M3, at about twice M5's resistance.
+set clock_layers M5-M6
+
 # placement
 set place_modes {-timing_driven -routability_driven}
 set place_density 0.66
