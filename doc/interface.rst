@@ -845,10 +845,10 @@ Outbound header beat
 
 A CFG_RSP beat carries the read's address in ``[31:16]``, the read data in
 ``[95:64]`` and, for a tag-table entry, entry bits 38 to 32 in ``[102:96]``.
-CFG_RSP and RESTART are single beats with ``tdest`` 0, and the fields not named
-for them are 0.
-When several beats are ready on an outbound channel, RESTART goes first, then a
-CFG_RSP, then the port whose turn it is in the channel's rotation.
+CFG_RSP and RESTART are single beats, and the fields not named for them are 0.
+RESTART and CFG_RSP carry ``tdest`` 0, so each goes out in ``tdest`` 0's turn
+between two packets of port ``4C``, ahead of that port's next header, RESTART
+first.
 
 Inbound header beat
 -------------------
@@ -1304,10 +1304,12 @@ Where requests meet
        old or the new entry according to the grant order.
    * - configuration decoder
      - One CFG packet at a time, channel 0 first. Its read response goes out
-       before the next port beat of that channel.
+       as under Outbound header beat and can wait through one packet of port
+       ``4C`` (about 70 cycles with 512-byte packets).
    * - outbound channel
-     - RESTART first, then CFG_RSP, then the ports in rotation. A port with a
-       descriptor waiting and a packet still going out waits for the packet.
+     - The ports in rotation, with RESTART and CFG_RSP in ``tdest`` 0's turn
+       as under Outbound header beat. A port with a descriptor waiting and a
+       packet still going out waits for the packet.
    * - primitives and frames
      - Owed R_RDYs, BB_SCs and BB_SCr go out between frames, never inside
        one, and ahead of the next frame.
