@@ -1027,9 +1027,10 @@ that would take it higher is ignored. A frame starts only while the credit is
 above 0. A write to CONTROL.tx_credit changes neither the credit nor its limit
 until the next core or transmit reset.
 
-With CONTROL.bb_sc_n = N above 0, the port sends BB_SCs right behind every
-2\ :sup:`N`-th frame it sends, and BB_SCr right behind every 2\ :sup:`N`-th
-R_RDY it sends, before any later frame or R_RDY. Frames and R_RDYs count as
+With CONTROL.bb_sc_n = N above 0, BB_SCs follows every 2\ :sup:`N`-th frame
+the port sends, with at most the IDLE beside an EOF in ``[31:0]`` between them,
+and BB_SCr goes right behind every 2\ :sup:`N`-th R_RDY it sends. Both come
+before any later frame or R_RDY. Frames and R_RDYs count as
 sent when they enter the transmit FIFO. On a received BB_SCs, the frames lost
 are (2\ :sup:`N` minus the frames received since the last BB_SCs) modulo
 2\ :sup:`N`, and the port sends that many extra R_RDYs. On a received BB_SCr,
@@ -1040,9 +1041,9 @@ once in BBSC_RX or BBSC_TX. A frame cut by a receive reset is not counted as
 received, so the next BB_SCs returns its credit. A write that changes bb_sc_n
 restarts all four counts at 0. N = 0 disables the recovery.
 
-Between two frames the port sends, in order, a BB_SCs that is due, the owed
-R_RDYs each followed by a BB_SCr when one is due, and IDLE up to the gap of
-six primitives.
+Between two frames the port sends, in order from the word after the EOF, a
+BB_SCs that is due, the owed R_RDYs each followed by a BB_SCr when one is due,
+and IDLE up to the gap of six primitives.
 
 
 Configuration

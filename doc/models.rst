@@ -221,9 +221,10 @@ gives the counterexample listed in the next section.
    the read spacing overlap and no write-back falls in the same window. Each
    requester presents at most one request in 8 cycles, which the bound
    depends on.
-9. BB_SCs is sent directly after the frame that completes a period of
-   2^BB_SC_N frames, and BB_SCr directly after the R_RDY that completes its
-   period. The recovery is then exact for one loss per period.
+9. BB_SCs is sent after the frame that completes a period of 2^BB_SC_N
+   frames, before any later frame or R_RDY, and BB_SCr directly after the
+   R_RDY that completes its period. The recovery is then exact for one loss
+   per period.
 10. Every context request writes its entry back, unchanged when its check
     fails, so that the write-back register holds the newest value of its
     RX_ID.

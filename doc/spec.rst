@@ -474,9 +474,9 @@ follows:
 - A search result for an ABTS with RX_ID 0xFFFF is cancelled when its RX_ID is
   released before the abort is applied, so an abort never reaches the next
   exchange on that RX_ID.
-- BB_SCs goes right behind the frame that completes a period, and BB_SCr right
-  behind the R_RDY that completes one, so the receiver never counts a later
-  frame or R_RDY into the period.
+- BB_SCs follows the frame that completes a period, and BB_SCr the R_RDY that
+  completes one, with no frame or R_RDY between, so the receiver never counts
+  a later frame or R_RDY into the period.
 - The NVMe side sends a response for a write exchange only after the data of
   every open burst has arrived.
 
