@@ -190,7 +190,7 @@ registered inside the partition.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20
+     - 21
      - ``scan_clk``
      - scan chains
    * - ``mac_rx_data``, ``mac_rx_ctl``, ``mac_rx_valid``
