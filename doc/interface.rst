@@ -1337,8 +1337,10 @@ The bridge relies on the NVMe side for these rules:
   and then sends RESTART_ACK.
 - To keep a port at line rate on two credits, it sends the port's next beat
   within 8 core cycles of the credit pulse. The bridge's own share of the
-  credit loop is at most 6 cycles, and line rate needs a beat every 7.4
-  cycles, so two credits cover a loop of 14.9 cycles.
+  credit loop is at most 6 cycles for a beat that finds the port's other
+  holding entry empty, and a beat behind another leaves one transmit write
+  slot (four cycles) after it. Line rate needs a beat every 7.4 cycles, so two
+  credits cover a loop of 14.9 cycles.
 
 The bridge also relies on the MAC to re-initialize the link (a link reset)
 after ``core_rst_n`` or ``fc_tx_rst_n_N``. Both clear credit state that the
