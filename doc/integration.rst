@@ -236,9 +236,9 @@ Resets and test inputs
      - both 0 in functional mode and both 1 in shift mode
 
 Every reset is active low, asserted asynchronously and released through a
-three-stage synchronizer, so its domain leaves reset on the third edge of its
-own clock after the pin rises. The resets may be asserted and released in any
-order and at any time. The logic behind each synchronizer clears on the edges
+three-stage synchronizer, so its domain leaves reset on the third or fourth
+edge of its own clock after the pin rises. The resets may be asserted and
+released in any order and at any time. The logic behind each synchronizer clears on the edges
 of its clock, because no ASAP7 scan flop has an asynchronous reset, so a
 domain's clock must run while its reset is asserted. The path from each reset
 pin to its synchronizers is bounded at 1,250 ps and has no hold check, so the

@@ -1153,11 +1153,12 @@ Resets
 ======
 
 Each reset is asserted asynchronously at its pin and released through a
-three-stage synchronizer, so its domain leaves reset on the third edge of its
-own clock after the pin rises. Where a reset clears logic in another clock
-domain, that domain sees it through two more flops on its own clock and leaves
-the clear two of its own edges later. No interface accepts a transfer while
-the logic behind it is in reset or clear.
+three-stage synchronizer, so its domain leaves reset on the third or fourth
+edge of its own clock after the pin rises. The top and the partitions may
+leave a core reset one ``core_clk`` edge apart. Where a reset clears logic in
+another clock domain, that domain sees it through two more flops on its own
+clock and leaves the clear two of its own edges later. No interface accepts a
+transfer while the logic behind it is in reset or clear.
 
 .. list-table::
    :header-rows: 1
@@ -1173,7 +1174,7 @@ the logic behind it is in reset or clear.
        receive FIFO's clear ends. A frame in flight on receive is lost
        without an R_RDY, and a frame in flight on transmit is cut without an
        EOF. ``m_axisC_tvalid``, ``s_axisC_tready`` and ``s_axisC_credit`` are 0
-       during the reset, and ``mac_tx_valid`` is 0 from the fourth
+       during the reset, and ``mac_tx_valid`` is 0 from the fourth or fifth
        ``fc_tx_clk`` edge after ``core_rst_n`` falls, since the transmit
        domain sees the core reset through two flops and a register. The sweep and the restart
        window follow. The transmit credit restarts at 8, and primitives are
@@ -1242,11 +1243,11 @@ starts.
 A word on ``mac_rx``, a beat on ``s_axisC`` or a frame on ``mac_tx`` in the
 first cycle after a clear ends is handled as in normal operation. After a
 reset long enough for the other side to acknowledge its clear (about 20 ns),
-the receive FIFO takes the ``mac_rx`` word sampled on the fourth ``fc_rx_clk``
-edge after ``fc_rx_rst_n`` rises, and after ``core_rst_n`` the word sampled on
-the third ``fc_rx_clk`` edge after the core domain leaves reset. A shorter
-pulse, or resets that overlap, end the clear later, once the two sides have
-exchanged their request and acknowledge.
+the receive FIFO takes the ``mac_rx`` word sampled on the fourth or fifth
+``fc_rx_clk`` edge after ``fc_rx_rst_n`` rises, and after ``core_rst_n`` the
+word sampled on the third or fourth ``fc_rx_clk`` edge after the core domain
+leaves reset. A shorter pulse, or resets that overlap, end the clear later,
+once the two sides have exchanged their request and acknowledge.
 
 The receive FIFO deletes fill words where it must. When the MAC delivers words
 faster than the core side reads them, a word whose two halves are both IDLE is
