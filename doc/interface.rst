@@ -1190,7 +1190,8 @@ transfer while the logic behind it is in reset or clear.
        side are not affected.
    * - ``fc_tx_rst_n_N``
      - Empties port N's transmit FIFO on both sides and holds
-       ``macN_tx_valid`` at 0. A frame being sent is cut without an EOF, and
+       ``macN_tx_valid`` at 0 from the first or second ``fc_tx_clk`` edge
+       after ``fc_tx_rst_n_N`` falls. A frame being sent is cut without an EOF, and
        frames and primitives already in the FIFO are lost. ``tx_reset`` is 1
        while the core side is cleared. Meanwhile the port reads and drops its
        descriptors and their ring words (counted as in the table below), and
