@@ -843,6 +843,8 @@ Outbound header beat
    * - [133]
      - dir (CMD)
 
+A field marked with kinds is 0 in the header beats of other kinds.
+
 A CFG_RSP beat carries the read's address in ``[31:16]``, the read data in
 ``[95:64]`` and, for a tag-table entry, entry bits 38 to 32 in ``[102:96]``.
 CFG_RSP and RESTART are single beats, and the fields not named for them are 0.
