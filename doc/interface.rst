@@ -938,6 +938,11 @@ Inbound packet outcomes
      - beats dropped, no credit returned
      - none
 
+A malformed packet counts once in MALFORMED, whatever its number of beats, and
+so does each payload beat with no packet open. As the table gives, nothing is
+counted during a transmit reset of the port, or in the restart window for
+kinds other than CFG.
+
 After the tag lookup the inbound channel passes the OX_ID and login of the
 entry to the port with the packet. A lookup takes at most 5 cycles, during
 which the channel holds ``s_axisC_tready`` at 0.
