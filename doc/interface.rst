@@ -319,6 +319,11 @@ one ``txb_rvalid`` in order, and the port asks only for words that
 ``txb_wdone`` has announced. Each granted tag read is answered by one
 ``tag_rvalid`` in order of the grants.
 
+The partition relies on the timing of the top's bank controller.
+``rxb_wack`` comes within four cycles of ``rxb_wvalid``, for the bank's
+receive-write slot, and ``txb_rvalid`` comes from the bank's transmit read
+register. Slower answers are not supported.
+
 
 MAC words and ordered sets
 ==========================
