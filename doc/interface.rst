@@ -1253,6 +1253,11 @@ starts.
      - ring words read and dropped
      - none at the port
 
+For this count a frame is sent once its EOF is in the transmit FIFO, so a
+descriptor whose frames have all reached the FIFO is not counted when the reset
+loses them there. The discard descriptor of a packet that the reset cut counts
+if the port takes it during the clear, and not if it arrives after.
+
 A word on ``mac_rx``, a beat on ``s_axisC`` or a frame on ``mac_tx`` in the
 first cycle after a clear ends is handled as in normal operation. After a
 reset long enough for the other side to acknowledge its clear (about 20 ns),
