@@ -1021,8 +1021,10 @@ A DATA packet is split into frames of the login's maximum data field (code 0
 for 512 bytes, 1 for 1,024 and 2 for 2,048). Every frame but the last is full,
 and each frame makes its own context request, so the frames of one packet carry
 consecutive SEQ_CNT and offsets. A frame starts only when all its ring words are
-in the ring and the transmit credit is above 0. A descriptor with discard set,
-or whose context request fails, has its ring words read and dropped.
+in the ring and the transmit credit is above 0. A descriptor with discard set
+has its ring words read and dropped. A frame whose context request fails is not
+sent, its ring words are read and dropped, and it counts once in CTX_ERR. Each
+later frame of its packet makes its own request.
 
 
 Buffer-to-buffer credit
