@@ -813,10 +813,12 @@ wire, which is ``[31:24]`` of the first payload transmission word. Header bits
 that no field uses are 0.
 
 Packets of different ports interleave beat by beat on a channel, and
-``tdest`` tells them apart. The packets of one port keep their order, and a
-port's next packet starts only after its previous packet's last beat. Each
-channel follows the AXI4-Stream rules. A beat is held until it is taken, and
-the outbound channel holds its beat while ``m_axisC_tready`` is 0.
+``tdest`` tells them apart. A port's outbound packets leave in the order in
+which its frames end, except the ABORT of a 0xFFFF search, which leaves when
+its search ends. A port's next packet starts only after its previous packet's
+last beat. Each channel follows the AXI4-Stream rules. A beat is held until it
+is taken, and the outbound channel holds its beat while ``m_axisC_tready`` is
+0.
 
 Outbound header beat
 --------------------
