@@ -1207,9 +1207,9 @@ transfer while the logic behind it is in reset or clear.
    * - ``fc_tx_rst_n_N``
      - Empties port N's transmit FIFO on both sides and holds
        ``macN_tx_valid`` at 0 from the first or second ``fc_tx_clk`` edge
-       after ``fc_tx_rst_n_N`` falls. A frame being sent is cut without an EOF, and
-       frames and primitives already in the FIFO are lost. ``tx_reset`` is 1
-       while the core side is cleared. Meanwhile the port reads and drops its
+       after ``fc_tx_rst_n_N`` falls. A frame being sent is cut without an
+       EOF, and frames and primitives already in the FIFO are lost.
+       ``tx_reset`` is 1 while the core side is cleared. Meanwhile the port reads and drops its
        descriptors and their ring words (counted as in the table below), and
        the top discards every beat for the port and returns its credit. A
        packet cut by the reset goes to the port with discard set, and every
