@@ -190,7 +190,7 @@ registered inside the partition.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20
+     - 21
      - ``scan_clk``
      - scan chains
    * - ``mac_rx_data``, ``mac_rx_ctl``, ``mac_rx_valid``
@@ -318,6 +318,11 @@ pulses are single-cycle events with no answer. Each ``txb_rreq`` is answered by
 one ``txb_rvalid`` in order, and the port asks only for words that
 ``txb_wdone`` has announced. Each granted tag read is answered by one
 ``tag_rvalid`` in order of the grants.
+
+The partition relies on the timing of the top's bank controller.
+``rxb_wack`` comes within four cycles of ``rxb_wvalid``, for the bank's
+receive-write slot, and ``txb_rvalid`` comes from the bank's transmit read
+register. Slower answers are not supported.
 
 
 MAC words and ordered sets
@@ -808,10 +813,12 @@ wire, which is ``[31:24]`` of the first payload transmission word. Header bits
 that no field uses are 0.
 
 Packets of different ports interleave beat by beat on a channel, and
-``tdest`` tells them apart. The packets of one port keep their order, and a
-port's next packet starts only after its previous packet's last beat. Each
-channel follows the AXI4-Stream rules. A beat is held until it is taken, and
-the outbound channel holds its beat while ``m_axisC_tready`` is 0.
+``tdest`` tells them apart. A port's outbound packets leave in the order in
+which its frames end, except the ABORT of a 0xFFFF search, which leaves when
+its search ends. A port's next packet starts only after its previous packet's
+last beat. Each channel follows the AXI4-Stream rules. A beat is held until it
+is taken, and the outbound channel holds its beat while ``m_axisC_tready`` is
+0.
 
 Outbound header beat
 --------------------
@@ -843,12 +850,14 @@ Outbound header beat
    * - [133]
      - dir (CMD)
 
+A field marked with kinds is 0 in the header beats of other kinds.
+
 A CFG_RSP beat carries the read's address in ``[31:16]``, the read data in
 ``[95:64]`` and, for a tag-table entry, entry bits 38 to 32 in ``[102:96]``.
-CFG_RSP and RESTART are single beats with ``tdest`` 0, and the fields not named
-for them are 0.
-When several beats are ready on an outbound channel, RESTART goes first, then a
-CFG_RSP, then the port whose turn it is in the channel's rotation.
+CFG_RSP and RESTART are single beats, and the fields not named for them are 0.
+RESTART and CFG_RSP carry ``tdest`` 0, so each goes out in ``tdest`` 0's turn
+between two packets of port ``4C``, ahead of that port's next header, RESTART
+first.
 
 Inbound header beat
 -------------------
@@ -936,6 +945,11 @@ Inbound packet outcomes
      - beats dropped, no credit returned
      - none
 
+A malformed packet counts once in MALFORMED, whatever its number of beats, and
+so does each payload beat with no packet open. As the table gives, nothing is
+counted during a transmit reset of the port, or in the restart window for
+kinds other than CFG.
+
 After the tag lookup the inbound channel passes the OX_ID and login of the
 entry to the port with the packet. A lookup takes at most 5 cycles, during
 which the channel holds ``s_axisC_tready`` at 0.
@@ -1009,8 +1023,10 @@ A DATA packet is split into frames of the login's maximum data field (code 0
 for 512 bytes, 1 for 1,024 and 2 for 2,048). Every frame but the last is full,
 and each frame makes its own context request, so the frames of one packet carry
 consecutive SEQ_CNT and offsets. A frame starts only when all its ring words are
-in the ring and the transmit credit is above 0. A descriptor with discard set,
-or whose context request fails, has its ring words read and dropped.
+in the ring and the transmit credit is above 0. A descriptor with discard set
+has its ring words read and dropped. A frame whose context request fails is not
+sent, its ring words are read and dropped, and it counts once in CTX_ERR. Each
+later frame of its packet makes its own request.
 
 
 Buffer-to-buffer credit
@@ -1027,9 +1043,10 @@ that would take it higher is ignored. A frame starts only while the credit is
 above 0. A write to CONTROL.tx_credit changes neither the credit nor its limit
 until the next core or transmit reset.
 
-With CONTROL.bb_sc_n = N above 0, the port sends BB_SCs right behind every
-2\ :sup:`N`-th frame it sends, and BB_SCr right behind every 2\ :sup:`N`-th
-R_RDY it sends, before any later frame or R_RDY. Frames and R_RDYs count as
+With CONTROL.bb_sc_n = N above 0, BB_SCs follows every 2\ :sup:`N`-th frame
+the port sends, with at most the IDLE beside an EOF in ``[31:0]`` between them,
+and BB_SCr goes right behind every 2\ :sup:`N`-th R_RDY it sends. Both come
+before any later frame or R_RDY. Frames and R_RDYs count as
 sent when they enter the transmit FIFO. On a received BB_SCs, the frames lost
 are (2\ :sup:`N` minus the frames received since the last BB_SCs) modulo
 2\ :sup:`N`, and the port sends that many extra R_RDYs. On a received BB_SCr,
@@ -1040,9 +1057,9 @@ once in BBSC_RX or BBSC_TX. A frame cut by a receive reset is not counted as
 received, so the next BB_SCs returns its credit. A write that changes bb_sc_n
 restarts all four counts at 0. N = 0 disables the recovery.
 
-Between two frames the port sends, in order, a BB_SCs that is due, the owed
-R_RDYs each followed by a BB_SCr when one is due, and IDLE up to the gap of
-six primitives.
+Between two frames the port sends, in order from the word after the EOF, a
+BB_SCs that is due, the owed R_RDYs each followed by a BB_SCr when one is due,
+and IDLE up to the gap of six primitives.
 
 
 Configuration
@@ -1152,11 +1169,12 @@ Resets
 ======
 
 Each reset is asserted asynchronously at its pin and released through a
-three-stage synchronizer, so its domain leaves reset on the third edge of its
-own clock after the pin rises. Where a reset clears logic in another clock
-domain, that domain sees it through two more flops on its own clock and leaves
-the clear two of its own edges later. No interface accepts a transfer while
-the logic behind it is in reset or clear.
+three-stage synchronizer, so its domain leaves reset on the third or fourth
+edge of its own clock after the pin rises. The top and the partitions may
+leave a core reset one ``core_clk`` edge apart. Where a reset clears logic in
+another clock domain, that domain sees it through two more flops on its own
+clock and leaves the clear two of its own edges later. No interface accepts a
+transfer while the logic behind it is in reset or clear.
 
 .. list-table::
    :header-rows: 1
@@ -1172,7 +1190,7 @@ the logic behind it is in reset or clear.
        receive FIFO's clear ends. A frame in flight on receive is lost
        without an R_RDY, and a frame in flight on transmit is cut without an
        EOF. ``m_axisC_tvalid``, ``s_axisC_tready`` and ``s_axisC_credit`` are 0
-       during the reset, and ``mac_tx_valid`` is 0 from the fourth
+       during the reset, and ``mac_tx_valid`` is 0 from the fourth or fifth
        ``fc_tx_clk`` edge after ``core_rst_n`` falls, since the transmit
        domain sees the core reset through two flops and a register. The sweep and the restart
        window follow. The transmit credit restarts at 8, and primitives are
@@ -1188,9 +1206,10 @@ the logic behind it is in reset or clear.
        side are not affected.
    * - ``fc_tx_rst_n_N``
      - Empties port N's transmit FIFO on both sides and holds
-       ``macN_tx_valid`` at 0. A frame being sent is cut without an EOF, and
-       frames and primitives already in the FIFO are lost. ``tx_reset`` is 1
-       while the core side is cleared. Meanwhile the port reads and drops its
+       ``macN_tx_valid`` at 0 from the first or second ``fc_tx_clk`` edge
+       after ``fc_tx_rst_n_N`` falls. A frame being sent is cut without an
+       EOF, and frames and primitives already in the FIFO are lost.
+       ``tx_reset`` is 1 while the core side is cleared. Meanwhile the port reads and drops its
        descriptors and their ring words (counted as in the table below), and
        the top discards every beat for the port and returns its credit. A
        packet cut by the reset goes to the port with discard set, and every
@@ -1238,14 +1257,19 @@ starts.
      - ring words read and dropped
      - none at the port
 
+For this count a frame is sent once its EOF is in the transmit FIFO, so a
+descriptor whose frames have all reached the FIFO is not counted when the reset
+loses them there. The discard descriptor of a packet that the reset cut counts
+if the port takes it during the clear, and not if it arrives after.
+
 A word on ``mac_rx``, a beat on ``s_axisC`` or a frame on ``mac_tx`` in the
 first cycle after a clear ends is handled as in normal operation. After a
 reset long enough for the other side to acknowledge its clear (about 20 ns),
-the receive FIFO takes the ``mac_rx`` word sampled on the fourth ``fc_rx_clk``
-edge after ``fc_rx_rst_n`` rises, and after ``core_rst_n`` the word sampled on
-the third ``fc_rx_clk`` edge after the core domain leaves reset. A shorter
-pulse, or resets that overlap, end the clear later, once the two sides have
-exchanged their request and acknowledge.
+the receive FIFO takes the ``mac_rx`` word sampled on the fourth or fifth
+``fc_rx_clk`` edge after ``fc_rx_rst_n`` rises, and after ``core_rst_n`` the
+word sampled on the third or fourth ``fc_rx_clk`` edge after the core domain
+leaves reset. A shorter pulse, or resets that overlap, end the clear later,
+once the two sides have exchanged their request and acknowledge.
 
 The receive FIFO deletes fill words where it must. When the MAC delivers words
 faster than the core side reads them, a word whose two halves are both IDLE is
@@ -1304,10 +1328,12 @@ Where requests meet
        old or the new entry according to the grant order.
    * - configuration decoder
      - One CFG packet at a time, channel 0 first. Its read response goes out
-       before the next port beat of that channel.
+       as under Outbound header beat and can wait through one packet of port
+       ``4C`` (about 70 cycles with 512-byte packets).
    * - outbound channel
-     - RESTART first, then CFG_RSP, then the ports in rotation. A port with a
-       descriptor waiting and a packet still going out waits for the packet.
+     - The ports in rotation, with RESTART and CFG_RSP in ``tdest`` 0's turn
+       as under Outbound header beat. A port with a descriptor waiting and a
+       packet still going out waits for the packet.
    * - primitives and frames
      - Owed R_RDYs, BB_SCs and BB_SCr go out between frames, never inside
        one, and ahead of the next frame.
@@ -1334,8 +1360,10 @@ The bridge relies on the NVMe side for these rules:
   and then sends RESTART_ACK.
 - To keep a port at line rate on two credits, it sends the port's next beat
   within 8 core cycles of the credit pulse. The bridge's own share of the
-  credit loop is at most 6 cycles, and line rate needs a beat every 7.4
-  cycles, so two credits cover a loop of 14.9 cycles.
+  credit loop is at most 6 cycles for a beat that finds the port's other
+  holding entry empty, and a beat behind another leaves one transmit write
+  slot (four cycles) after it. Line rate needs a beat every 7.4 cycles, so two
+  credits cover a loop of 14.9 cycles.
 
 The bridge also relies on the MAC to re-initialize the link (a link reset)
 after ``core_rst_n`` or ``fc_tx_rst_n_N``. Both clear credit state that the
