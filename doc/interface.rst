@@ -392,7 +392,9 @@ starts in ``[31:0]``. A half that carries no frame word or primitive is IDLE
 with its flag set. The port places at least six primitives (R_RDY, BB_SCs,
 BB_SCr or IDLE) between two frames. Within a frame ``mac_tx_valid`` stays 1
 from SOF to EOF, so the link never runs dry, except where a transmit reset cuts
-the frame.
+the frame. While ``mac_tx_valid`` is 1 and ``mac_tx_ready`` is 0,
+``mac_tx_data``, ``mac_tx_ctl`` and ``mac_tx_valid`` hold, unless a transmit or
+core reset clears ``mac_tx_valid``.
 
 
 Frames and CRC

@@ -3,5 +3,5 @@ source flow/common/report.tcl
 source flow/common/eco.tcl
 
 # the routed database's functional misses (clocks, slew, setup, hold) where the level's cfg asks for them
-file delete [lindex [eco_files] 1]
+file delete {*}[lrange [eco_files] 1 end]
 eco_round func {slow fast} 5_route.odb 5_2_eco_func.odb

@@ -51,7 +51,7 @@ proc estimate_nets {names} {
 # estimates (Steiner tree, the platform's layer RC) in its place.
 proc eco_files {} {
   global out
-  return [list $out/reports/5_2_eco_extracted.spef $out/reports/5_2_eco_changed.txt]
+  return [list $out/reports/5_2_eco_extracted.spef $out/reports/5_2_eco_changed.txt $out/reports/5_2_eco_cells.txt]
 }
 
 proc eco_changed_list {} {
@@ -69,7 +69,7 @@ proc eco_changed_list {} {
 # changes nothing passes the database on.
 proc eco_round {mode corners in_db out_db {route 0}} {
   global out level platform_dir dont_use eco_modes eco_hold_margin eco_slew_margin eco_setup
-  lassign [eco_files] extracted changed_file
+  lassign [eco_files] extracted changed_file cells_file
   set earlier [eco_changed_list]
   if {$route ? ![llength $earlier] : $mode ni $eco_modes} {
     puts "eco: no $mode-mode session at [join $corners { and }] here, the database goes on unchanged"
@@ -176,6 +176,7 @@ proc eco_round {mode corners in_db out_db {route 0}} {
   set added 0
   set changed 0
   set touched [changed_nets $block $signatures]
+  set cells_stream [open $cells_file a]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -185,6 +186,7 @@ proc eco_round {mode corners in_db out_db {route 0}} {
     } else {
       continue
     }
+    puts $cells_stream $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -192,6 +194,7 @@ proc eco_round {mode corners in_db out_db {route 0}} {
       }
     }
   }
+  close $cells_stream
   set touched [lsort -unique $touched]
   set stream [open $changed_file a]
   foreach name $touched {
@@ -218,8 +221,53 @@ proc eco_round {mode corners in_db out_db {route 0}} {
     }
   }
   puts "eco: [llength [eco_changed_list]] nets changed in all, $destroyed of them lose their wires"
+  set neighbours [unroute_neighbours $block $cells_file]
+  puts "eco: $neighbours more nets on the pins of the cells beside new, moved or resized ones lose their wires"
   global_route -end_incremental
   save_stage $out/5_2_eco_unrouted.odb
+}
+
+# A kept wire of an untouched cell beside a new one can leave that cell's pin without an access point
+# (DRT-1231), which stopped the top's detailed route after the sessions in its third pass and cost it a start
+# of 63 minutes. The nets of the cells that abut a new, moved or resized cell in its row lose their wires
+# before the route, so that the router sets their access again together with the new cell's.
+proc unroute_neighbours {block cells_file} {
+  set stream [open $cells_file]
+  set names [lsort -unique [split [string trim [read $stream]] \n]]
+  close $stream
+  set micron [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $micron}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set key [$box yMin],[expr {[$box xMin] / $bin}]
+    dict lappend rows $key $inst
+  }
+  set reach [expr {round(0.2 * $micron)}]
+  set destroyed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    for {set column [expr {$left / $bin - 1}]} {$column <= $right / $bin} {incr column} {
+      if {![dict exists $rows [$box yMin],$column]} continue
+      foreach other [dict get $rows [$box yMin],$column] {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box xMax] < $left || [$other_box xMin] > $right} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+          }
+        }
+      }
+    }
+  }
+  return $destroyed
 }
 
 # The detailed route after the sessions, on the kept wires of the unchanged nets. The router keeps a net that
