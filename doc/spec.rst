@@ -244,7 +244,7 @@ and 3,716 of the flops load only when enabled, so each of them costs a feedback
 multiplexer. Its only flop with a scan twin has an inverted output alone, and
 1,716 inverters sit on flop outputs. Four units also hold more than their
 estimates foresaw. ``login_table`` reads 864 login bits through a 32-way
-multiplexer, compares S_ID with all 32 logins at once and adds up to five events
+multiplexer, compares S_ID with all 32 logins at once and adds up to six events
 a cycle into each of its 13 counters. ``rx_pack`` gained the fourth lane
 register, ``rx_parse`` the completion stage, the tag pins and the abort search,
 and the two FIFOs hold six 66-bit entries on enables with a read multiplexer and

@@ -95,7 +95,7 @@ module fcb_port
   logic [1:0] ev_r_rdy;
   logic ev_bb_scs;
   logic ev_bb_scr;
-  logic ev_other_os;
+  logic [1:0] ev_other_os;
   logic decode_busy;
   logic crc_done;
   logic crc_ok;
@@ -455,7 +455,8 @@ module fcb_port
     .count_rx          (count_rx),
     .count_check       (count_check),
     .count_tx          (count_tx),
-    .count_link        ({cnt_bbsc_tx, cnt_bbsc_rx, 6'b0, ev_other_os, 4'b0}),
+    .count_link        ({{8'b0, ev_other_os[1], 4'b0},
+                         {cnt_bbsc_tx, cnt_bbsc_rx, 6'b0, ev_other_os[0], 4'b0}}),
     .count_fifo        ({8'b0, overflow, 4'b0}),
     .match_req         (match_req),
     .match_sid         (match_sid),

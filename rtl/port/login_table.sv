@@ -25,7 +25,7 @@ module login_table
   input  logic [COUNTERS-1:0]       count_rx,
   input  logic [COUNTERS-1:0]       count_check,
   input  logic [COUNTERS-1:0]       count_tx,
-  input  logic [COUNTERS-1:0]       count_link,
+  input  logic [1:0][COUNTERS-1:0]  count_link,
   input  logic [COUNTERS-1:0]       count_fifo,
 
   input  logic                      match_req,
@@ -123,7 +123,7 @@ module login_table
     end
   end
 
-  // counters, each taking up to five events a cycle
+  // counters, each taking up to six events a cycle, two of them from the link
   always_ff @(posedge clk) begin
     if (rst) begin
       counter <= '0;
@@ -133,7 +133,8 @@ module login_table
             + COUNTER_WIDTH'(count_rx[i])
             + COUNTER_WIDTH'(count_check[i])
             + COUNTER_WIDTH'(count_tx[i])
-            + COUNTER_WIDTH'(count_link[i])
+            + COUNTER_WIDTH'(count_link[0][i])
+            + COUNTER_WIDTH'(count_link[1][i])
             + COUNTER_WIDTH'(count_fifo[i]);
       end
     end

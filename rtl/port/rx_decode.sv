@@ -17,7 +17,7 @@ module rx_decode
   output logic [1:0]  ev_r_rdy,
   output logic        ev_bb_scs,
   output logic        ev_bb_scr,
-  output logic        ev_other_os,
+  output logic [1:0]  ev_other_os,
   output logic        busy
 );
 
@@ -224,13 +224,13 @@ module rx_decode
       ev_r_rdy <= 2'd0;
       ev_bb_scs <= 1'b0;
       ev_bb_scr <= 1'b0;
-      ev_other_os <= 1'b0;
+      ev_other_os <= 2'd0;
     end else begin
       fw_valid <= slot_a.valid;
       ev_r_rdy <= half_r_rdy;
       ev_bb_scs <= |half_bb_scs;
       ev_bb_scr <= |half_bb_scr;
-      ev_other_os <= |half_other;
+      ev_other_os <= half_other;
     end
   end
 
@@ -243,7 +243,7 @@ module rx_decode
     fw_err <= slot_a.err;
   end
 
-  assign busy = in_frame | pending | fw_valid | (|ev_r_rdy) | ev_bb_scs | ev_bb_scr | ev_other_os;
+  assign busy = in_frame | pending | fw_valid | (|ev_r_rdy) | ev_bb_scs | ev_bb_scr | (|ev_other_os);
 
   pending_single: assert property (@(posedge clk) disable iff (rst) !slot_b.valid || (!slot_b.two && slot_b.eof));
 
