@@ -114,6 +114,7 @@ module fcb_port
   logic desc_push;
   logic [RXD_WIDTH-1:0] desc_data;
   logic desc_pending;
+  logic desc_has_slot;
   logic desc_ready;
   logic desc_resolve;
   logic [STATUS_WIDTH-1:0] desc_status;
@@ -299,9 +300,10 @@ module fcb_port
     .busy        (decode_busy)
   );
 
+  // a receive reset keeps the verdict of a frame whose EOF was taken
   rx_crc u_rx_crc (
     .clk      (clk_rx_path),
-    .rst      (rx_rst),
+    .rst      (core_rst),
     .fw_valid (fw_valid),
     .fw_data  (fw_data),
     .fw_two   (fw_two),
@@ -347,6 +349,7 @@ module fcb_port
     .desc_push       (desc_push),
     .desc_data       (desc_data),
     .desc_pending    (desc_pending),
+    .desc_has_slot   (desc_has_slot),
     .desc_ready      (desc_ready),
     .desc_resolve    (desc_resolve),
     .desc_status     (desc_status),
@@ -403,6 +406,7 @@ module fcb_port
     .desc_push      (desc_push),
     .desc_data      (desc_data),
     .desc_pending   (desc_pending),
+    .desc_has_slot  (desc_has_slot),
     .desc_ready     (desc_ready),
     .desc_resolve   (desc_resolve),
     .desc_status    (desc_status),

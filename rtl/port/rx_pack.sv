@@ -18,6 +18,7 @@ module rx_pack
   input  logic                  desc_push,
   input  logic [RXD_WIDTH-1:0]  desc_data,
   input  logic                  desc_pending,
+  input  logic                  desc_has_slot,
   output logic                  desc_ready,
   input  logic                  desc_resolve,
   input  logic [3:0]            desc_status,
@@ -48,6 +49,7 @@ module rx_pack
     logic [2:0] kind;
     logic [2:0] status;
     logic [2:0] slot;
+    logic has_slot;
     logic [7:0] words;
     logic [RXID_WIDTH-1:0] rx_id;
     logic dir;
@@ -87,11 +89,6 @@ module rx_pack
   logic [2:0] flush_lanes;
   logic [2:0] assemble_lanes;
   logic assemble_incoming;
-  logic ending_new;
-  logic ending_old;
-  logic [2:0] ending_slot;
-  logic ending_has_slot;
-  logic ending_drop;
   logic word_out;
   logic word_space;
   logic [63:0] pw_lane;
@@ -115,8 +112,9 @@ module rx_pack
   logic load_pin;
   logic [1:0] resolve_index;
   logic resolve_found;
-  logic resolve_fail_data;
-  logic [2:0] resolve_slot;
+  logic rxd_held;
+  logic [2:0] rxd_slot;
+  logic header_freed;
 
   logic [RX_SLOTS-1:0] freed_map;
   logic [3:0] freed_events;
@@ -183,14 +181,6 @@ module rx_pack
       end
     end
   end
-
-  // A start while a frame is open closes that frame without its last word,
-  // and a start with pw_last is a frame of one beat that takes a slot only.
-  assign ending_new = pw_frame_start && pw_last;
-  assign ending_old = open && (pw_frame_start || pw_last);
-  assign ending_slot = ending_new ? lowest_free_slot : slot;
-  assign ending_has_slot = ending_new ? any_free_slot : has_slot;
-  assign ending_drop = pw_frame_drop && (ending_new || ending_old) && ending_has_slot;
 
   always_ff @(posedge clk) begin
     if (rst || rx_rst) begin
@@ -276,7 +266,7 @@ module rx_pack
     head_desc.ox_id = head_entry.ox_id;
     head_desc.kind = {1'b0, head_entry.kind};
     head_desc.status = {1'b0, head_entry.status};
-    head_desc.slot = head_entry.slot;
+    head_desc.slot = head_has_slot ? head_entry.slot : '0;
     head_desc.bytes = {head_entry.words, 2'b0};
     head_desc.rx_id = head_entry.rx_id;
     head_desc.dir = head_entry.dir;
@@ -295,6 +285,7 @@ module rx_pack
     incoming.kind = pushed.kind[2:0];
     incoming.status = pushed.status[2:0];
     incoming.slot = pushed.slot;
+    incoming.has_slot = desc_has_slot;
     incoming.words = pushed.bytes[9:2];
     incoming.rx_id = pushed.rx_id;
     incoming.dir = pushed.dir;
@@ -316,12 +307,10 @@ module rx_pack
       end
     end
     target_entry = entries[resolve_index];
-    resolve_fail_data = desc_resolve && resolve_found && (desc_status != STATUS_OK)
-        && (target_entry.kind == IU_DATA[2:0]);
-    resolve_slot = target_entry.slot;
   end
 
-  // a descriptor waits until the last word of its slot has left for the bank
+  // A descriptor waits until the last word of its slot has left for the bank. ABORT and ERROR
+  // descriptors carry no payload and show slot 0.
   assign head_has_slot = (head_entry.kind == IU_CMD[2:0]) || (head_entry.kind == IU_DATA[2:0]);
   assign head_words_written = !head_has_slot
       || !((rxb_wvalid && (rxb_waddr[6:4] == head_entry.slot))
@@ -341,7 +330,6 @@ module rx_pack
         resolved_entry.kind = IU_ERROR[2:0];
         resolved_entry.status = desc_status[2:0];
         resolved_entry.words = '0;
-        resolved_entry.slot = '0;
       end else begin
         resolved_entry.kind = KIND_VOID;
       end
@@ -375,20 +363,29 @@ module rx_pack
   always_ff @(posedge clk) begin
     if (rst) begin
       rxd_valid <= 1'b0;
+      rxd_held <= 1'b0;
     end else if (load_pin) begin
       rxd_valid <= 1'b1;
+      rxd_held <= !head_has_slot && head_entry.has_slot;
     end else if (rxd_take_q) begin
       rxd_valid <= 1'b0;
+      rxd_held <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_pin) begin
       rxd_data <= head_desc;
+      rxd_slot <= head_entry.slot;
     end
   end
 
-  // slot map; a receive reset frees the open frame's slot without an R_RDY
+  // An ABORT or ERROR descriptor keeps its frame's slot until the top takes it, so that the peer's
+  // credit bounds the descriptors waiting behind a held channel.
+  assign header_freed = rxd_take_q && rxd_held;
+
+  // Slot map. A frame that found no slot owes its R_RDY at its end, and a receive reset frees the open
+  // frame's slot without an R_RDY.
   always_comb begin
     freed_map = '0;
     if (rxb_free_q) begin
@@ -397,16 +394,13 @@ module rx_pack
     if (slot_drop) begin
       freed_map[slot_drop_id] = 1'b1;
     end
-    if (resolve_fail_data) begin
-      freed_map[resolve_slot] = 1'b1;
-    end
-    if (ending_drop && !rx_rst) begin
-      freed_map[ending_slot] = 1'b1;
+    if (header_freed) begin
+      freed_map[rxd_slot] = 1'b1;
     end
     if (rx_rst && open && has_slot) begin
       freed_map[slot] = 1'b1;
     end
-    freed_events = {rxb_free_q, slot_drop, resolve_fail_data, ending_drop && !rx_rst};
+    freed_events = {rxb_free_q, slot_drop, header_freed, pw_frame_drop};
   end
 
   always_ff @(posedge clk) begin

@@ -40,6 +40,7 @@ module rx_parse
   output logic                      desc_push,
   output logic [RXD_WIDTH-1:0]      desc_data,
   output logic                      desc_pending,
+  output logic                      desc_has_slot,
   input  logic                      desc_ready,
   output logic                      desc_resolve,
   output logic [STATUS_WIDTH-1:0]   desc_status,
@@ -88,18 +89,22 @@ module rx_parse
 
   localparam int INFLIGHT_DEPTH = 2;
   localparam int SEARCH_DEPTH = 2;
+  localparam int RECORDS = RX_SLOTS;
 
   localparam logic [1:0] KIND_NONE = 2'd0;
   localparam logic [1:0] KIND_CMD = 2'd1;
   localparam logic [1:0] KIND_DATA = 2'd2;
   localparam logic [1:0] KIND_ABTS = 2'd3;
 
-  typedef enum logic [1:0] {
-    REC_FREE,
-    REC_CAPTURE,
-    REC_CRC_WAIT,
-    REC_DONE
-  } record_state_t;
+  // classification known before dispatch, in the order of its rules
+  typedef enum logic [2:0] {
+    CHECK_PASS,
+    CHECK_RXID_HIGH,
+    CHECK_NOT_LOGGED_IN,
+    CHECK_OTHER,
+    CHECK_CRC_ERR,
+    CHECK_FRAME_ERR
+  } check_t;
 
   typedef enum logic [2:0] {
     DISPATCH_IDLE,
@@ -118,60 +123,53 @@ module rx_parse
     SEARCH_MISS
   } search_state_t;
 
-  // one received frame; seq holds the queue of a command and the whole RX_ID of an abort
+  // One frame that holds a receive slot. seq holds the queue of a command and the whole RX_ID of an
+  // abort, and bit 0 of param holds the dir of a command.
   typedef struct packed {
-    logic err;
-    logic crc_ok;
-    logic other;
+    check_t check;
     logic [1:0] kind;
-    logic hit;
     logic [LOGIN_WIDTH-1:0] login;
     logic [15:0] ox_id;
     logic [RXID_WIDTH-1:0] rx_id;
-    logic rx_id_high;
-    logic rx_id_unassigned;
     logic [SEQ_WIDTH-1:0] seq;
     logic [OFFSET_WIDTH-1:0] param;
     logic param_high;
-    logic dir;
     logic [7:0] words;
     logic [2:0] slot;
-    logic has_slot;
   } record_t;
 
-  // two records, one field array each
-  record_state_t [1:0] record_state;
-  logic [1:0] record_err;
-  logic [1:0] record_crc_ok;
-  logic [1:0] record_other;
-  logic [1:0][1:0] record_kind;
-  logic [1:0] record_hit;
-  logic [1:0][LOGIN_WIDTH-1:0] record_login;
-  logic [1:0][15:0] record_ox_id;
-  logic [1:0][RXID_WIDTH-1:0] record_rx_id;
-  logic [1:0] record_rx_id_high;
-  logic [1:0] record_rx_id_unassigned;
-  logic [1:0][SEQ_WIDTH-1:0] record_seq;
-  logic [1:0][OFFSET_WIDTH-1:0] record_param;
-  logic [1:0] record_param_high;
-  logic [1:0] record_dir;
-  logic [1:0][7:0] record_words;
-  logic [1:0][2:0] record_slot;
-  logic [1:0] record_has_slot;
+  // a ring of records in arrival order, one per slot, one field array each
+  check_t [RECORDS-1:0] record_check;
+  logic [RECORDS-1:0][1:0] record_kind;
+  logic [RECORDS-1:0][LOGIN_WIDTH-1:0] record_login;
+  logic [RECORDS-1:0][15:0] record_ox_id;
+  logic [RECORDS-1:0][RXID_WIDTH-1:0] record_rx_id;
+  logic [RECORDS-1:0][SEQ_WIDTH-1:0] record_seq;
+  logic [RECORDS-1:0][OFFSET_WIDTH-1:0] record_param;
+  logic [RECORDS-1:0] record_param_high;
+  logic [RECORDS-1:0][7:0] record_words;
+  logic [RECORDS-1:0][2:0] record_slot;
   logic [1:0] capture_kind;
   logic [7:0] capture_words;
   record_t head;
-  logic write_pointer;
-  logic read_pointer;
-  logic capture_pointer;
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [2:0] capture_pointer;
+  logic [3:0] record_count;
   logic capture_valid;
+
+  // checks of the frame in capture, folded into its record's check at the EOF
+  logic capture_other;
+  logic capture_hit;
+  logic capture_high;
+  check_t ending_check;
 
   logic frame_open;
   logic [1:0] beat;
   logic match_pending;
-  logic match_pointer;
   logic [1:0] crc_stage_valid;
-  logic [1:0] crc_stage_pointer;
+  logic [2:0] crc_pointer;
+  logic crc_start;
 
   logic sof_beat;
   logic frame_beat;
@@ -180,7 +178,7 @@ module rx_parse
   logic start_end;
   logic frame_end;
   logic frame_end_error;
-  logic ending_pointer;
+  logic [2:0] ending_pointer;
   logic ending_recorded;
   logic payload_beat;
   logic [1:0] payload_words;
@@ -190,12 +188,14 @@ module rx_parse
 
   dispatch_state_t dispatch_state;
   logic from_search;
+  logic head_waiting;
   logic head_done;
   logic ctx_ready;
   logic pop_record;
   logic drop;
   logic [COUNTERS-1:0] drop_count;
   logic head_known;
+  logic head_unassigned;
   logic query_hit_q;
   logic head_stable;
   logic abts_entry_match;
@@ -244,7 +244,7 @@ module rx_parse
   assign close_old = sof_beat && frame_open;
   assign start = sof_beat && !(frame_open && fw_eof);
   assign start_end = start && fw_eof;
-  assign start_recorded = record_state[write_pointer] == REC_FREE;
+  assign start_recorded = start_has_slot;
   assign frame_end = close_old || start_end || (frame_beat && (fw_eof || fw_err));
   assign frame_end_error = close_old || start_end || fw_err
       || (fw_eof_kind == EOF_KIND_A) || (beat != 2'd3);
@@ -291,7 +291,6 @@ module rx_parse
       capture_valid <= 1'b0;
       beat <= '0;
       match_pending <= 1'b0;
-      crc_stage_valid <= '0;
     end else begin
       if (frame_beat && (beat != 2'd3)) begin
         beat <= beat + 2'd1;
@@ -306,115 +305,122 @@ module rx_parse
         beat <= 2'd1;
       end
       match_pending <= start && start_recorded;
-      crc_stage_valid <= {crc_stage_valid[0],
-          frame_beat && fw_eof && !frame_end_error && capture_valid};
+    end
+  end
+
+  // The CRC verdict of a frame whose EOF was taken arrives two cycles later, and a receive reset in
+  // between must not lose it, so the stage is cleared by the core reset alone.
+  assign crc_start = frame_beat && fw_eof && !frame_end_error && capture_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crc_stage_valid <= '0;
+    end else begin
+      crc_stage_valid <= {crc_stage_valid[0], crc_start};
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       capture_pointer <= write_pointer;
-      match_pointer <= write_pointer;
     end
-    crc_stage_pointer <= {crc_stage_pointer[0], capture_pointer};
+    if (crc_start) begin
+      crc_pointer <= capture_pointer;
+    end
   end
 
   // frame records
   always_comb begin
-    head.err = record_err[read_pointer];
-    head.crc_ok = record_crc_ok[read_pointer];
-    head.other = record_other[read_pointer];
+    head.check = record_check[read_pointer];
     head.kind = record_kind[read_pointer];
-    head.hit = record_hit[read_pointer];
     head.login = record_login[read_pointer];
     head.ox_id = record_ox_id[read_pointer];
     head.rx_id = record_rx_id[read_pointer];
-    head.rx_id_high = record_rx_id_high[read_pointer];
-    head.rx_id_unassigned = record_rx_id_unassigned[read_pointer];
     head.seq = record_seq[read_pointer];
     head.param = record_param[read_pointer];
     head.param_high = record_param_high[read_pointer];
-    head.dir = record_dir[read_pointer];
     head.words = record_words[read_pointer];
     head.slot = record_slot[read_pointer];
-    head.has_slot = record_has_slot[read_pointer];
   end
 
   assign capture_kind = record_kind[capture_pointer];
   assign capture_words = record_words[capture_pointer];
-  assign head_done = record_state[read_pointer] == REC_DONE;
+
+  // the head is done once it is neither in capture nor waiting for its crc
+  assign head_waiting = (capture_valid && (capture_pointer == read_pointer))
+      || ((crc_stage_valid != 2'b00) && (crc_pointer == read_pointer));
+  assign head_done = (record_count != 4'd0) && !head_waiting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      record_state <= {REC_FREE, REC_FREE};
+      write_pointer <= '0;
+      read_pointer <= '0;
+      record_count <= '0;
     end else begin
       if (start && start_recorded) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (pop_record) begin
-        read_pointer <= !read_pointer;
-        record_state[read_pointer] <= REC_FREE;
+        read_pointer <= read_pointer + 3'd1;
       end
-      if (crc_stage_valid[1]) begin
-        record_state[crc_stage_pointer[1]] <= REC_DONE;
-      end
-      if (frame_end && ending_recorded) begin
-        record_state[ending_pointer] <= frame_end_error ? REC_DONE : REC_CRC_WAIT;
-      end
-      if (start && start_recorded && !start_end) begin
-        record_state[write_pointer] <= REC_CAPTURE;
-      end
+      record_count <= record_count + 4'(start && start_recorded) - 4'(pop_record)
+          - 4'(rx_rst && capture_valid);
 
-      // a receive reset drops the frame in capture and fails the one awaiting its crc
-      if (rx_rst) begin
-        for (int r = 0; r < 2; r++) begin
-          if (record_state[r] == REC_CAPTURE) begin
-            record_state[r] <= REC_FREE;
-          end
-          if (record_state[r] == REC_CRC_WAIT) begin
-            record_state[r] <= REC_DONE;
-          end
-        end
-        if (capture_valid) begin
-          write_pointer <= capture_pointer;
-        end
+      // a receive reset drops the frame in capture and gives back its record
+      if (rx_rst && capture_valid) begin
+        write_pointer <= capture_pointer;
       end
+    end
+  end
+
+  always_comb begin
+    if (frame_end_error) begin
+      ending_check = CHECK_FRAME_ERR;
+    end else if (capture_other || frame_overrun) begin
+      ending_check = CHECK_OTHER;
+    end else if (!capture_hit) begin
+      ending_check = CHECK_NOT_LOGGED_IN;
+    end else if (capture_high) begin
+      ending_check = CHECK_RXID_HIGH;
+    end else begin
+      ending_check = CHECK_PASS;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      capture_other <= fw_data[23:0] != port_id;
+    end
+    if (match_pending) begin
+      capture_hit <= match_hit;
+    end
+    if (frame_beat && (beat == 2'd1) && (!type_ok || (fw_data[55:48] != 8'h00))) begin
+      capture_other <= 1'b1;
+    end
+    if (frame_beat && (beat == 2'd2)) begin
+      capture_high <= fw_data[15:8] != 8'h00;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start && start_recorded) begin
-      record_err[write_pointer] <= start_end;
-      record_crc_ok[write_pointer] <= 1'b0;
-      record_other[write_pointer] <= (fw_data[23:0] != port_id) || !start_has_slot;
       record_kind[write_pointer] <= r_ctl_kind;
-      record_hit[write_pointer] <= 1'b0;
       record_words[write_pointer] <= '0;
       record_slot[write_pointer] <= start_slot;
-      record_has_slot[write_pointer] <= start_has_slot;
     end
 
     if (match_pending) begin
-      record_hit[match_pointer] <= match_hit;
-      record_login[match_pointer] <= match_index;
+      record_login[capture_pointer] <= match_index;
     end
 
     if (frame_beat && capture_valid) begin
       case (beat)
         2'd1: begin
-          if (!type_ok || (fw_data[55:48] != 8'h00)) begin
-            record_kind[capture_pointer] <= KIND_NONE;
-            record_other[capture_pointer] <= 1'b1;
-          end
           record_seq[capture_pointer] <= fw_data[47:32];
         end
         2'd2: begin
           record_ox_id[capture_pointer] <= fw_data[31:16];
           record_rx_id[capture_pointer] <= fw_data[7:0];
-          record_rx_id_high[capture_pointer] <= fw_data[15:8] != 8'h00;
-          record_rx_id_unassigned[capture_pointer] <= fw_data[15:0] == RX_ID_UNASSIGNED;
           record_param[capture_pointer] <= fw_data[32 +: OFFSET_WIDTH];
           record_param_high[capture_pointer] <= fw_data[63:56] != 8'h00;
           if (capture_kind == KIND_ABTS) begin
@@ -425,7 +431,7 @@ module rx_parse
           record_words[capture_pointer] <= capture_words + 8'(payload_words);
           if (capture_kind == KIND_CMD) begin
             if (capture_words == 8'd0) begin
-              record_dir[capture_pointer] <= fw_data[48];
+              record_param[capture_pointer][0] <= fw_data[48];
             end
             if (capture_words == 8'd2) begin
               record_seq[capture_pointer] <= fw_data[47:32];
@@ -433,20 +439,14 @@ module rx_parse
           end
         end
       endcase
-      if (fw_eof && frame_overrun) begin
-        record_other[capture_pointer] <= 1'b1;
-      end
-      if (fw_eof || fw_err) begin
-        record_err[capture_pointer] <= frame_end_error;
-      end
     end
 
-    if (close_old && capture_valid) begin
-      record_err[capture_pointer] <= 1'b1;
+    if (frame_end && ending_recorded) begin
+      record_check[ending_pointer] <= ending_check;
     end
 
-    if (crc_stage_valid[1] && !rx_rst) begin
-      record_crc_ok[crc_stage_pointer[1]] <= crc_done && crc_ok;
+    if (crc_stage_valid[1] && !(crc_done && crc_ok)) begin
+      record_check[crc_pointer] <= CHECK_CRC_ERR;
     end
 
     if (alloc) begin
@@ -462,7 +462,8 @@ module rx_parse
   // The allocation map is looked up one cycle ahead, so a new head waits one
   // cycle after every pop before it is classified.
   assign query_id = head.rx_id;
-  assign head_known = !head.rx_id_high && query_hit_q;
+  assign head_known = (head.check != CHECK_RXID_HIGH) && query_hit_q;
+  assign head_unassigned = head.seq == RX_ID_UNASSIGNED;
 
   always_ff @(posedge clk) begin
     query_hit_q <= query_hit;
@@ -501,16 +502,16 @@ module rx_parse
           no_exchange = 1'b1;
           no_exchange_search = 1'b1;
         end else if (head_done && head_stable && !search_take) begin
-          if (head.err) begin
+          if (head.check == CHECK_FRAME_ERR) begin
             drop = 1'b1;
             drop_count[CNT_FRAME_ERR] = 1'b1;
-          end else if (!head.crc_ok) begin
+          end else if (head.check == CHECK_CRC_ERR) begin
             drop = 1'b1;
             drop_count[CNT_CRC_ERR] = 1'b1;
-          end else if (head.other) begin
+          end else if (head.check == CHECK_OTHER) begin
             drop = 1'b1;
             drop_count[CNT_OTHER] = 1'b1;
-          end else if (!head.hit) begin
+          end else if (head.check == CHECK_NOT_LOGGED_IN) begin
             drop = 1'b1;
             drop_count[CNT_NOT_LOGGED_IN] = 1'b1;
           end else if (!ctrl_enable) begin
@@ -531,14 +532,14 @@ module rx_parse
                 end
               end
               default: begin
-                if (head.rx_id_unassigned) begin
+                if (head_unassigned) begin
                   if (search_count == 2'(SEARCH_DEPTH)) begin
                     drop = 1'b1;
                     drop_count[CNT_ABORT_NOMATCH] = 1'b1;
                   end else begin
                     search_push = 1'b1;
                     pop_record = 1'b1;
-                    slot_drop = head.has_slot;
+                    slot_drop = 1'b1;
                   end
                 end else if (!head_known) begin
                   drop = 1'b1;
@@ -574,7 +575,7 @@ module rx_parse
             search_pop = 1'b1;
           end else begin
             pop_record = 1'b1;
-            slot_drop = head.has_slot;
+            slot_drop = rx_ctx_status != STATUS_OK;
           end
           no_exchange = rx_ctx_status == STATUS_STATE;
           no_exchange_search = from_search;
@@ -586,7 +587,7 @@ module rx_parse
 
     if (drop) begin
       pop_record = 1'b1;
-      slot_drop = head.has_slot;
+      slot_drop = 1'b1;
     end
   end
 
@@ -689,15 +690,14 @@ module rx_parse
     descriptor.ox_id = from_search ? search_ox_id[0] : head.ox_id;
     descriptor.rx_id = rx_ctx_rxid;
     descriptor.login = from_search ? search_login[0] : head.login;
+    descriptor.slot = head.slot;
     if (!from_search && head.kind == KIND_CMD) begin
       descriptor.kind = IU_CMD;
       descriptor.queue_id = head.seq;
-      descriptor.dir = head.dir;
-      descriptor.slot = head.slot;
+      descriptor.dir = head.param[0];
       descriptor.bytes = {head.words, 2'b0};
     end else if (!from_search && head.kind == KIND_DATA) begin
       descriptor.kind = IU_DATA;
-      descriptor.slot = head.slot;
       descriptor.bytes = {head.words, 2'b0};
       descriptor.offset = head.param;
     end else begin
@@ -705,9 +705,12 @@ module rx_parse
     end
   end
 
+  // An abort from a search gave its slot back when it was queued, and every other frame keeps its
+  // slot until its descriptor is done with it.
   assign desc_push = rx_ctx_req && rx_ctx_ack;
   assign desc_data = descriptor;
   assign desc_pending = rx_ctx_kind != RX_CTX_INIT;
+  assign desc_has_slot = !from_search;
 
   // context verdicts, in request order
   assign inflight_push = rx_ctx_req && rx_ctx_ack;
@@ -825,7 +828,7 @@ module rx_parse
 
   always_comb begin
     cmd_entry.valid = 1'b1;
-    cmd_entry.dir = head.dir;
+    cmd_entry.dir = head.param[0];
     cmd_entry.ox_id = head.ox_id;
     cmd_entry.login = head.login;
     cmd_entry.queue_id = head.seq;
@@ -876,10 +879,14 @@ module rx_parse
 
   // Receive-path clock gate enable. Every pulse that leaves for the ungated
   // units comes from a cycle in which the gate is open, so it is seen once.
-  assign busy = frame_open || (record_state[0] != REC_FREE) || (record_state[1] != REC_FREE)
+  assign busy = frame_open || (record_count != 4'd0)
       || (crc_stage_valid != 2'b00) || match_pending || (dispatch_state != DISPATCH_IDLE)
       || (inflight_count != 2'd0) || (search_count != 2'd0) || tag_req || read_busy;
   assign rx_clock_enable = busy || fifo_pending || decode_busy || crc_busy || tag_inv_req
       || rst || rx_rst;
+
+  // a frame with a slot always finds a record, because every record holds a slot
+  record_with_slot: assert property (@(posedge clk) disable iff (rst)
+    !(start && start_recorded) || (record_count != 4'(RECORDS)));
 
 endmodule
