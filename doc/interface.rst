@@ -377,7 +377,8 @@ these rules to each half:
 - IDLE is ignored between frames. Inside a frame, IDLE or any other ordered set
   not named above ends the frame with a frame error.
 - An ordered set that is not in the table is counted in OTHER wherever it
-  appears. Between frames it has no other effect.
+  appears, so two of them in one word count twice. Between frames it has no
+  other effect.
 - A data word (flag 0) is a frame word while a frame is open and is otherwise
   ignored.
 
@@ -541,18 +542,40 @@ RX_ID. Two BA_RJTs can wait to be sent. When the exchange is already ABORTED,
 when two BA_RJTs already wait, or for a third search, the ABTS is dropped and
 counted in ABORT_NOMATCH, since an answer is then already on its way or the
 initiator repeats its ABTS. A search result is cancelled when its RX_ID is
-released before the abort is applied, and the ABTS then counts as not found. The ABTS frame frees its slot and returns its R_RDY
-when it is classified, without waiting for the search.
+released before the abort is applied, and the ABTS then counts as not found.
 
 Outcomes
 --------
 
-Every frame that starts with a SOF is answered with exactly one R_RDY, unless a
-receive or core reset cuts it. A dropped frame, a frame with a header-only
-descriptor (ABORT or ERROR) and a frame that arrives with all eight slots taken
-free their slot (if any) and owe their R_RDY at once. A frame with a CMD or
-DATA descriptor owes its R_RDY once the outbound channel has read its slot out.
-FRAMES_RX counts every frame that ends, whatever its outcome.
+Every frame that starts with a SOF takes a receive slot when one is free and is
+answered with exactly one R_RDY, unless a receive or core reset cuts it. A
+frame that starts with all eight slots taken gets no slot, is dropped at its
+end and counts once in OTHER, whatever else is wrong with it. A frame that
+finds a slot free is never dropped for want of storage in the port. It holds
+its slot until the point below, where the slot is freed and the frame's R_RDY
+is owed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - frame
+     - slot freed and R_RDY owed
+   * - with a CMD or DATA descriptor
+     - once the outbound channel has read its slot out
+   * - with an ABORT or ERROR descriptor
+     - once the top has taken that descriptor (``rxd_take``)
+   * - ABTS with RX_ID 0xFFFF queued for a search
+     - when it is queued, without waiting for the search
+   * - any other frame (dropped, or answered with BA_RJT)
+     - when it is classified
+   * - started with all eight slots taken
+     - at its end (it has no slot)
+
+A frame therefore keeps its slot, and the peer its credit, while its descriptor
+waits behind a held outbound channel. The credit of 8 and the two waiting
+searches bound the descriptors that can wait in the port. FRAMES_RX counts
+every frame that ends, whatever its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -752,9 +775,11 @@ Descriptors cross the partition boundary only. The receive descriptor
    * - [4:0]
      - 0
 
-ABORT and ERROR descriptors have 0 bytes and own no slot. A CMD or DATA
-descriptor owns its slot, which the top frees (``rxb_free``) after reading the
-last word, or when it takes the descriptor if there is no payload word.
+ABORT and ERROR descriptors have 0 bytes and slot 0, and the top never frees a
+slot for them. The port frees their frame's slot, if the frame still holds one,
+when the top takes the descriptor. A CMD or DATA descriptor owns its slot,
+which the top frees (``rxb_free``) after reading the last word, or when it
+takes the descriptor if there is no payload word.
 
 The transmit descriptor ``txd_data`` has 104 bits. The top passes it only after
 the packet's last beat is in the ring, so ``words`` is exact.
@@ -1016,8 +1041,11 @@ or whose context request fails, has its ring words read and dropped.
 Buffer-to-buffer credit
 =======================
 
-The port grants the peer a BB credit of 8, one per receive slot. Owed R_RDYs
-are sent between frames, ahead of the next frame.
+The port grants the peer a BB credit of 8, one per receive slot. A frame owes
+its R_RDY when the port frees its slot, and a frame with a descriptor keeps its
+slot at least until the descriptor has left the port (Receiving frames,
+Outcomes), so a held outbound channel throttles the peer without loss. Owed
+R_RDYs are sent between frames, ahead of the next frame.
 
 CONTROL.tx_credit holds the BB_Credit that the peer granted at login. A core or
 transmit reset loads the transmit credit from it, and the value loaded is also
@@ -1182,10 +1210,13 @@ the logic behind it is in reset or clear.
    * - ``fc_rx_rst_n_N``
      - Empties port N's receive FIFO on both sides. Words on ``macN_rx`` are
        ignored during the reset. The frame being received is dropped, its
-       slot freed, and no R_RDY is sent for it. Primitives still in the FIFO
-       are lost. Frames that had reached their EOF go on. Registers, counters,
-       exchanges and the credit counts are kept. Other ports and the transmit
-       side are not affected.
+       slot freed, and no R_RDY is sent for it. It is not counted in any
+       counter. A frame whose EOF the core side had taken before the reset
+       reached it keeps its CRC verdict and goes on as if no reset had come.
+       A frame whose EOF is on ``macN_rx`` just before the reset may take
+       either outcome, but never part of both. Primitives still in the FIFO
+       are lost. Registers, counters, exchanges and the credit counts are
+       kept. Other ports and the transmit side are not affected.
    * - ``fc_tx_rst_n_N``
      - Empties port N's transmit FIFO on both sides and holds
        ``macN_tx_valid`` at 0. A frame being sent is cut without an EOF, and
@@ -1273,9 +1304,10 @@ Where requests meet
    * - context SRAM, write-back and read
      - The write-back is taken first and the read one cycle later.
    * - receive slots
-     - A slot belongs to one frame from its SOF until it is read out or
-       dropped. The top reads a slot only after its descriptor, which the
-       port queues only after the frame's last word was written.
+     - A slot belongs to one frame from its SOF until it is read out, dropped
+       or, for an ABORT or ERROR descriptor, taken by the top. The top reads
+       a slot only after its descriptor, which the port queues only after the
+       frame's last word was written.
    * - transmit ring
      - The top writes only free ring words, and the port reads only words
        that ``txb_wdone`` announced. A full ring leaves beats in the port's
