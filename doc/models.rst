@@ -27,7 +27,10 @@ BB_SCr in order. The port holds the RX_ID pool (lowest free first), the tag
 table, the context entries, the queue of ABTS searches, the queue of BA_RJT
 answers, the transmit frame register, BB credit with BB_SC_N recovery at both
 ends, the receive descriptor queue and the inbound stream with its two
-credits. The NVMe side keeps one record per tag.
+credits. The NVMe side keeps one record per tag. A frame with a CMD, DATA or
+ERROR descriptor, and an ABTS that named its RX_ID and queued an ABORT, keeps
+its receive slot until the NVMe side takes the descriptor, and its R_RDY is
+sent then. Every other frame is answered when the port receives it.
 
 The initiator opens read and write commands, sends write data for each
 transfer ready it receives, and may send ABTS at any time while a command is
@@ -146,9 +149,9 @@ fire, so the bound also shows that no request waits for ever.
 Results
 -------
 
-The figures are from ``model/run.sh`` on the shared 15-core machine with four
-threads. The whole script, with its counterexample runs and the C
-compilations, takes about six minutes.
+The figures are from ``model/run.sh`` on the shared 15-core machine with three
+threads, since other work was running on it. The whole script, with its
+counterexample runs and the C compilations, took about ten minutes.
 
 .. list-table::
    :header-rows: 1
@@ -158,20 +161,20 @@ compilations, takes about six minutes.
      - Time (s)
      - Result
    * - exchange
-     - 17,851,871
-     - 148
+     - 16,962,985
+     - 283
      - no error
    * - exchange, restart
-     - 6,675,474
-     - 55
+     - 6,418,378
+     - 112
      - no error
    * - ctx_loop
      - 4,110,695
-     - 28
+     - 55
      - no error
    * - ctx_loop without the read spacing
      - 4,034,739
-     - 29
+     - 51
      - no error
 
 The worst commit of the context loop is 5 cycles after the first edge at which

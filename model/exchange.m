@@ -116,12 +116,14 @@ type
 
   DescriptorKind: enum { D_CMD, D_DATA, D_ABORT, D_ERROR, D_RESTART };
 
+  -- held: an ABORT that keeps its ABTS's receive slot until the NVMe side takes it
   Descriptor: record
     kind: DescriptorKind;
     rx: RxId;
     ox: Ox;
     write: boolean;
     offset: Units;
+    held: boolean;
   end;
 
   DescriptorQueue: record
@@ -393,9 +395,14 @@ begin
   held := 0;
   for i := 0 to DESC_DEPTH-1 do
     if i < descriptors.count then
-      if descriptors.entry[i].kind = D_CMD | descriptors.entry[i].kind = D_DATA then
+      switch descriptors.entry[i].kind
+      case D_CMD, D_DATA, D_ERROR:
         held := held + 1;
-      endif;
+      case D_ABORT:
+        if descriptors.entry[i].held then
+          held := held + 1;
+        endif;
+      endswitch;
     endif;
   end;
   return held;
@@ -446,6 +453,7 @@ begin
     undefine context[rx].offset;
     undefine context[rx].burst;
     push_descriptor(D_ABORT, rx, ox);
+    descriptors.entry[descriptors.count-1].held := false;
   case ABORTED:
     -- the BA_ACC of the first abort answers this one too
   case CLOSED:
@@ -831,6 +839,7 @@ rule "port receives frame"
 var frame: Frame;
 var free: RxId;
 var none: RxId;
+var queued: 0..DESC_DEPTH;
 begin
   frame := to_port.entry[0];
   pop_frame(to_port);
@@ -887,12 +896,12 @@ begin
               descriptors.entry[descriptors.count-1].offset := frame.offset;
             else
               push_descriptor(D_ERROR, frame.rx, frame.ox);
-              send_rrdy(port_credit, rrdy_to_initiator);
             endif;
           end;
         endif;
       case ABTS:
-        send_rrdy(port_credit, rrdy_to_initiator);
+        -- an ABTS whose ABORT descriptor is queued keeps its slot until that descriptor is taken
+        queued := descriptors.count;
         if isundefined(frame.rx) then
           if search.count < SEARCH_DEPTH then
             search.entry[search.count].ox := frame.ox;
@@ -907,6 +916,11 @@ begin
           endif;
         else
           no_match(frame.ox, frame.rx);
+        endif;
+        if descriptors.count > queued then
+          descriptors.entry[descriptors.count-1].held := true;
+        else
+          send_rrdy(port_credit, rrdy_to_initiator);
         endif;
       else
         error "frame kind not sent by an initiator";
@@ -1186,6 +1200,9 @@ begin
         n.done := n.done + 1;
         n.burst := n.burst - 1;
       case D_ABORT:
+        if d.held then
+          send_rrdy(port_credit, rrdy_to_initiator);
+        endif;
         assert n.phase != N_ABORT "second abort of one exchange";
         if n.phase = N_ACTIVE then
           assert n.ox = d.ox "abort of another exchange";
@@ -1194,6 +1211,7 @@ begin
         n.phase := N_ABORT;
         n.ox := d.ox;
       case D_ERROR:
+        send_rrdy(port_credit, rrdy_to_initiator);
       case D_RESTART:
       endswitch;
     end;
