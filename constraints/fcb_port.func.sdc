@@ -61,8 +61,8 @@ set_output_delay {*}$tx -min 0 $mac_outputs
 
 # scan ports: each chain's ports against the clock of the domain that it holds, 40% of that clock's period
 # (the top's 30% and the wire across the top).
-# Chains 0 to 17 hold core_clk flops, 18 and 19 fc_rx_clk flops and 20 the fc_tx_clk flops.
-foreach {clock first last} {core_clk 0 17 fc_rx_clk 18 19 fc_tx_clk 20 20} {
+# Chains 0 to 19 hold core_clk flops, 20 and 21 fc_rx_clk flops and 22 the fc_tx_clk flops.
+foreach {clock first last} {core_clk 0 19 fc_rx_clk 20 21 fc_tx_clk 22 22} {
   set scan_inputs {}
   set scan_outputs {}
   for {set chain $first} {$chain <= $last} {incr chain} {

@@ -67,14 +67,14 @@ foreach port $ports {
 }
 
 # scan ports: each chain's ports against the clock of the domain that it holds, 30% of that clock's period.
-# Partition N holds chains 21N to 21N+20 (18 of core_clk, 2 of fc_rx_clk_N, 1 of fc_tx_clk_N), and the top's
-# own chains 168 to 215 hold core_clk flops.
-set scan_domains {core_clk 168 215}
+# Partition N holds chains 23N to 23N+22 (20 of core_clk, 2 of fc_rx_clk_N, 1 of fc_tx_clk_N), and the top's
+# own chains 184 to 231 hold core_clk flops.
+set scan_domains {core_clk 184 231}
 foreach port $ports {
-  set first [expr {21 * $port}]
-  lappend scan_domains core_clk $first [expr {$first + 17}]
-  lappend scan_domains fc_rx_clk_$port [expr {$first + 18}] [expr {$first + 19}]
-  lappend scan_domains fc_tx_clk_$port [expr {$first + 20}] [expr {$first + 20}]
+  set first [expr {23 * $port}]
+  lappend scan_domains core_clk $first [expr {$first + 19}]
+  lappend scan_domains fc_rx_clk_$port [expr {$first + 20}] [expr {$first + 21}]
+  lappend scan_domains fc_tx_clk_$port [expr {$first + 22}] [expr {$first + 22}]
 }
 foreach {clock first last} $scan_domains {
   set scan_inputs {}

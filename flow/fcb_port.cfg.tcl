@@ -52,7 +52,7 @@ set pin_band {south 12.0 0.5}
 set place_flavours {L R SL}
 
 # scan, chains of each clock domain in the order of their ports
-set scan_plan {core_clk 18 fc_rx_clk 2 fc_tx_clk 1}
+set scan_plan {core_clk 20 fc_rx_clk 2 fc_tx_clk 1}
 set scan_chain_limit 250
 
 # clock tree, LVT buffers as the flops' flavour

@@ -44,12 +44,12 @@ proc scan_ports {first last} {
   }
   return $names
 }
-set partition_chains 21
+set partition_chains 23
 set pin_groups [list \
   {south port0 port3 {m_axis0_* s_axis0_*}} \
   {south port4 port7 {m_axis1_* s_axis1_*}} \
-  [list west 0.05 0.50 [concat [scan_ports 168 191] {scan_en test_mode scan_clk}]] \
-  [list east 0.05 0.50 [scan_ports 192 215]]]
+  [list west 0.05 0.50 [concat [scan_ports 184 207] {scan_en test_mode scan_clk}]] \
+  [list east 0.05 0.50 [scan_ports 208 231]]]
 set corner_pins {core_clk core_rst_n}
 
 # power grid
@@ -63,7 +63,7 @@ set place_flavours {L R SL}
 
 # scan, chains of each clock domain in the order of their ports
 set scan_plan {core_clk 48}
-set scan_chain_first 168
+set scan_chain_first 184
 set scan_chain_limit 250
 
 # clock tree, LVT buffers as the flops' flavour

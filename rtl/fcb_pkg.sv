@@ -190,8 +190,8 @@ package fcb_pkg;
   // staging bank
   localparam int BANK_WIDTH = 256;
 
-  // scan chains: 18 of core_clk, 2 of fc_rx_clk and 1 of fc_tx_clk in each partition, 48 at the top
-  localparam int PORT_SCAN_CHAINS = 21;
+  // scan chains: 20 of core_clk, 2 of fc_rx_clk and 1 of fc_tx_clk in each partition, 48 at the top
+  localparam int PORT_SCAN_CHAINS = 23;
   localparam int TOP_SCAN_CHAINS = 48;
   localparam int SCAN_CHAINS = 8 * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int RX_SLOTS = 8;

@@ -181,8 +181,8 @@ module reset_xprop_tb;
   logic scan_clk = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [215:0] scan_in = '0;
-  logic [215:0] scan_out;
+  logic [231:0] scan_in = '0;
+  logic [231:0] scan_out;
 
   assign core_rst_n = core_release;
 

@@ -8,9 +8,9 @@ from collections import defaultdict
 
 CHAIN_LIMIT = 250
 PARTITION = "fcb_port"
-PARTITION_CHAINS = 21
+PARTITION_CHAINS = 23
 PORTS = 8
-TOP_CHAINS = 216
+TOP_CHAINS = 232
 SEED = 20250101
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
@@ -422,7 +422,7 @@ def trace(arguments):
                 chain["inversions"] += inner[partition_index]["inversions"]
                 chain["flops"].extend(f"{instance}/{flop}" for flop in inner[partition_index]["flops"])
                 domains |= {name if name == "core_clk" else f"{name}_{port}" for name in inner[partition_index]["domains"]}
-                # chain 21 N + k runs through chain k of u_portN, and the top's own chains through no partition
+                # chain 23 N + k runs through chain k of u_portN, and the top's own chains through no partition
                 expected_pin = f"u_port{index // PARTITION_CHAINS}.scan_in[{index % PARTITION_CHAINS}]"
                 if f"{instance}.{pin}" != expected_pin or index >= PORTS * PARTITION_CHAINS:
                     chain["faults"].append(f"runs through {instance}.{pin}")

@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  parameter int CHAINS = 21;
+  parameter int CHAINS = 23;
   parameter int CYCLES = 1;
 
   logic scan_clk;
