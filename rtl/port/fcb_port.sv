@@ -95,7 +95,7 @@ module fcb_port
   logic [1:0] ev_r_rdy;
   logic ev_bb_scs;
   logic ev_bb_scr;
-  logic ev_other_os;
+  logic [1:0] ev_other_os;
   logic decode_busy;
   logic crc_done;
   logic crc_ok;
@@ -114,6 +114,7 @@ module fcb_port
   logic desc_push;
   logic [RXD_WIDTH-1:0] desc_data;
   logic desc_pending;
+  logic desc_has_slot;
   logic desc_ready;
   logic desc_resolve;
   logic [STATUS_WIDTH-1:0] desc_status;
@@ -299,9 +300,10 @@ module fcb_port
     .busy        (decode_busy)
   );
 
+  // a receive reset keeps the verdict of a frame whose EOF was taken
   rx_crc u_rx_crc (
     .clk      (clk_rx_path),
-    .rst      (rx_rst),
+    .rst      (core_rst),
     .fw_valid (fw_valid),
     .fw_data  (fw_data),
     .fw_two   (fw_two),
@@ -347,6 +349,7 @@ module fcb_port
     .desc_push       (desc_push),
     .desc_data       (desc_data),
     .desc_pending    (desc_pending),
+    .desc_has_slot   (desc_has_slot),
     .desc_ready      (desc_ready),
     .desc_resolve    (desc_resolve),
     .desc_status     (desc_status),
@@ -403,6 +406,7 @@ module fcb_port
     .desc_push      (desc_push),
     .desc_data      (desc_data),
     .desc_pending   (desc_pending),
+    .desc_has_slot  (desc_has_slot),
     .desc_ready     (desc_ready),
     .desc_resolve   (desc_resolve),
     .desc_status    (desc_status),
@@ -455,7 +459,8 @@ module fcb_port
     .count_rx          (count_rx),
     .count_check       (count_check),
     .count_tx          (count_tx),
-    .count_link        ({cnt_bbsc_tx, cnt_bbsc_rx, 6'b0, ev_other_os, 4'b0}),
+    .count_link        ({{8'b0, ev_other_os[1], 4'b0},
+                         {cnt_bbsc_tx, cnt_bbsc_rx, 6'b0, ev_other_os[0], 4'b0}}),
     .count_fifo        ({8'b0, overflow, 4'b0}),
     .match_req         (match_req),
     .match_sid         (match_sid),
