@@ -52,8 +52,8 @@ with channels of 11.664 um between them.
      - right above partition ``N``, x = 7.7 + 76.032 N to 67.0 + 76.032 N
        um, receive pins in the west half and transmit pins in the east half
    * - north
-     - ``scan_in`` and ``scan_out`` of partition ``N``'s 21 chains (bits
-       ``21N`` to ``21N+20``)
+     - ``scan_in`` and ``scan_out`` of partition ``N``'s 23 chains (bits
+       ``23N`` to ``23N+22``)
      - M5 and M7
      - ``scan_in`` over the gap west of partition ``N``, ``scan_out`` over
        the gap east of it
@@ -74,11 +74,11 @@ with channels of 11.664 um between them.
      - M4, M6
      - y = 18.0, 20.7 and 154.7 um
    * - west
-     - ``scan_in`` and ``scan_out`` of the top's chains 168 to 191
+     - ``scan_in`` and ``scan_out`` of the top's chains 184 to 207
      - M4 and M6
      - y = 23.4 to 152.0 um
    * - east
-     - ``scan_in`` and ``scan_out`` of the top's chains 192 to 215
+     - ``scan_in`` and ``scan_out`` of the top's chains 208 to 231
      - M4 and M6
      - y = 18.0 to 154.6 um
    * - top
@@ -110,10 +110,10 @@ listed here. The top connects all of them, and the chip connects none.
        ``txb_*`` (x = 2.3 to 63.3 um)
      - M3 and M5
    * - west
-     - ``scan_in`` (21 chains), ``scan_clk``, ``scan_en``, ``test_mode``
+     - ``scan_in`` (23 chains), ``scan_clk``, ``scan_en``, ``test_mode``
      - M4 and M6
    * - east
-     - ``scan_out`` (21 chains)
+     - ``scan_out`` (23 chains)
      - M4 and M6
    * - top
      - ``VDD`` and ``VSS``, 22 horizontal straps each

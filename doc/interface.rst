@@ -144,16 +144,16 @@ port number modulo 4.
      - both 1 in shift mode and both 0 in functional mode
    * - ``scan_in``
      - in
-     - 216
+     - 232
      - ``scan_clk``
      - chain inputs
    * - ``scan_out``
      - out
-     - 216
+     - 232
      - ``scan_clk``
      - chain outputs, 0 in functional mode
 
-Scan bits ``21N+20`` to ``21N`` belong to ``u_portN``, and bits 215 to 168 are
+Scan bits ``23N+22`` to ``23N`` belong to ``u_portN``, and bits 231 to 184 are
 the 48 chains of the top's own flops.
 
 
@@ -190,7 +190,7 @@ registered inside the partition.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 21
+     - 23
      - ``scan_clk``
      - scan chains
    * - ``mac_rx_data``, ``mac_rx_ctl``, ``mac_rx_valid``

@@ -227,7 +227,9 @@ cells. Throughput does not depend on the depth. At depth 6 the partition's flops
 first filled its 20 scan chains to within 16 flops of the core domain's 17 chains.
 The fourth lane register of ``rx_pack``, which holds payload at 64 bits a cycle
 when a word misses its bank slot, added 64 core flops, so the core domain was
-given an eighteenth chain.
+given an eighteenth chain. The eight frame records of ``rx_parse``, one for each receive slot, added 524
+core flops (4,834 at synthesis), so the core domain has 20 chains and each
+partition 23.
 
 FIFO pointers count through a cyclic Gray code of 2 x ``FIFO_DEPTH`` states (the
 reflected code with its middle states removed), so that every step, the wrap
