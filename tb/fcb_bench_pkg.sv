@@ -98,6 +98,9 @@ package fcb_bench_pkg;
     int note;
     int os_at;
     logic [31:0] os_word;
+    bit os_pair;
+    logic [31:0] os_word2;
+    bit abut;
   } rx_frame_t;
 
   // packet handed to an inbound stream driver
@@ -153,6 +156,8 @@ package fcb_bench_pkg;
   // stimulus queues and link state shared by the drivers and monitors
   rx_frame_t rx_queue [8][$];
   logic [31:0] rx_os_queue [8][$];
+  // ordered-set pairs that fill one MAC word between frames, {[63:32], [31:0]}
+  logic [63:0] rx_os_pairs [8][$];
   int rx_credit [8] = '{default: 0};
   int rrdy_owed [8] = '{default: 0};
   bit rrdy_hold [8] = '{default: 0};
@@ -178,6 +183,9 @@ package fcb_bench_pkg;
   int rx_index [8] = '{default: 0};
   int unsigned rx_frames_sent [8] = '{default: 0};
   int unsigned rx_rrdy_seen [8] = '{default: 0};
+
+  // FC edges of the receive link since the last frame's EOF was sampled by the port (-1 before the first)
+  int rx_eof_age [8] = '{default: -1};
 
   // BB_SC periods of the peer (frames and R_RDYs it sent since its last BB_SCs and BB_SCr)
   bit peer_restart [8] = '{default: 0};

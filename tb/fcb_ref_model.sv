@@ -108,6 +108,10 @@ package fcb_ref_model;
   exp_out_t exp_out [8][$];
   exp_fc_t exp_fc [8][$];
 
+  // R_RDYs of each port since its last core reset: those the port may have owed so far, and those sent
+  int rrdy_due [8] = '{default: 0};
+  int rrdy_sent [8] = '{default: 0};
+
   // BA_RJT frames, matched in any order, and those the monitor sees being sent
   exp_fc_t exp_rjt [8][$];
   int rjt_sending [8] = '{default: 0};
@@ -169,6 +173,8 @@ package fcb_ref_model;
         exp_fc[p].delete();
         exp_rjt[p].delete();
         rjt_sending[p] = 0;
+        rrdy_due[p] = 0;
+        rrdy_sent[p] = 0;
         bb_restart[p] = 0;
         tx_reset[p] = 0;
         tx_uncertain[p] = 0;
@@ -308,8 +314,25 @@ package fcb_ref_model;
       return -1;
     endfunction
 
-    // receive path, called when the last word of a frame has left the driver
+    static function void rrdy_due_now(int port);
+      rrdy_due[port]++;
+    endfunction
+
+    // A frame keeps its slot, and its R_RDY, until the port is done with it: a CMD or DATA descriptor until
+    // its slot has been read out, an ABORT or ERROR descriptor until it has left the port, both seen on the
+    // outbound channel. Every other frame owes its R_RDY once it is classified, and so does a frame whose
+    // outcome the model leaves open.
     static function void rx_frame(int port, rx_frame_t f, bit structural_error);
+      int queued;
+      queued = exp_out[port].size();
+      rx_outcome(port, f, structural_error);
+      if (!(exp_out[port].size() > queued && exp_out[port][$].frame.serial == f.serial && !exp_out[port][$].maybe && !exp_out[port][$].floating)) begin
+        rrdy_due[port]++;
+      end
+    endfunction
+
+    // receive path, called when the port has sampled the last word of a frame
+    static function void rx_outcome(int port, rx_frame_t f, bit structural_error);
       logic [7:0] r_ctl;
       logic [7:0] type_field;
       logic [7:0] df_ctl;

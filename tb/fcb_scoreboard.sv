@@ -187,6 +187,39 @@ package fcb_scoreboard;
       end
     endfunction
 
+    // A beat offered for the first time on an outbound channel, index 0 for the header. The descriptor of an
+    // ABORT or ERROR has then left the port. The bank read register and the channel's output register hold
+    // one word each, so the last word of a CMD or DATA slot is read out no earlier than the beat before it
+    // is offered (the header, for a payload of one beat or none).
+    static function void beat_offered(int port, logic [255:0] hdr, int index);
+      int kind;
+      int beats;
+      kind = int'(hdr[3:0]);
+      beats = (int'(hdr[43:32]) + 31) / 32;
+      if (kind == OUT_ERROR && index == 0) begin
+        rrdy_due[port]++;
+      end else if (kind == OUT_ABORT && index == 0) begin
+        // a search's ABORT comes after its frame's R_RDY
+        foreach (exp_out[port][i]) begin
+          if (exp_out[port][i].kind == OUT_ABORT && !exp_out[port][i].floating && exp_out[port][i].ox_id == hdr[111:96]) begin
+            rrdy_due[port]++;
+            break;
+          end
+        end
+      end else if ((kind == OUT_CMD || kind == OUT_DATA) && index == ((beats > 0) ? beats - 1 : 0)) begin
+        rrdy_due[port]++;
+      end
+    endfunction
+
+    // an R_RDY sent by a port
+    static function void rrdy_out(int port);
+      rrdy_sent[port]++;
+      if (rrdy_sent[port] > rrdy_due[port]) begin
+        bench::fail($sformatf("mac%0d_tx: R_RDY %0d since the core reset, while the port was done with %0d frames", port, rrdy_sent[port], rrdy_due[port]));
+        rrdy_sent[port] = rrdy_due[port];
+      end
+    endfunction
+
     static function logic [31:0] exp_fc_word(exp_fc_t e, int i);
       if (e.literal) begin
         return e.lit[i];

@@ -32,6 +32,15 @@ module mac_rx_driver (
   int junk_quiet = 0;
   int spaced_phase = 0;
   bit os_ends_frame = 0;
+  bit pair_second = 0;
+
+  // the frame whose last word is on the pins, until the port samples it
+  bit ending = 0;
+  rx_frame_t ending_frame;
+  bit ending_structural = 0;
+  bit ending_cut = 0;
+  bit eof_certain = 1;
+  bit rx_reset_seen = 0;
 
   bit meas_started = 0;
   bit have_previous = 0;
@@ -58,29 +67,48 @@ module mac_rx_driver (
     next_valid = 1'b0;
   end
 
-  // the frame ends here; the model learns of it unless a reset cut it
+  // The frame's last word leaves here. The port samples it on the next edge, where a reset low at the pin
+  // cuts the frame, so the model learns of it only then.
   function automatic void finish_frame(longint s);
-    bit structural;
+    if (ending) begin
+      bench::fail($sformatf("bench: mac%0d_rx two frames end before the port samples the first", p));
+    end
     active = 0;
     rx_busy[p] = 0;
     rx_frames_sent[p]++;
-    structural = (send_eof && cur.eof == OS_EOFA) || !send_eof || body > 135 || body < 7 || os_ends_frame;
+    ending = 1;
+    ending_frame = cur;
+    ending_structural = (send_eof && cur.eof == OS_EOFA) || !send_eof || body > 135 || body < 7 || os_ends_frame;
+    ending_cut = overlapped_reset;
+    count_frame_sent();
+    previous_line = longint'(body + (send_eof ? 2 : 1) + 6);
+    gap = cur.abut ? 1 << 20 : 0;
+  endfunction
+
+  function automatic void frame_sampled(bit cut);
+    ending = 0;
     if (trace_rx == p && $realtime > trace_from && $realtime < trace_to) begin
-      $display("%0.3f mac%0d_rx frame %08h %08h %08h %08h %08h %08h words %0d cut %0d crc %0d eof %08h reset %0d", $realtime, p, cur.hdr[0], cur.hdr[1], cur.hdr[2], cur.hdr[3], cur.hdr[4], cur.hdr[5], cur.words, cur.cut_at, cur.bad_crc, cur.eof, overlapped_reset);
+      $display("%0.3f mac%0d_rx frame %08h %08h %08h %08h %08h %08h words %0d cut %0d crc %0d eof %08h reset %0d", $realtime, p, ending_frame.hdr[0], ending_frame.hdr[1], ending_frame.hdr[2], ending_frame.hdr[3], ending_frame.hdr[4], ending_frame.hdr[5], ending_frame.words, ending_frame.cut_at, ending_frame.bad_crc, ending_frame.eof, cut);
     end
-    if (!overlapped_reset) begin
-      model::rx_frame(p, cur, structural);
-    end else if (cur.hdr[0][31:24] == 8'h06) begin
+    if (!cut) begin
+      model::rx_frame(p, ending_frame, ending_structural);
+      rx_eof_age[p] = 0;
+      eof_certain = ending_frame.note != 6;
+    end else if (ending_frame.hdr[0][31:24] == 8'h06) begin
       // a command cut by a reset opens nothing; its host gives the exchange up
       int i;
-      i = agent::find_bx(p, cur.hdr[4][31:16]);
+      i = agent::find_bx(p, ending_frame.hdr[4][31:16]);
       if (i >= 0 && bx[i].rx_id < 0) begin
         bx[i].dead = 1;
       end
     end
-    count_frame_sent();
-    previous_line = longint'(body + (send_eof ? 2 : 1) + 6);
-    gap = 0;
+  endfunction
+
+  // an ordered set that the table does not name counts in OTHER
+  function automatic void count_unknown(logic [31:0] w);
+    if (!(w == OS_IDLE || w == OS_R_RDY || w == OS_BB_SCS || w == OS_BB_SCR || bench::is_sof(w) || bench::is_eof(w))) begin
+      model::count(p, CNT_OTHER);
+    end
   endfunction
 
   function automatic void frame_word(output logic [31:0] w, output logic k, input longint s);
@@ -104,13 +132,26 @@ module mac_rx_driver (
       have_previous = meas_on;
       return;
     end
-    // an ordered set placed inside the frame, ahead of body word os_at; an R_RDY only when one is owed
+    // an ordered set placed inside the frame, ahead of body word os_at; an R_RDY only when one is owed.
+    // A pair fills both halves of one MAC word, so it moves on by a word when os_at is an upper half.
+    if (pair_second) begin
+      pair_second = 0;
+      w = cur.os_word2;
+      k = 1'b1;
+      count_unknown(w);
+      return;
+    end
+    if (cur.os_pair && index < body && index == cur.os_at && s % 2 == 1) begin
+      cur.os_at++;
+    end
     if (index < body && index == cur.os_at) begin
       cur.os_at = -1;
       if (cur.os_word != OS_R_RDY || (rrdy_owed[p] > 0 && rrdy_lose[p] == 0 && send_r_rdy())) begin
         w = cur.os_word;
         k = 1'b1;
         os_ends_frame = !(w == OS_R_RDY || w == OS_BB_SCS || w == OS_BB_SCR);
+        count_unknown(w);
+        pair_second = cur.os_pair;
         return;
       end
     end
@@ -188,9 +229,7 @@ module mac_rx_driver (
     end
     if (rx_os_queue[p].size() > 0) begin
       w = rx_os_queue[p].pop_front();
-      if (!(w == OS_IDLE || w == OS_R_RDY || w == OS_BB_SCS || w == OS_BB_SCR || bench::is_sof(w) || bench::is_eof(w))) begin
-        model::count(p, CNT_OTHER);
-      end
+      count_unknown(w);
       count_primitive();
       return;
     end
@@ -225,7 +264,9 @@ module mac_rx_driver (
       cur = rx_queue[p].pop_front();
       rx_credit[p]--;
       if (cur.lost) begin
+        // the port answers a frame lost on the link with an R_RDY at the next BB_SCs
         count_frame_sent();
+        model::rrdy_due_now(p);
         continue;
       end
       active = 1;
@@ -260,6 +301,19 @@ module mac_rx_driver (
       meas_started = 0;
     end
     slot += 2;
+    if (ending) begin
+      frame_sampled(ending_cut || !rx_rst_n || !core_rst_n);
+    end else if (rx_eof_age[p] >= 0 && rx_eof_age[p] < 1000) begin
+      rx_eof_age[p]++;
+    end
+
+    // The port may or may not have taken the EOF of a frame that it sampled up to six edges before a
+    // receive reset, which is about eight core cycles of FIFO crossing and decode. Only frames whose
+    // prediction allows both outcomes may meet a reset there.
+    if (!rx_rst_n && core_rst_n && !rx_reset_seen && eof_certain && rx_eof_age[p] >= 1 && rx_eof_age[p] <= 6) begin
+      bench::fail($sformatf("bench: fc_rx_rst_n_%0d low %0d edges after the EOF of a frame with a certain outcome", p, rx_eof_age[p]));
+    end
+    rx_reset_seen = !rx_rst_n;
     if (!rx_rst_n || !core_rst_n) begin
       if (active) begin
         overlapped_reset = 1;
@@ -324,6 +378,13 @@ module mac_rx_driver (
       next_data = {bench::rand32(), bench::rand32()};
       next_ctl = 2'(bench::rand32());
 
+    end else if (rx_os_pairs[p].size() > 0 && !active && !hold) begin
+      next_valid = 1'b1;
+      next_data = rx_os_pairs[p].pop_front();
+      next_ctl = 2'b11;
+      count_unknown(next_data[31:0]);
+      count_unknown(next_data[63:32]);
+      gap += 2;
     end else begin
       next_word(w0, k0, slot, hold);
       next_word(w1, k1, slot + 1, hold);

@@ -220,6 +220,7 @@ module mac_tx_monitor (
       end
       tx_rrdy_period[p] = rrdy_period;
       rx_rrdy_seen[p]++;
+      board::rrdy_out(p);
       if (tx_lose_rrdy[p] > 0) begin
         tx_lose_rrdy[p]--;
         return;

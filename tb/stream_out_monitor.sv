@@ -29,6 +29,8 @@ module stream_out_monitor (
   logic held_last = 0;
   logic held_user = 0;
   int low_left = 0;
+  logic [255:0] offered_hdr [4] = '{default: '0};
+  int offered_index [4] = '{default: 0};
   longint cycle = 0;
 
   int c;
@@ -57,6 +59,21 @@ module stream_out_monitor (
       end
       held = 0;
     end else begin
+
+      // a beat offered for the first time
+      if (tvalid && !held) begin
+        int t;
+        t = int'(tdest);
+        if (tuser) begin
+          offered_hdr[t] = tdata;
+          offered_index[t] = 0;
+        end else begin
+          offered_index[t]++;
+        end
+        if (int'(offered_hdr[t][3:0]) < OUT_CFG_RSP) begin
+          board::beat_offered(4 * c + t, offered_hdr[t], offered_index[t]);
+        end
+      end
 
       // a beat offered and not taken must stay as it is
       if (held) begin
