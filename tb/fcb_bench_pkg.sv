@@ -228,6 +228,9 @@ package fcb_bench_pkg;
   int out_ready_pct [2] = '{default: 0};
   int out_ready_low [2] = '{default: 0};
 
+  // outbound packets of each port as seen, by header kind
+  int unsigned out_seen [8][16] = '{default: '{default: 0}};
+
   // the core domain has left reset (third core edge after core_rst_n rose)
   bit core_released = 0;
   int core_release_edges = 0;

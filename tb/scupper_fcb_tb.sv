@@ -300,8 +300,11 @@ module scupper_fcb_tb;
     end
   endtask
 
+  bit powered = 0;
+
   // every reset low, then released; the bridge answers with RESTART on both channels
   task automatic power_up();
+    powered = 1;
     core_rst_n = 1'b0;
     for (int p = 0; p < 8; p++) begin
       fc_rx_rst_n[p] = 1'b0;
@@ -319,6 +322,14 @@ module scupper_fcb_tb;
     end
     core_rst_n = 1'b1;
     wait_restart();
+  endtask
+
+  // A test that follows another in the same run goes on from the quiet state that the last one left,
+  // since a power-up costs a sweep of the tag table.
+  task automatic power_up_once();
+    if (!powered) begin
+      power_up();
+    end
   endtask
 
   task automatic wait_restart();
@@ -445,41 +456,97 @@ module scupper_fcb_tb;
     return 0;
   endfunction
 
-  // one port's counters against the model, with its traffic quiet
-  task automatic check_port_counters(int p);
-    logic [38:0] v;
+  // Reads queued on channel c since its results were cleared, answered in order. The decoder takes
+  // them back to back, which costs a few cycles each against a round trip for a read at a time.
+  task automatic collect_reads(int c, int count, output logic [38:0] values [$]);
+    int n;
+    n = 0;
+    while (cfg_result[c].size() < count && n < 5000) begin
+      cycles(1);
+      n++;
+    end
+    if (cfg_result[c].size() < count) begin
+      bench::fail($sformatf("%0d of %0d CFG_RSPs on m_axis%0d within %0d cycles", cfg_result[c].size(), count, c, n));
+    end
+    values = cfg_result[c];
+    cfg_result[c].delete();
+  endtask
+
+  function automatic void request_counters(int p);
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      agent::cfg_read(p / 4, p, REG_COUNTER + i);
+    end
+  endfunction
+
+  // the port's counters from values[first] on
+  function automatic void compare_counters(int p, logic [38:0] values [$], int first);
     string names [NUM_COUNTERS] = '{"FRAMES_RX", "FRAMES_TX", "FRAME_ERR", "CRC_ERR", "OTHER", "NOT_LOGGED_IN", "UNKNOWN_RXID", "CTX_ERR", "POOL_EMPTY", "ABORTS", "ABORT_NOMATCH", "BBSC_RX", "BBSC_TX"};
     for (int i = 0; i < NUM_COUNTERS; i++) begin
-      cfg_rd(p / 4, p, REG_COUNTER + i, v);
+      logic [38:0] v;
+      v = values[first + i];
       if (v[38:8] != 0 || !in_range(v, cnt_min[p][i], cnt_max[p][i], 8)) begin
         bench::fail($sformatf("port %0d counter %s reads %0d (expected %0d to %0d, modulo 256)", p, names[i], v, cnt_min[p][i], cnt_max[p][i]));
       end
     end
+  endfunction
+
+  // one port's counters against the model, with its traffic quiet
+  task automatic check_port_counters(int p);
+    logic [38:0] values [$];
+    cfg_result[p / 4].delete();
+    request_counters(p);
+    collect_reads(p / 4, NUM_COUNTERS, values);
+    if (values.size() == NUM_COUNTERS) begin
+      compare_counters(p, values, 0);
+    end
+  endtask
+
+  // one counter of port p, read through channel c
+  task automatic read_counter(int c, int p, int index, output int value);
+    logic [38:0] v;
+    cfg_rd(c, p, REG_COUNTER + index, v);
+    value = int'(v[7:0]);
   endtask
 
   // counters and status against the model, with the traffic quiet
   task automatic check_counters();
+    logic [38:0] values [2][$];
     logic [38:0] v;
+    cfg_result[0].delete();
+    cfg_result[1].delete();
+    for (int p = 0; p < 8; p++) begin
+      request_counters(p);
+      agent::cfg_read(p / 4, p, REG_STATUS);
+    end
+    agent::cfg_read(0, TARGET_TOP, REG_TOP_INVALID_TAG);
+    agent::cfg_read(0, TARGET_TOP, REG_TOP_STATUS);
+    agent::cfg_read(1, TARGET_TOP, REG_TOP_MALFORMED);
+    collect_reads(0, 4 * (NUM_COUNTERS + 1) + 2, values[0]);
+    collect_reads(1, 4 * (NUM_COUNTERS + 1) + 1, values[1]);
+    if (values[0].size() != 4 * (NUM_COUNTERS + 1) + 2 || values[1].size() != 4 * (NUM_COUNTERS + 1) + 1) begin
+      return;
+    end
+
     for (int p = 0; p < 8; p++) begin
       logic [31:0] want;
-      check_port_counters(p);
-      cfg_rd(p / 4, p, REG_STATUS, v);
+      compare_counters(p, values[p / 4], (NUM_COUNTERS + 1) * (p % 4));
+      v = values[p / 4][(NUM_COUNTERS + 1) * (p % 4) + NUM_COUNTERS];
       want = {14'h0, tx_reset[p], model::ids_free(p) == 0, 4'h0, 4'h0, 8'(tx_credit_now[p])};
       if (v != {7'h0, want}) begin
         bench::fail($sformatf("port %0d STATUS reads %08h (expected %08h)", p, v, want));
       end
     end
-    cfg_rd(0, TARGET_TOP, REG_TOP_INVALID_TAG, v);
+    v = values[0][4 * (NUM_COUNTERS + 1)];
     if (v[38:16] != 0 || !in_range(v, invalid_tag_min, invalid_tag_max, 16)) begin
       bench::fail($sformatf("top INVALID_TAG reads %0d (expected %0d to %0d)", v, invalid_tag_min, invalid_tag_max));
     end
-    cfg_rd(1, TARGET_TOP, REG_TOP_MALFORMED, v);
-    if (v[38:16] != 0 || !in_range(v, malformed_min, malformed_max, 16)) begin
-      bench::fail($sformatf("top MALFORMED reads %0d (expected %0d to %0d)", v, malformed_min, malformed_max));
-    end
-    cfg_rd(0, TARGET_TOP, REG_TOP_STATUS, v);
+    v = values[0][4 * (NUM_COUNTERS + 1) + 1];
     if (v != 0) begin
       bench::fail($sformatf("top STATUS reads %08h (expected 0)", v));
+    end
+    v = values[1][4 * (NUM_COUNTERS + 1)];
+    if (v[38:16] != 0 || !in_range(v, malformed_min, malformed_max, 16)) begin
+      bench::fail($sformatf("top MALFORMED reads %0d (expected %0d to %0d)", v, malformed_min, malformed_max));
     end
   endtask
 
@@ -2523,6 +2590,35 @@ module scupper_fcb_tb;
     check_counters();
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "overdrive": test_overdrive();
+      "resets": test_resets();
+      "errors": test_errors();
+      "credits": test_credits();
+      "aborts": test_aborts();
+      "config": test_config();
+      "stall": test_stall();
+      "collide": test_collide();
+      "fifo": test_fifo();
+      "restart": test_restart();
+      "random": test_random();
+      default: bench::fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // channels and clocks back to their defaults between the tests of a list
+  task automatic next_test();
+    for (int c = 0; c < 2; c++) begin
+      out_ready_pct[c] = 100;
+    end
+    for (int p = 0; p < 8; p++) begin
+      tx_ready_pct[p] = 100;
+    end
+    set_fc_period(2.29);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -2559,21 +2655,27 @@ module scupper_fcb_tb;
     #0.01;
     clocks_on = 1;
     bench::note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
-    case (test)
-      "workload": test_workload();
-      "overdrive": test_overdrive();
-      "resets": test_resets();
-      "errors": test_errors();
-      "credits": test_credits();
-      "aborts": test_aborts();
-      "config": test_config();
-      "stall": test_stall();
-      "collide": test_collide();
-      "fifo": test_fifo();
-      "restart": test_restart();
-      "random": test_random();
-      default: bench::fail($sformatf("unknown test %s", test));
-    endcase
+
+    // a comma-separated list runs its tests in turn
+    begin
+      string name;
+      int count;
+      name = "";
+      count = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i < test.len() && test[i] != ",") begin
+          name = {name, test.substr(i, i)};
+        end else begin
+          if (count > 0) begin
+            bench::note($sformatf("test %s", name));
+            next_test();
+          end
+          run_test(name);
+          name = "";
+          count++;
+        end
+      end
+    end
     finish_run();
   end
 

@@ -47,6 +47,9 @@ module stream_out_monitor (
     if (trace_out && $realtime > trace_from && $realtime < trace_to) begin
       $display("%0.3f m_axis%0d dest %0d header %034h beats %0d", $realtime, c, pkt.tdest, pkt.hdr[133:0], pkt.data.size());
     end
+    if (pkt.hdr[3:0] < OUT_CFG_RSP) begin
+      out_seen[4 * c + pkt.tdest][pkt.hdr[3:0]]++;
+    end
     e = board::out_packet(pkt);
     agent::on_out_packet(pkt, e);
   endfunction
