@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=overdrive",
       "+test=resets",
-      "+test=errors",
+      "+test=errors,os_pairs",
       "+test=credits",
       "+test=aborts",
       "+test=config",

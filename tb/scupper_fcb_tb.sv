@@ -861,6 +861,62 @@ module scupper_fcb_tb;
     manual_rsp(r);
   endtask
 
+  // Two ordered sets that the table does not name, 0xBC001230 and 0xBC004560, in the two halves of one MAC
+  // word on every port. Each half counts once in OTHER, between frames and inside a frame, where the first
+  // also ends the frame with a frame error.
+  task automatic unknown_os_pairs();
+    int other [8];
+    int frame_err [8];
+    int n;
+    rx_frame_t f;
+    settle(4000);
+    for (int p = 0; p < 8; p++) begin
+      read_counter(p / 4, p, CNT_OTHER, other[p]);
+      rx_os_pairs[p].push_back({32'hBC004560, 32'hBC001230});
+    end
+    n = 0;
+    while (n < 400 && (rx_os_pairs[0].size() + rx_os_pairs[1].size() + rx_os_pairs[2].size() + rx_os_pairs[3].size() + rx_os_pairs[4].size() + rx_os_pairs[5].size() + rx_os_pairs[6].size() + rx_os_pairs[7].size()) > 0) begin
+      cycles(4);
+      n += 4;
+    end
+    cycles(60);
+    for (int p = 0; p < 8; p++) begin
+      int v;
+      read_counter(p / 4, p, CNT_OTHER, v);
+      if (((v - other[p]) & 255) != 2) begin
+        bench::fail($sformatf("port %0d: OTHER rose by %0d for two unknown ordered sets in one word between frames (expected 2)", p, (v - other[p]) & 255));
+      end
+      other[p] = v;
+      read_counter(p / 4, p, CNT_FRAME_ERR, frame_err[p]);
+      f = agent::make_data(p, 0, 16'hDD04, 244, 0, 0, 64, 0);
+      f.os_at = 10;
+      f.os_pair = 1;
+      f.os_word = 32'hBC001230;
+      f.os_word2 = 32'hBC004560;
+      agent::send_frame(p, f);
+    end
+    settle(4000);
+    for (int p = 0; p < 8; p++) begin
+      int v;
+      read_counter(p / 4, p, CNT_OTHER, v);
+      if (((v - other[p]) & 255) != 2) begin
+        bench::fail($sformatf("port %0d: OTHER rose by %0d for two unknown ordered sets in one word inside a frame (expected 2)", p, (v - other[p]) & 255));
+      end
+      read_counter(p / 4, p, CNT_FRAME_ERR, v);
+      if (((v - frame_err[p]) & 255) != 1) begin
+        bench::fail($sformatf("port %0d: FRAME_ERR rose by %0d for a frame ended by an unknown ordered set (expected 1)", p, (v - frame_err[p]) & 255));
+      end
+    end
+  endtask
+
+  task automatic test_os_pairs();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    unknown_os_pairs();
+    drain(20000);
+    check_counters();
+  endtask
+
   task automatic test_errors();
     int w [8];
     int r [8];
@@ -2604,6 +2660,7 @@ module scupper_fcb_tb;
       "fifo": test_fifo();
       "restart": test_restart();
       "random": test_random();
+      "os_pairs": test_os_pairs();
       default: bench::fail($sformatf("unknown test %s", name));
     endcase
   endtask
