@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=overdrive",
-      "+test=resets",
+      "+test=resets,eof_reset",
       "+test=errors,os_pairs",
       "+test=credits",
       "+test=aborts",

@@ -2495,6 +2495,107 @@ module scupper_fcb_tb;
     end
   endtask
 
+  // A 64-byte command on port p with fc_rx_rst_n falling at quarter steps of an FC cycle around its EOF and
+  // held for 40 core cycles. Its SOF leaves the driver on FC edge 0 and its EOF on edge 12, and the port
+  // samples the EOF on edge 13. A reset that falls before then cuts the frame, which is dropped with no
+  // count and no R_RDY. One that falls more than six edges later finds the EOF taken, and the command goes
+  // on whole. In between either may happen, but never a count or an R_RDY for a frame that was dropped.
+  task automatic rx_reset_sweep(int p);
+    int c;
+    int frames_rx;
+    int crc_err;
+    int v;
+    int n;
+    c = p / 4;
+    read_counter(c, p, CNT_FRAMES_RX, frames_rx);
+    read_counter(c, p, CNT_CRC_ERR, crc_err);
+    for (int step = 0; step < 20; step++) begin
+      int x;
+      int edge_count;
+      real phase;
+      bit either;
+      bit cut;
+      bit delivered;
+      int unsigned rrdy;
+      int unsigned cmds;
+      rx_frame_t f;
+
+      // edges 12 to 15 in quarter steps, then every other edge up to 23
+      edge_count = (step < 16) ? 12 + step / 4 : 2 * step - 15;
+      phase = (step < 16) ? 0.2 + 0.25 * rx_period[p] * real'(step % 4) : 0.2;
+      cut = edge_count < 13;
+      either = !cut && edge_count < 19;
+      x = agent::start_exchange(p, 0, 0, 4096, 0, 512, 2048, 64, 0);
+      bx[x].manual = 1;
+      if (either) begin
+        rx_queue[p][rx_queue[p].size() - 1].note = 6;
+      end
+      f = rx_queue[p][rx_queue[p].size() - 1];
+      rrdy = rx_rrdy_seen[p];
+      cmds = out_seen[p][OUT_CMD];
+      n = 0;
+      do begin
+        @(posedge fc_rx_clk[p]);
+        #0.1;
+        n++;
+      end while (!rx_busy[p] && n < 2000);
+      repeat (edge_count) @(posedge fc_rx_clk[p]);
+      #(phase);
+      fc_rx_rst_n[p] = 1'b0;
+      cycles(40);
+      #0.3;
+      fc_rx_rst_n[p] = 1'b1;
+      cycles(100);
+      delivered = out_seen[p][OUT_CMD] != cmds;
+      if (delivered) begin
+        bench::note($sformatf("port %0d: fc_rx_rst_n low %0.2f ns after FC edge %0d of a command, which was delivered", p, phase, edge_count));
+      end else begin
+        bench::note($sformatf("port %0d: fc_rx_rst_n low %0.2f ns after FC edge %0d of a command, which was dropped", p, phase, edge_count));
+      end
+      read_counter(c, p, CNT_FRAMES_RX, v);
+      if (((v - frames_rx) & 255) != int'(delivered) || rx_rrdy_seen[p] - rrdy != int'(delivered) || (cut && delivered) || (!cut && !either && !delivered)) begin
+        bench::fail($sformatf("port %0d: fc_rx_rst_n low %0.2f ns after FC edge %0d of a command: %0d CMD packets, FRAMES_RX +%0d, %0d R_RDYs (expected %s)", p, phase, edge_count, out_seen[p][OUT_CMD] - cmds, (v - frames_rx) & 255, rx_rrdy_seen[p] - rrdy, cut ? "none" : either ? "all or none" : "one each"));
+      end
+      frames_rx = v;
+      read_counter(c, p, CNT_CRC_ERR, v);
+      if (v != crc_err) begin
+        bench::fail($sformatf("port %0d: fc_rx_rst_n low %0.2f ns after FC edge %0d of a command: CRC_ERR +%0d (expected 0)", p, phase, edge_count, (v - crc_err) & 255));
+      end
+      crc_err = v;
+
+      // the model takes the outcome that was seen
+      if (either && delivered) begin
+        cnt_min[p][CNT_FRAMES_RX]++;
+      end else if (either) begin
+        cnt_max[p][CNT_FRAMES_RX]--;
+        for (int i = exp_out[p].size() - 1; i >= 0; i--) begin
+          if (exp_out[p][i].frame.serial == f.serial) begin
+            exp_out[p].delete(i);
+          end
+        end
+      end
+
+      // a delivered command is answered; a dropped frame's credit returns with the link
+      if (delivered) begin
+        manual_rsp(x);
+      end else begin
+        bx[x].dead = 1;
+      end
+      if (rx_rrdy_seen[p] == rrdy) begin
+        rx_credit[p]++;
+      end
+      settle_port(p, 4000);
+    end
+  endtask
+
+  task automatic test_eof_reset();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    rx_reset_sweep(2);
+    drain(20000);
+    check_counters();
+  endtask
+
   task automatic test_resets();
     power_up();
     configure_all(1, 2, 0, 8);
@@ -2661,6 +2762,7 @@ module scupper_fcb_tb;
       "restart": test_restart();
       "random": test_random();
       "os_pairs": test_os_pairs();
+      "eof_reset": test_eof_reset();
       default: bench::fail($sformatf("unknown test %s", name));
     endcase
   endtask
