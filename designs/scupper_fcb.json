@@ -202,7 +202,7 @@
       "+test=credits",
       "+test=aborts",
       "+test=config",
-      "+test=stall",
+      "+test=stall,held_commands,held_errors",
       "+test=collide",
       "+test=fifo",
       "+test=restart",

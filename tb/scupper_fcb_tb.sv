@@ -1976,6 +1976,141 @@ module scupper_fcb_tb;
     cycles(40);
   endtask
 
+  // Eight 480-byte commands back to back on port p while its channel holds tready at 0. Every command
+  // holds a slot until the channel reads it out, so STATUS shows eight slots in use and no R_RDY comes
+  // back. Once tready rises all eight CMD packets come out and the R_RDYs follow.
+  task automatic held_commands(int p);
+    int c;
+    int x [8];
+    int other;
+    int unsigned rrdy;
+    int unsigned sent;
+    int v;
+    logic [38:0] status;
+    c = p / 4;
+    settle(4000);
+    read_counter(1 - c, p, CNT_OTHER, other);
+    rrdy = rx_rrdy_seen[p];
+    sent = rx_frames_sent[p];
+    out_ready_pct[c] = 0;
+    for (int k = 0; k < 8; k++) begin
+      x[k] = agent::start_exchange(p, 0, 1, 4096, 4096, 512, 2048, 480, 0);
+      bx[x[k]].manual = 1;
+    end
+    wait_frames_sent(p, sent + 8, 4000);
+    cycles(400);
+    cfg_rd(1 - c, p, REG_STATUS, status);
+    if (status[11:8] != 8) begin
+      bench::fail($sformatf("port %0d: STATUS shows %0d slots in use with eight commands held by m_axis%0d (expected 8)", p, status[11:8], c));
+    end
+    if (rx_rrdy_seen[p] != rrdy) begin
+      bench::fail($sformatf("port %0d: %0d R_RDYs before m_axis%0d read any slot out (expected 0)", p, rx_rrdy_seen[p] - rrdy, c));
+    end
+    read_counter(1 - c, p, CNT_OTHER, v);
+    if (v != other) begin
+      bench::fail($sformatf("port %0d: OTHER rose by %0d for eight commands within the credit (expected 0)", p, (v - other) & 255));
+    end
+    out_ready_pct[c] = 100;
+    foreach (x[k]) begin
+      wait_rx_id(x[k]);
+    end
+    settle(4000);
+    if (rx_rrdy_seen[p] - rrdy != 8) begin
+      bench::fail($sformatf("port %0d: %0d R_RDYs for eight commands once m_axis%0d read them (expected 8)", p, rx_rrdy_seen[p] - rrdy, c));
+    end
+    foreach (x[k]) begin
+      if (bx[x[k]].rx_id >= 0) begin
+        manual_rsp(x[k]);
+      end
+    end
+    settle(4000);
+  endtask
+
+  // Port p holds a write exchange with no burst open, and its channel holds tready at 0. Each of n data
+  // frames fails its context check with STATE, and a 32-byte command follows. An ERROR descriptor leaves
+  // the port only into the channel's held beat, so exactly one frame is done with and answered by an
+  // R_RDY, and the peer's credit stops it after nine frames. Once tready rises every frame comes out: n
+  // ERROR packets, CTX_ERR n and the CMD, with nothing in OTHER.
+  task automatic held_errors(int p, int n);
+    int c;
+    int w;
+    int y;
+    int ctx_err;
+    int other;
+    int unsigned errors_before;
+    int unsigned rrdy;
+    int unsigned sent;
+    int frames;
+    int v;
+    logic [38:0] status;
+    c = p / 4;
+    open_manual(p, 0, 1, w);
+    settle(4000);
+    read_counter(1 - c, p, CNT_CTX_ERR, ctx_err);
+    read_counter(1 - c, p, CNT_OTHER, other);
+    errors_before = out_seen[p][OUT_ERROR];
+    rrdy = rx_rrdy_seen[p];
+    sent = rx_frames_sent[p];
+    out_ready_pct[c] = 0;
+    for (int k = 0; k < n; k++) begin
+      agent::send_frame(p, agent::make_data(p, 0, bx[w].ox_id, bx[w].rx_id, k, 64 * k, 64, 0));
+    end
+    y = agent::start_exchange(p, 0, 0, 4096, 0, 512, 2048, 32, 0);
+    bx[y].manual = 1;
+    frames = (n + 1 < RX_CREDIT + 1) ? n + 1 : RX_CREDIT + 1;
+    wait_frames_sent(p, sent + frames, 4000);
+    cycles(400);
+    if (rx_frames_sent[p] - sent != frames) begin
+      bench::fail($sformatf("port %0d: the peer sent %0d of %0d frames with m_axis%0d held (expected %0d)", p, rx_frames_sent[p] - sent, n + 1, c, frames));
+    end
+    if (!(m_tvalid[c] && m_tuser[c] && m_tdata[c][3:0] == 4'(OUT_ERROR) && int'(m_tdest[c]) == p % 4)) begin
+      bench::fail($sformatf("port %0d: m_axis%0d does not hold an ERROR header of the port", p, c));
+    end
+    if (rx_rrdy_seen[p] - rrdy != 1) begin
+      bench::fail($sformatf("port %0d: %0d R_RDYs with one ERROR descriptor out of the port (expected 1)", p, rx_rrdy_seen[p] - rrdy));
+    end
+    cfg_rd(1 - c, p, REG_STATUS, status);
+    if (status[11:8] != frames - 1) begin
+      bench::fail($sformatf("port %0d: STATUS shows %0d slots in use with %0d frames waiting (expected %0d)", p, status[11:8], frames - 1, frames - 1));
+    end
+    out_ready_pct[c] = 100;
+    wait_rx_id(y);
+    settle(8000);
+    if (out_seen[p][OUT_ERROR] - errors_before != n) begin
+      bench::fail($sformatf("port %0d: %0d ERROR packets for %0d data frames outside a burst (expected %0d)", p, out_seen[p][OUT_ERROR] - errors_before, n, n));
+    end
+    read_counter(1 - c, p, CNT_CTX_ERR, v);
+    if (((v - ctx_err) & 255) != n) begin
+      bench::fail($sformatf("port %0d: CTX_ERR rose by %0d for %0d data frames outside a burst (expected %0d)", p, (v - ctx_err) & 255, n, n));
+    end
+    read_counter(1 - c, p, CNT_OTHER, v);
+    if (v != other) begin
+      bench::fail($sformatf("port %0d: OTHER rose by %0d behind a held channel (expected 0)", p, (v - other) & 255));
+    end
+    manual_rsp(w);
+    if (bx[y].rx_id >= 0) begin
+      manual_rsp(y);
+    end
+    settle(4000);
+  endtask
+
+  task automatic test_held_commands();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    held_commands(2);
+    drain(20000);
+    check_counters();
+  endtask
+
+  task automatic test_held_errors();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    held_errors(5, 7);
+    held_errors(6, 40);
+    drain(20000);
+    check_counters();
+  endtask
+
   task automatic test_stall();
     real baseline [16];
     int cut;
@@ -2762,6 +2897,8 @@ module scupper_fcb_tb;
       "restart": test_restart();
       "random": test_random();
       "os_pairs": test_os_pairs();
+      "held_commands": test_held_commands();
+      "held_errors": test_held_errors();
       "eof_reset": test_eof_reset();
       default: bench::fail($sformatf("unknown test %s", name));
     endcase
