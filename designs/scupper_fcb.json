@@ -200,7 +200,7 @@
       "+test=resets,eof_reset",
       "+test=errors,os_pairs",
       "+test=credits",
-      "+test=aborts",
+      "+test=aborts,tag_busy",
       "+test=config",
       "+test=stall,held_commands,held_errors",
       "+test=collide",

@@ -1498,6 +1498,92 @@ module scupper_fcb_tb;
     check_counters();
   endtask
 
+  // The tag table kept busy: ports 0 to 6 each run two searches that find nothing and take twelve 4-byte
+  // DATA packets, whose lookups go first, and six configuration reads of the table go in. Port 7 then gets
+  // three ABTS back to back: one for its open exchange, which waits for its tag read, one with RX_ID 0xFFFF
+  // for an unknown OX_ID, and one for the unallocated RX_ID 77. Slots are free for all three, so each gets
+  // its answer: an ABORT, and a BA_RJT with the ABTS's own OX_ID and RX_ID for each of the other two.
+  task automatic aborts_tag_busy(int delay);
+    int r [7];
+    int a;
+    int nomatch;
+    int other;
+    int unsigned aborts;
+    int v;
+    int n;
+    int unsigned sent;
+    for (int p = 0; p < 7; p++) begin
+      open_manual(p, 0, 0, r[p]);
+    end
+    open_manual(7, 0, 1, a);
+    settle(4000);
+    read_counter(1, 7, CNT_ABORT_NOMATCH, nomatch);
+    read_counter(1, 7, CNT_OTHER, other);
+    aborts = out_seen[7][OUT_ABORT];
+    for (int p = 0; p < 7; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        agent::send_frame(p, agent::make_abts(p, 0, 16'h6B00 + 16'(2 * p + k), 16'hFFFF));
+      end
+      for (int k = 0; k < 12; k++) begin
+        agent::send_packet(agent::make_packet(p, IN_DATA, bx[r[p]].rx_id, 4, 4 * k, 0, 0));
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      agent::cfg_read(k % 2, TARGET_TAG, 2040 + k);
+    end
+    cycles(delay);
+    sent = rx_frames_sent[7];
+    agent::send_frame(7, agent::make_abts(7, 0, bx[a].ox_id, 16'(bx[a].rx_id)));
+    agent::send_frame(7, agent::make_abts(7, 0, 16'h6B70, 16'hFFFF));
+    agent::send_frame(7, agent::make_abts(7, 0, 16'h6B71, 16'd77));
+    wait_frames_sent(7, sent + 3, 4000);
+    cycles(4);
+    wait_port_output(7, 4000);
+    n = 0;
+    while (board::pending_fc(7) > 0 && n < 8000) begin
+      cycles(8);
+      n += 8;
+    end
+    bench::note($sformatf("port 7: BA_RJTs sent %0d cycles after the third ABTS", n));
+    for (int i = exp_rjt[7].size() - 1; i >= 0; i--) begin
+      if (!exp_rjt[7][i].maybe) begin
+        bench::fail($sformatf("port 7: no BA_RJT for the ABTS with OX_ID %04h RX_ID %04h while the tag table was busy", exp_rjt[7][i].hdr[4][31:16], exp_rjt[7][i].hdr[4][15:0]));
+        exp_rjt[7].delete(i);
+        cnt_min[7][CNT_FRAMES_TX]--;
+        cnt_max[7][CNT_FRAMES_TX]--;
+      end
+    end
+    settle(8000);
+    if (out_seen[7][OUT_ABORT] - aborts != 1) begin
+      bench::fail($sformatf("port 7: %0d ABORT packets for the ABTS of its open exchange (expected 1)", out_seen[7][OUT_ABORT] - aborts));
+    end
+    wait_counter(7, CNT_ABORT_NOMATCH, 4000);
+    read_counter(1, 7, CNT_ABORT_NOMATCH, v);
+    if (((v - nomatch) & 255) != 2) begin
+      bench::fail($sformatf("port 7: ABORT_NOMATCH rose by %0d for two ABTS without an exchange (expected 2)", (v - nomatch) & 255));
+    end
+    read_counter(1, 7, CNT_OTHER, v);
+    if (v != other) begin
+      bench::fail($sformatf("port 7: OTHER rose by %0d for three ABTS with slots free (expected 0)", (v - other) & 255));
+    end
+    agent::send_packet(agent::make_packet(7, IN_BA_ACC, bx[a].rx_id, 0, 0, 0, 0));
+    for (int p = 0; p < 7; p++) begin
+      manual_rsp(r[p]);
+    end
+    settle(8000);
+  endtask
+
+  // the third ABTS at two distances from the start of the load, since its record is held only while
+  // the lookups of the DATA packets still go ahead of the port's read
+  task automatic test_tag_busy();
+    power_up_once();
+    configure_all(2, 2, 0, 8);
+    aborts_tag_busy(20);
+    aborts_tag_busy(80);
+    drain(20000);
+    check_counters();
+  endtask
+
   // every BA_RJT predicted for a port that is not a search result has been sent
   task automatic wait_rjt_sent(int p, int limit);
     int n;
@@ -2897,6 +2983,7 @@ module scupper_fcb_tb;
       "restart": test_restart();
       "random": test_random();
       "os_pairs": test_os_pairs();
+      "tag_busy": test_tag_busy();
       "held_commands": test_held_commands();
       "held_errors": test_held_errors();
       "eof_reset": test_eof_reset();
