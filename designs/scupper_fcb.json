@@ -196,9 +196,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=overdrive",
+      "+test=overdrive,command_stream",
       "+test=resets,eof_reset",
-      "+test=errors,os_pairs",
+      "+test=errors,os_pairs,sof_pairs",
       "+test=credits",
       "+test=aborts,tag_busy",
       "+test=config",

@@ -754,6 +754,41 @@ module scupper_fcb_tb;
     check_counters();
   endtask
 
+  // Commands of 16 bytes back to back on every port, one every 9.5 core cycles, with the R_RDYs back at
+  // once. The eight ports meet at the tag table, so a port's commands wait for their grants and its frame
+  // records fill, and only the credit may then hold the peer back. No command may be lost.
+  task automatic command_stream(int commands);
+    int x [8][$];
+    int unsigned cmds [8];
+    for (int p = 0; p < 8; p++) begin
+      cmds[p] = out_seen[p][OUT_CMD];
+      for (int k = 0; k < commands; k++) begin
+        int i;
+        i = agent::start_exchange(p, 0, k % 2, 4096, 4096, 512, 2048, 16, 0);
+        bx[i].manual = 1;
+        x[p].push_back(i);
+      end
+    end
+    settle(20000);
+    for (int p = 0; p < 8; p++) begin
+      foreach (x[p][k]) begin
+        if (bx[x[p][k]].rx_id < 0) begin
+          bench::fail($sformatf("port %0d: %0d CMD packets for %0d commands at the FC clocks' overdrive, the first missing OX_ID %04h", p, out_seen[p][OUT_CMD] - cmds[p], commands, bx[x[p][k]].ox_id));
+          break;
+        end
+      end
+    end
+    drain(20000);
+  endtask
+
+  task automatic test_command_stream();
+    set_fc_period(core_period);
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    command_stream(120);
+    check_counters();
+  endtask
+
   // receive errors on one port: a write exchange w with a burst of 256 bytes open, and a read exchange r
   task automatic rx_errors(int p, int w, int r);
     rx_frame_t f;
@@ -913,6 +948,60 @@ module scupper_fcb_tb;
     power_up_once();
     configure_all(1, 2, 0, 8);
     unknown_os_pairs();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // Sixteen pairs back to back on one port: a SOF and one word, then at once a SOF and a whole 16-byte
+  // command. The second SOF ends the first frame with a frame error. Slots are free for every command,
+  // so all sixteen must come out, with nothing in OTHER.
+  task automatic sof_pairs(int p);
+    int x [16];
+    int frame_err;
+    int other;
+    int unsigned cmds;
+    int got;
+    int v;
+    rx_frame_t f;
+    settle(4000);
+    cmds = out_seen[p][OUT_CMD];
+    read_counter(p / 4, p, CNT_FRAME_ERR, frame_err);
+    read_counter(p / 4, p, CNT_OTHER, other);
+    for (int k = 0; k < 16; k++) begin
+      f = agent::make_data(p, 0, 16'hDD05, 245, 0, 0, 64, 0);
+      f.cut_at = 1;
+      f.eof_after_cut = 0;
+      f.abut = 1;
+      agent::send_frame(p, f);
+      x[k] = agent::start_exchange(p, 0, 0, 4096, 0, 512, 2048, 16, 0);
+      bx[x[k]].manual = 1;
+    end
+    wait_frames_sent(p, rx_frames_sent[p] + 32, 4000);
+    cycles(600);
+    got = int'(out_seen[p][OUT_CMD] - cmds);
+    if (got != 16) begin
+      bench::fail($sformatf("port %0d: %0d CMD packets for 16 commands, each right behind a frame cut by its SOF (expected 16)", p, got));
+    end
+    read_counter(p / 4, p, CNT_FRAME_ERR, v);
+    if (((v - frame_err) & 255) != 16) begin
+      bench::fail($sformatf("port %0d: FRAME_ERR rose by %0d for 16 frames cut by a SOF (expected 16)", p, (v - frame_err) & 255));
+    end
+    read_counter(p / 4, p, CNT_OTHER, v);
+    if (((v - other) & 255) != 0) begin
+      bench::fail($sformatf("port %0d: OTHER rose by %0d with receive slots free (expected 0)", p, (v - other) & 255));
+    end
+    foreach (x[k]) begin
+      if (bx[x[k]].rx_id >= 0) begin
+        manual_rsp(x[k]);
+      end
+    end
+    settle(8000);
+  endtask
+
+  task automatic test_sof_pairs();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    sof_pairs(6);
     drain(20000);
     check_counters();
   endtask
@@ -2982,7 +3071,9 @@ module scupper_fcb_tb;
       "fifo": test_fifo();
       "restart": test_restart();
       "random": test_random();
+      "command_stream": test_command_stream();
       "os_pairs": test_os_pairs();
+      "sof_pairs": test_sof_pairs();
       "tag_busy": test_tag_busy();
       "held_commands": test_held_commands();
       "held_errors": test_held_errors();
