@@ -196,13 +196,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=overdrive",
-      "+test=resets",
-      "+test=errors",
+      "+test=overdrive,command_stream",
+      "+test=resets,eof_reset",
+      "+test=errors,os_pairs,sof_pairs",
       "+test=credits",
-      "+test=aborts",
+      "+test=aborts,tag_busy",
       "+test=config",
-      "+test=stall",
+      "+test=stall,held_commands,held_errors",
       "+test=collide",
       "+test=fifo",
       "+test=restart",

@@ -300,8 +300,11 @@ module scupper_fcb_tb;
     end
   endtask
 
+  bit powered = 0;
+
   // every reset low, then released; the bridge answers with RESTART on both channels
   task automatic power_up();
+    powered = 1;
     core_rst_n = 1'b0;
     for (int p = 0; p < 8; p++) begin
       fc_rx_rst_n[p] = 1'b0;
@@ -319,6 +322,14 @@ module scupper_fcb_tb;
     end
     core_rst_n = 1'b1;
     wait_restart();
+  endtask
+
+  // A test that follows another in the same run goes on from the quiet state that the last one left,
+  // since a power-up costs a sweep of the tag table.
+  task automatic power_up_once();
+    if (!powered) begin
+      power_up();
+    end
   endtask
 
   task automatic wait_restart();
@@ -445,41 +456,97 @@ module scupper_fcb_tb;
     return 0;
   endfunction
 
-  // one port's counters against the model, with its traffic quiet
-  task automatic check_port_counters(int p);
-    logic [38:0] v;
+  // Reads queued on channel c since its results were cleared, answered in order. The decoder takes
+  // them back to back, which costs a few cycles each against a round trip for a read at a time.
+  task automatic collect_reads(int c, int count, output logic [38:0] values [$]);
+    int n;
+    n = 0;
+    while (cfg_result[c].size() < count && n < 5000) begin
+      cycles(1);
+      n++;
+    end
+    if (cfg_result[c].size() < count) begin
+      bench::fail($sformatf("%0d of %0d CFG_RSPs on m_axis%0d within %0d cycles", cfg_result[c].size(), count, c, n));
+    end
+    values = cfg_result[c];
+    cfg_result[c].delete();
+  endtask
+
+  function automatic void request_counters(int p);
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      agent::cfg_read(p / 4, p, REG_COUNTER + i);
+    end
+  endfunction
+
+  // the port's counters from values[first] on
+  function automatic void compare_counters(int p, logic [38:0] values [$], int first);
     string names [NUM_COUNTERS] = '{"FRAMES_RX", "FRAMES_TX", "FRAME_ERR", "CRC_ERR", "OTHER", "NOT_LOGGED_IN", "UNKNOWN_RXID", "CTX_ERR", "POOL_EMPTY", "ABORTS", "ABORT_NOMATCH", "BBSC_RX", "BBSC_TX"};
     for (int i = 0; i < NUM_COUNTERS; i++) begin
-      cfg_rd(p / 4, p, REG_COUNTER + i, v);
+      logic [38:0] v;
+      v = values[first + i];
       if (v[38:8] != 0 || !in_range(v, cnt_min[p][i], cnt_max[p][i], 8)) begin
         bench::fail($sformatf("port %0d counter %s reads %0d (expected %0d to %0d, modulo 256)", p, names[i], v, cnt_min[p][i], cnt_max[p][i]));
       end
     end
+  endfunction
+
+  // one port's counters against the model, with its traffic quiet
+  task automatic check_port_counters(int p);
+    logic [38:0] values [$];
+    cfg_result[p / 4].delete();
+    request_counters(p);
+    collect_reads(p / 4, NUM_COUNTERS, values);
+    if (values.size() == NUM_COUNTERS) begin
+      compare_counters(p, values, 0);
+    end
+  endtask
+
+  // one counter of port p, read through channel c
+  task automatic read_counter(int c, int p, int index, output int value);
+    logic [38:0] v;
+    cfg_rd(c, p, REG_COUNTER + index, v);
+    value = int'(v[7:0]);
   endtask
 
   // counters and status against the model, with the traffic quiet
   task automatic check_counters();
+    logic [38:0] values [2][$];
     logic [38:0] v;
+    cfg_result[0].delete();
+    cfg_result[1].delete();
+    for (int p = 0; p < 8; p++) begin
+      request_counters(p);
+      agent::cfg_read(p / 4, p, REG_STATUS);
+    end
+    agent::cfg_read(0, TARGET_TOP, REG_TOP_INVALID_TAG);
+    agent::cfg_read(0, TARGET_TOP, REG_TOP_STATUS);
+    agent::cfg_read(1, TARGET_TOP, REG_TOP_MALFORMED);
+    collect_reads(0, 4 * (NUM_COUNTERS + 1) + 2, values[0]);
+    collect_reads(1, 4 * (NUM_COUNTERS + 1) + 1, values[1]);
+    if (values[0].size() != 4 * (NUM_COUNTERS + 1) + 2 || values[1].size() != 4 * (NUM_COUNTERS + 1) + 1) begin
+      return;
+    end
+
     for (int p = 0; p < 8; p++) begin
       logic [31:0] want;
-      check_port_counters(p);
-      cfg_rd(p / 4, p, REG_STATUS, v);
+      compare_counters(p, values[p / 4], (NUM_COUNTERS + 1) * (p % 4));
+      v = values[p / 4][(NUM_COUNTERS + 1) * (p % 4) + NUM_COUNTERS];
       want = {14'h0, tx_reset[p], model::ids_free(p) == 0, 4'h0, 4'h0, 8'(tx_credit_now[p])};
       if (v != {7'h0, want}) begin
         bench::fail($sformatf("port %0d STATUS reads %08h (expected %08h)", p, v, want));
       end
     end
-    cfg_rd(0, TARGET_TOP, REG_TOP_INVALID_TAG, v);
+    v = values[0][4 * (NUM_COUNTERS + 1)];
     if (v[38:16] != 0 || !in_range(v, invalid_tag_min, invalid_tag_max, 16)) begin
       bench::fail($sformatf("top INVALID_TAG reads %0d (expected %0d to %0d)", v, invalid_tag_min, invalid_tag_max));
     end
-    cfg_rd(1, TARGET_TOP, REG_TOP_MALFORMED, v);
-    if (v[38:16] != 0 || !in_range(v, malformed_min, malformed_max, 16)) begin
-      bench::fail($sformatf("top MALFORMED reads %0d (expected %0d to %0d)", v, malformed_min, malformed_max));
-    end
-    cfg_rd(0, TARGET_TOP, REG_TOP_STATUS, v);
+    v = values[0][4 * (NUM_COUNTERS + 1) + 1];
     if (v != 0) begin
       bench::fail($sformatf("top STATUS reads %08h (expected 0)", v));
+    end
+    v = values[1][4 * (NUM_COUNTERS + 1)];
+    if (v[38:16] != 0 || !in_range(v, malformed_min, malformed_max, 16)) begin
+      bench::fail($sformatf("top MALFORMED reads %0d (expected %0d to %0d)", v, malformed_min, malformed_max));
     end
   endtask
 
@@ -687,6 +754,41 @@ module scupper_fcb_tb;
     check_counters();
   endtask
 
+  // Commands of 16 bytes back to back on every port, one every 9.5 core cycles, with the R_RDYs back at
+  // once. The eight ports meet at the tag table, so a port's commands wait for their grants and its frame
+  // records fill, and only the credit may then hold the peer back. No command may be lost.
+  task automatic command_stream(int commands);
+    int x [8][$];
+    int unsigned cmds [8];
+    for (int p = 0; p < 8; p++) begin
+      cmds[p] = out_seen[p][OUT_CMD];
+      for (int k = 0; k < commands; k++) begin
+        int i;
+        i = agent::start_exchange(p, 0, k % 2, 4096, 4096, 512, 2048, 16, 0);
+        bx[i].manual = 1;
+        x[p].push_back(i);
+      end
+    end
+    settle(20000);
+    for (int p = 0; p < 8; p++) begin
+      foreach (x[p][k]) begin
+        if (bx[x[p][k]].rx_id < 0) begin
+          bench::fail($sformatf("port %0d: %0d CMD packets for %0d commands at the FC clocks' overdrive, the first missing OX_ID %04h", p, out_seen[p][OUT_CMD] - cmds[p], commands, bx[x[p][k]].ox_id));
+          break;
+        end
+      end
+    end
+    drain(20000);
+  endtask
+
+  task automatic test_command_stream();
+    set_fc_period(core_period);
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    command_stream(120);
+    check_counters();
+  endtask
+
   // receive errors on one port: a write exchange w with a burst of 256 bytes open, and a read exchange r
   task automatic rx_errors(int p, int w, int r);
     rx_frame_t f;
@@ -792,6 +894,116 @@ module scupper_fcb_tb;
     agent::send_packet(k);
     agent::send_packet(agent::make_packet(p, IN_DATA, bx[r].rx_id, 2044, 1024, 0, 1));
     manual_rsp(r);
+  endtask
+
+  // Two ordered sets that the table does not name, 0xBC001230 and 0xBC004560, in the two halves of one MAC
+  // word on every port. Each half counts once in OTHER, between frames and inside a frame, where the first
+  // also ends the frame with a frame error.
+  task automatic unknown_os_pairs();
+    int other [8];
+    int frame_err [8];
+    int n;
+    rx_frame_t f;
+    settle(4000);
+    for (int p = 0; p < 8; p++) begin
+      read_counter(p / 4, p, CNT_OTHER, other[p]);
+      rx_os_pairs[p].push_back({32'hBC004560, 32'hBC001230});
+    end
+    n = 0;
+    while (n < 400 && (rx_os_pairs[0].size() + rx_os_pairs[1].size() + rx_os_pairs[2].size() + rx_os_pairs[3].size() + rx_os_pairs[4].size() + rx_os_pairs[5].size() + rx_os_pairs[6].size() + rx_os_pairs[7].size()) > 0) begin
+      cycles(4);
+      n += 4;
+    end
+    cycles(60);
+    for (int p = 0; p < 8; p++) begin
+      int v;
+      read_counter(p / 4, p, CNT_OTHER, v);
+      if (((v - other[p]) & 255) != 2) begin
+        bench::fail($sformatf("port %0d: OTHER rose by %0d for two unknown ordered sets in one word between frames (expected 2)", p, (v - other[p]) & 255));
+      end
+      other[p] = v;
+      read_counter(p / 4, p, CNT_FRAME_ERR, frame_err[p]);
+      f = agent::make_data(p, 0, 16'hDD04, 244, 0, 0, 64, 0);
+      f.os_at = 10;
+      f.os_pair = 1;
+      f.os_word = 32'hBC001230;
+      f.os_word2 = 32'hBC004560;
+      agent::send_frame(p, f);
+    end
+    settle(4000);
+    for (int p = 0; p < 8; p++) begin
+      int v;
+      read_counter(p / 4, p, CNT_OTHER, v);
+      if (((v - other[p]) & 255) != 2) begin
+        bench::fail($sformatf("port %0d: OTHER rose by %0d for two unknown ordered sets in one word inside a frame (expected 2)", p, (v - other[p]) & 255));
+      end
+      read_counter(p / 4, p, CNT_FRAME_ERR, v);
+      if (((v - frame_err[p]) & 255) != 1) begin
+        bench::fail($sformatf("port %0d: FRAME_ERR rose by %0d for a frame ended by an unknown ordered set (expected 1)", p, (v - frame_err[p]) & 255));
+      end
+    end
+  endtask
+
+  task automatic test_os_pairs();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    unknown_os_pairs();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // Sixteen pairs back to back on one port: a SOF and one word, then at once a SOF and a whole 16-byte
+  // command. The second SOF ends the first frame with a frame error. Slots are free for every command,
+  // so all sixteen must come out, with nothing in OTHER.
+  task automatic sof_pairs(int p);
+    int x [16];
+    int frame_err;
+    int other;
+    int unsigned cmds;
+    int got;
+    int v;
+    rx_frame_t f;
+    settle(4000);
+    cmds = out_seen[p][OUT_CMD];
+    read_counter(p / 4, p, CNT_FRAME_ERR, frame_err);
+    read_counter(p / 4, p, CNT_OTHER, other);
+    for (int k = 0; k < 16; k++) begin
+      f = agent::make_data(p, 0, 16'hDD05, 245, 0, 0, 64, 0);
+      f.cut_at = 1;
+      f.eof_after_cut = 0;
+      f.abut = 1;
+      agent::send_frame(p, f);
+      x[k] = agent::start_exchange(p, 0, 0, 4096, 0, 512, 2048, 16, 0);
+      bx[x[k]].manual = 1;
+    end
+    wait_frames_sent(p, rx_frames_sent[p] + 32, 4000);
+    cycles(600);
+    got = int'(out_seen[p][OUT_CMD] - cmds);
+    if (got != 16) begin
+      bench::fail($sformatf("port %0d: %0d CMD packets for 16 commands, each right behind a frame cut by its SOF (expected 16)", p, got));
+    end
+    read_counter(p / 4, p, CNT_FRAME_ERR, v);
+    if (((v - frame_err) & 255) != 16) begin
+      bench::fail($sformatf("port %0d: FRAME_ERR rose by %0d for 16 frames cut by a SOF (expected 16)", p, (v - frame_err) & 255));
+    end
+    read_counter(p / 4, p, CNT_OTHER, v);
+    if (((v - other) & 255) != 0) begin
+      bench::fail($sformatf("port %0d: OTHER rose by %0d with receive slots free (expected 0)", p, (v - other) & 255));
+    end
+    foreach (x[k]) begin
+      if (bx[x[k]].rx_id >= 0) begin
+        manual_rsp(x[k]);
+      end
+    end
+    settle(8000);
+  endtask
+
+  task automatic test_sof_pairs();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    sof_pairs(6);
+    drain(20000);
+    check_counters();
   endtask
 
   task automatic test_errors();
@@ -1375,6 +1587,92 @@ module scupper_fcb_tb;
     check_counters();
   endtask
 
+  // The tag table kept busy: ports 0 to 6 each run two searches that find nothing and take twelve 4-byte
+  // DATA packets, whose lookups go first, and six configuration reads of the table go in. Port 7 then gets
+  // three ABTS back to back: one for its open exchange, which waits for its tag read, one with RX_ID 0xFFFF
+  // for an unknown OX_ID, and one for the unallocated RX_ID 77. Slots are free for all three, so each gets
+  // its answer: an ABORT, and a BA_RJT with the ABTS's own OX_ID and RX_ID for each of the other two.
+  task automatic aborts_tag_busy(int delay);
+    int r [7];
+    int a;
+    int nomatch;
+    int other;
+    int unsigned aborts;
+    int v;
+    int n;
+    int unsigned sent;
+    for (int p = 0; p < 7; p++) begin
+      open_manual(p, 0, 0, r[p]);
+    end
+    open_manual(7, 0, 1, a);
+    settle(4000);
+    read_counter(1, 7, CNT_ABORT_NOMATCH, nomatch);
+    read_counter(1, 7, CNT_OTHER, other);
+    aborts = out_seen[7][OUT_ABORT];
+    for (int p = 0; p < 7; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        agent::send_frame(p, agent::make_abts(p, 0, 16'h6B00 + 16'(2 * p + k), 16'hFFFF));
+      end
+      for (int k = 0; k < 12; k++) begin
+        agent::send_packet(agent::make_packet(p, IN_DATA, bx[r[p]].rx_id, 4, 4 * k, 0, 0));
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      agent::cfg_read(k % 2, TARGET_TAG, 2040 + k);
+    end
+    cycles(delay);
+    sent = rx_frames_sent[7];
+    agent::send_frame(7, agent::make_abts(7, 0, bx[a].ox_id, 16'(bx[a].rx_id)));
+    agent::send_frame(7, agent::make_abts(7, 0, 16'h6B70, 16'hFFFF));
+    agent::send_frame(7, agent::make_abts(7, 0, 16'h6B71, 16'd77));
+    wait_frames_sent(7, sent + 3, 4000);
+    cycles(4);
+    wait_port_output(7, 4000);
+    n = 0;
+    while (board::pending_fc(7) > 0 && n < 8000) begin
+      cycles(8);
+      n += 8;
+    end
+    bench::note($sformatf("port 7: BA_RJTs sent %0d cycles after the third ABTS", n));
+    for (int i = exp_rjt[7].size() - 1; i >= 0; i--) begin
+      if (!exp_rjt[7][i].maybe) begin
+        bench::fail($sformatf("port 7: no BA_RJT for the ABTS with OX_ID %04h RX_ID %04h while the tag table was busy", exp_rjt[7][i].hdr[4][31:16], exp_rjt[7][i].hdr[4][15:0]));
+        exp_rjt[7].delete(i);
+        cnt_min[7][CNT_FRAMES_TX]--;
+        cnt_max[7][CNT_FRAMES_TX]--;
+      end
+    end
+    settle(8000);
+    if (out_seen[7][OUT_ABORT] - aborts != 1) begin
+      bench::fail($sformatf("port 7: %0d ABORT packets for the ABTS of its open exchange (expected 1)", out_seen[7][OUT_ABORT] - aborts));
+    end
+    wait_counter(7, CNT_ABORT_NOMATCH, 4000);
+    read_counter(1, 7, CNT_ABORT_NOMATCH, v);
+    if (((v - nomatch) & 255) != 2) begin
+      bench::fail($sformatf("port 7: ABORT_NOMATCH rose by %0d for two ABTS without an exchange (expected 2)", (v - nomatch) & 255));
+    end
+    read_counter(1, 7, CNT_OTHER, v);
+    if (v != other) begin
+      bench::fail($sformatf("port 7: OTHER rose by %0d for three ABTS with slots free (expected 0)", (v - other) & 255));
+    end
+    agent::send_packet(agent::make_packet(7, IN_BA_ACC, bx[a].rx_id, 0, 0, 0, 0));
+    for (int p = 0; p < 7; p++) begin
+      manual_rsp(r[p]);
+    end
+    settle(8000);
+  endtask
+
+  // the third ABTS at two distances from the start of the load, since its record is held only while
+  // the lookups of the DATA packets still go ahead of the port's read
+  task automatic test_tag_busy();
+    power_up_once();
+    configure_all(2, 2, 0, 8);
+    aborts_tag_busy(20);
+    aborts_tag_busy(80);
+    drain(20000);
+    check_counters();
+  endtask
+
   // every BA_RJT predicted for a port that is not a search result has been sent
   task automatic wait_rjt_sent(int p, int limit);
     int n;
@@ -1851,6 +2149,141 @@ module scupper_fcb_tb;
       bench::fail($sformatf("port %0d not settled after %0d cycles", p, n));
     end
     cycles(40);
+  endtask
+
+  // Eight 480-byte commands back to back on port p while its channel holds tready at 0. Every command
+  // holds a slot until the channel reads it out, so STATUS shows eight slots in use and no R_RDY comes
+  // back. Once tready rises all eight CMD packets come out and the R_RDYs follow.
+  task automatic held_commands(int p);
+    int c;
+    int x [8];
+    int other;
+    int unsigned rrdy;
+    int unsigned sent;
+    int v;
+    logic [38:0] status;
+    c = p / 4;
+    settle(4000);
+    read_counter(1 - c, p, CNT_OTHER, other);
+    rrdy = rx_rrdy_seen[p];
+    sent = rx_frames_sent[p];
+    out_ready_pct[c] = 0;
+    for (int k = 0; k < 8; k++) begin
+      x[k] = agent::start_exchange(p, 0, 1, 4096, 4096, 512, 2048, 480, 0);
+      bx[x[k]].manual = 1;
+    end
+    wait_frames_sent(p, sent + 8, 4000);
+    cycles(400);
+    cfg_rd(1 - c, p, REG_STATUS, status);
+    if (status[11:8] != 8) begin
+      bench::fail($sformatf("port %0d: STATUS shows %0d slots in use with eight commands held by m_axis%0d (expected 8)", p, status[11:8], c));
+    end
+    if (rx_rrdy_seen[p] != rrdy) begin
+      bench::fail($sformatf("port %0d: %0d R_RDYs before m_axis%0d read any slot out (expected 0)", p, rx_rrdy_seen[p] - rrdy, c));
+    end
+    read_counter(1 - c, p, CNT_OTHER, v);
+    if (v != other) begin
+      bench::fail($sformatf("port %0d: OTHER rose by %0d for eight commands within the credit (expected 0)", p, (v - other) & 255));
+    end
+    out_ready_pct[c] = 100;
+    foreach (x[k]) begin
+      wait_rx_id(x[k]);
+    end
+    settle(4000);
+    if (rx_rrdy_seen[p] - rrdy != 8) begin
+      bench::fail($sformatf("port %0d: %0d R_RDYs for eight commands once m_axis%0d read them (expected 8)", p, rx_rrdy_seen[p] - rrdy, c));
+    end
+    foreach (x[k]) begin
+      if (bx[x[k]].rx_id >= 0) begin
+        manual_rsp(x[k]);
+      end
+    end
+    settle(4000);
+  endtask
+
+  // Port p holds a write exchange with no burst open, and its channel holds tready at 0. Each of n data
+  // frames fails its context check with STATE, and a 32-byte command follows. An ERROR descriptor leaves
+  // the port only into the channel's held beat, so exactly one frame is done with and answered by an
+  // R_RDY, and the peer's credit stops it after nine frames. Once tready rises every frame comes out: n
+  // ERROR packets, CTX_ERR n and the CMD, with nothing in OTHER.
+  task automatic held_errors(int p, int n);
+    int c;
+    int w;
+    int y;
+    int ctx_err;
+    int other;
+    int unsigned errors_before;
+    int unsigned rrdy;
+    int unsigned sent;
+    int frames;
+    int v;
+    logic [38:0] status;
+    c = p / 4;
+    open_manual(p, 0, 1, w);
+    settle(4000);
+    read_counter(1 - c, p, CNT_CTX_ERR, ctx_err);
+    read_counter(1 - c, p, CNT_OTHER, other);
+    errors_before = out_seen[p][OUT_ERROR];
+    rrdy = rx_rrdy_seen[p];
+    sent = rx_frames_sent[p];
+    out_ready_pct[c] = 0;
+    for (int k = 0; k < n; k++) begin
+      agent::send_frame(p, agent::make_data(p, 0, bx[w].ox_id, bx[w].rx_id, k, 64 * k, 64, 0));
+    end
+    y = agent::start_exchange(p, 0, 0, 4096, 0, 512, 2048, 32, 0);
+    bx[y].manual = 1;
+    frames = (n + 1 < RX_CREDIT + 1) ? n + 1 : RX_CREDIT + 1;
+    wait_frames_sent(p, sent + frames, 4000);
+    cycles(400);
+    if (rx_frames_sent[p] - sent != frames) begin
+      bench::fail($sformatf("port %0d: the peer sent %0d of %0d frames with m_axis%0d held (expected %0d)", p, rx_frames_sent[p] - sent, n + 1, c, frames));
+    end
+    if (!(m_tvalid[c] && m_tuser[c] && m_tdata[c][3:0] == 4'(OUT_ERROR) && int'(m_tdest[c]) == p % 4)) begin
+      bench::fail($sformatf("port %0d: m_axis%0d does not hold an ERROR header of the port", p, c));
+    end
+    if (rx_rrdy_seen[p] - rrdy != 1) begin
+      bench::fail($sformatf("port %0d: %0d R_RDYs with one ERROR descriptor out of the port (expected 1)", p, rx_rrdy_seen[p] - rrdy));
+    end
+    cfg_rd(1 - c, p, REG_STATUS, status);
+    if (status[11:8] != frames - 1) begin
+      bench::fail($sformatf("port %0d: STATUS shows %0d slots in use with %0d frames waiting (expected %0d)", p, status[11:8], frames - 1, frames - 1));
+    end
+    out_ready_pct[c] = 100;
+    wait_rx_id(y);
+    settle(8000);
+    if (out_seen[p][OUT_ERROR] - errors_before != n) begin
+      bench::fail($sformatf("port %0d: %0d ERROR packets for %0d data frames outside a burst (expected %0d)", p, out_seen[p][OUT_ERROR] - errors_before, n, n));
+    end
+    read_counter(1 - c, p, CNT_CTX_ERR, v);
+    if (((v - ctx_err) & 255) != n) begin
+      bench::fail($sformatf("port %0d: CTX_ERR rose by %0d for %0d data frames outside a burst (expected %0d)", p, (v - ctx_err) & 255, n, n));
+    end
+    read_counter(1 - c, p, CNT_OTHER, v);
+    if (v != other) begin
+      bench::fail($sformatf("port %0d: OTHER rose by %0d behind a held channel (expected 0)", p, (v - other) & 255));
+    end
+    manual_rsp(w);
+    if (bx[y].rx_id >= 0) begin
+      manual_rsp(y);
+    end
+    settle(4000);
+  endtask
+
+  task automatic test_held_commands();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    held_commands(2);
+    drain(20000);
+    check_counters();
+  endtask
+
+  task automatic test_held_errors();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    held_errors(5, 7);
+    held_errors(6, 40);
+    drain(20000);
+    check_counters();
   endtask
 
   task automatic test_stall();
@@ -2372,6 +2805,107 @@ module scupper_fcb_tb;
     end
   endtask
 
+  // A 64-byte command on port p with fc_rx_rst_n falling at quarter steps of an FC cycle around its EOF and
+  // held for 40 core cycles. Its SOF leaves the driver on FC edge 0 and its EOF on edge 12, and the port
+  // samples the EOF on edge 13. A reset that falls before then cuts the frame, which is dropped with no
+  // count and no R_RDY. One that falls more than six edges later finds the EOF taken, and the command goes
+  // on whole. In between either may happen, but never a count or an R_RDY for a frame that was dropped.
+  task automatic rx_reset_sweep(int p);
+    int c;
+    int frames_rx;
+    int crc_err;
+    int v;
+    int n;
+    c = p / 4;
+    read_counter(c, p, CNT_FRAMES_RX, frames_rx);
+    read_counter(c, p, CNT_CRC_ERR, crc_err);
+    for (int step = 0; step < 20; step++) begin
+      int x;
+      int edge_count;
+      real phase;
+      bit either;
+      bit cut;
+      bit delivered;
+      int unsigned rrdy;
+      int unsigned cmds;
+      rx_frame_t f;
+
+      // edges 12 to 15 in quarter steps, then every other edge up to 23
+      edge_count = (step < 16) ? 12 + step / 4 : 2 * step - 15;
+      phase = (step < 16) ? 0.2 + 0.25 * rx_period[p] * real'(step % 4) : 0.2;
+      cut = edge_count < 13;
+      either = !cut && edge_count < 19;
+      x = agent::start_exchange(p, 0, 0, 4096, 0, 512, 2048, 64, 0);
+      bx[x].manual = 1;
+      if (either) begin
+        rx_queue[p][rx_queue[p].size() - 1].note = 6;
+      end
+      f = rx_queue[p][rx_queue[p].size() - 1];
+      rrdy = rx_rrdy_seen[p];
+      cmds = out_seen[p][OUT_CMD];
+      n = 0;
+      do begin
+        @(posedge fc_rx_clk[p]);
+        #0.1;
+        n++;
+      end while (!rx_busy[p] && n < 2000);
+      repeat (edge_count) @(posedge fc_rx_clk[p]);
+      #(phase);
+      fc_rx_rst_n[p] = 1'b0;
+      cycles(40);
+      #0.3;
+      fc_rx_rst_n[p] = 1'b1;
+      cycles(100);
+      delivered = out_seen[p][OUT_CMD] != cmds;
+      if (delivered) begin
+        bench::note($sformatf("port %0d: fc_rx_rst_n low %0.2f ns after FC edge %0d of a command, which was delivered", p, phase, edge_count));
+      end else begin
+        bench::note($sformatf("port %0d: fc_rx_rst_n low %0.2f ns after FC edge %0d of a command, which was dropped", p, phase, edge_count));
+      end
+      read_counter(c, p, CNT_FRAMES_RX, v);
+      if (((v - frames_rx) & 255) != int'(delivered) || rx_rrdy_seen[p] - rrdy != int'(delivered) || (cut && delivered) || (!cut && !either && !delivered)) begin
+        bench::fail($sformatf("port %0d: fc_rx_rst_n low %0.2f ns after FC edge %0d of a command: %0d CMD packets, FRAMES_RX +%0d, %0d R_RDYs (expected %s)", p, phase, edge_count, out_seen[p][OUT_CMD] - cmds, (v - frames_rx) & 255, rx_rrdy_seen[p] - rrdy, cut ? "none" : either ? "all or none" : "one each"));
+      end
+      frames_rx = v;
+      read_counter(c, p, CNT_CRC_ERR, v);
+      if (v != crc_err) begin
+        bench::fail($sformatf("port %0d: fc_rx_rst_n low %0.2f ns after FC edge %0d of a command: CRC_ERR +%0d (expected 0)", p, phase, edge_count, (v - crc_err) & 255));
+      end
+      crc_err = v;
+
+      // the model takes the outcome that was seen
+      if (either && delivered) begin
+        cnt_min[p][CNT_FRAMES_RX]++;
+      end else if (either) begin
+        cnt_max[p][CNT_FRAMES_RX]--;
+        for (int i = exp_out[p].size() - 1; i >= 0; i--) begin
+          if (exp_out[p][i].frame.serial == f.serial) begin
+            exp_out[p].delete(i);
+          end
+        end
+      end
+
+      // a delivered command is answered; a dropped frame's credit returns with the link
+      if (delivered) begin
+        manual_rsp(x);
+      end else begin
+        bx[x].dead = 1;
+      end
+      if (rx_rrdy_seen[p] == rrdy) begin
+        rx_credit[p]++;
+      end
+      settle_port(p, 4000);
+    end
+  endtask
+
+  task automatic test_eof_reset();
+    power_up_once();
+    configure_all(1, 2, 0, 8);
+    rx_reset_sweep(2);
+    drain(20000);
+    check_counters();
+  endtask
+
   task automatic test_resets();
     power_up();
     configure_all(1, 2, 0, 8);
@@ -2523,6 +3057,42 @@ module scupper_fcb_tb;
     check_counters();
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "overdrive": test_overdrive();
+      "resets": test_resets();
+      "errors": test_errors();
+      "credits": test_credits();
+      "aborts": test_aborts();
+      "config": test_config();
+      "stall": test_stall();
+      "collide": test_collide();
+      "fifo": test_fifo();
+      "restart": test_restart();
+      "random": test_random();
+      "command_stream": test_command_stream();
+      "os_pairs": test_os_pairs();
+      "sof_pairs": test_sof_pairs();
+      "tag_busy": test_tag_busy();
+      "held_commands": test_held_commands();
+      "held_errors": test_held_errors();
+      "eof_reset": test_eof_reset();
+      default: bench::fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // channels and clocks back to their defaults between the tests of a list
+  task automatic next_test();
+    for (int c = 0; c < 2; c++) begin
+      out_ready_pct[c] = 100;
+    end
+    for (int p = 0; p < 8; p++) begin
+      tx_ready_pct[p] = 100;
+    end
+    set_fc_period(2.29);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -2559,21 +3129,27 @@ module scupper_fcb_tb;
     #0.01;
     clocks_on = 1;
     bench::note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
-    case (test)
-      "workload": test_workload();
-      "overdrive": test_overdrive();
-      "resets": test_resets();
-      "errors": test_errors();
-      "credits": test_credits();
-      "aborts": test_aborts();
-      "config": test_config();
-      "stall": test_stall();
-      "collide": test_collide();
-      "fifo": test_fifo();
-      "restart": test_restart();
-      "random": test_random();
-      default: bench::fail($sformatf("unknown test %s", test));
-    endcase
+
+    // a comma-separated list runs its tests in turn
+    begin
+      string name;
+      int count;
+      name = "";
+      count = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i < test.len() && test[i] != ",") begin
+          name = {name, test.substr(i, i)};
+        end else begin
+          if (count > 0) begin
+            bench::note($sformatf("test %s", name));
+            next_test();
+          end
+          run_test(name);
+          name = "";
+          count++;
+        end
+      end
+    end
     finish_run();
   end
 
