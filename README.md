@@ -151,7 +151,8 @@ Closed:
   simulation, clock insertion, skew and schedule, hold-buffer and SLVT shares, flat
   timing and the floorplan and scan check.
 
-Open (each miss that a run reported stands in `signoff/pending` with its figure):
+Open (each miss that a run reported stands in `signoff/pending` with its figure, and a row
+on the command's checks names only the items that failed in its last full run):
 - Hold on the top fails at FF by 29.1 ps on 58 endpoints and at TT by 14.9 ps on 7, in
   both modes, and the core_clk skew is 142.7 ps against 100: the third ECO round's 197 new
   leaf buffers for slow registers hung on the clock nets above the leaves, which slowed
@@ -216,6 +217,10 @@ mutants, the flow of `fcb_port` through detailed placement, the early constraint
 checks of both levels, the floorplan and scan check, and the four-state reset
 simulation, in three lanes side by side. It takes about 11 minutes on 15 cores (13 to 15 under other load) and
 closes with a line `ci: N passed, N failed`.
+
+`make signoff` closes with a line `signoff: N passed, N open, N failed`. A sign-off run
+counts as passed only on `SIGNOFF PASS`. Its line shows `OPEN`, `PARTIAL`, `FAIL` or
+`ERROR` otherwise, and a log without a verdict line fails.
 
 | command | what it does |
 |---|---|
