@@ -697,8 +697,9 @@ design. Both are given.
      - 84,670
      - 99,385
 
-The built die of 607.392 x 312.120 um is about 1.95:1, and its 189,579 um2 lie
-within the specification's limit of 189,600 um2. The tag table is the
+The die is planned at about 2:1, width to height. The built die of 607.392 x
+312.120 um is 1.95:1, and its 189,579 um2 lie within the specification's limit
+of 189,600 um2. The tag table is the
 tallest macro, so its height, with the partition row above it, fixes the die
 height, and the 53% utilization then fixes the width. Partition N's west edge
 lies at 5.184 + 76.032 N um, and its north edge 5.112 um below the die edge.
@@ -1120,9 +1121,12 @@ Own scripts
    * - script
      - checks
    * - ``scripts/check_floorplan.tcl``
-     - in CI, the placed design and the flow's settings against the floorplan
-       and scan targets: utilization, channels, outlines, halos and keep-outs,
-       pin sides, macro orientation, chains and routing layers
+     - the placed partition in CI and both final layouts in ``make signoff``
+       against the floorplan and scan targets: utilization at synthesis
+       within half a point of 58% and 53%, the die's long side over its short
+       side within a tenth of the planned aspect, channels, halos and
+       keep-outs, pin sides, the clock entry, macro orientation, chains, and
+       routing and supply layers
    * - ``scripts/scan_shift.tcl``
      - a shift simulation through every chain of both levels
    * - ``scripts/reset_xprop.tcl``

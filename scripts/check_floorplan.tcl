@@ -33,21 +33,31 @@ proc box {object} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# outline and utilization
+# utilization at synthesis and aspect
+# These are fixed figures, not the flow's settings, so that a changed setting is still held to them.
+# Utilization counts the synthesized cells, scan flops included, and the macros as the floorplan stage
+# recorded them, and must round to the whole percent. The die's long side over its short side may lie
+# within a tenth of the figure.
+set figures {fcb_port {58 1 1.9} scupper_fcb {53 2 1}}
+lassign [dict get $figures $level] target_utilization wide tall
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set synthesized [expr {[[odb::dbDoubleProperty_find $block synth_cell_area] getValue] + [[odb::dbDoubleProperty_find $block synth_macro_area] getValue]}]
-set fill [expr {100 * $synthesized / $core_area}]
-verdict [expr {abs($fill - $utilization) <= 1.0}] [format "utilization at synthesis %.1f%% (target %.1f%%)" $fill $utilization]
-set placed 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set placed [expr {$placed + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+set cell_property [odb::dbDoubleProperty_find $block synth_cell_area]
+set macro_property [odb::dbDoubleProperty_find $block synth_macro_area]
+if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
+  verdict 0 "utilization at synthesis: $database holds no synthesized areas"
+} else {
+  set fill [expr {100 * ([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
+  verdict [expr {abs($fill - $target_utilization) < 0.5}] [format "utilization at synthesis %.1f%% (specification %d%%)" $fill $target_utilization]
 }
-puts [format "      utilization as placed %.1f%%, die %.3f x %.3f um" [expr {100 * $placed / $core_area}] [microns [$die dx]] [microns [$die dy]]]
-set ratio [expr {[info exists partition] ? double([$die dx]) / [$die dy] : double([$die dy]) / [$die dx]}]
-verdict [expr {abs($ratio - $aspect) <= 0.1 * $aspect}] [format "aspect %.2f (target %.2f)" $ratio $aspect]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+set ratio [expr {$wide > $tall ? $width / $height : $height / $width}]
+set wanted [expr {max($wide, $tall) / double(min($wide, $tall))}]
+set shape [expr {$wide > $tall ? [format "%.2f:1" $ratio] : [format "1:%.2f" $ratio]}]
+verdict [expr {abs($ratio - $wanted) <= 0.1 * $wanted}] \
+  [format "die %.3f x %.3f um, %s width to height (specification about %s:%s)" $width $height $shape $wide $tall]
 
 # macros: orientation, keep-outs, no cell or row within a halo
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
@@ -56,24 +66,55 @@ foreach macro $macros {
   verdict [expr {[$macro getOrient] in $allowed}] "[$macro getName] orientation [$macro getOrient]"
 }
 if {[llength $macros]} {
-  set intruders {}
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {round(($halo - 0.001) * $units)}]
+  set zones {}
   foreach macro $macros {
-    lassign [box $macro] x0 y0 x1 y1
-    set x0 [expr {$x0 - $halo + 0.001}]
-    set y0 [expr {$y0 - $halo + 0.001}]
-    set x1 [expr {$x1 + $halo - 0.001}]
-    set y1 [expr {$y1 + $halo - 0.001}]
-    foreach row [$block getRows] {
-      lassign [box $row] a0 b0 a1 b1
+    set outline [$macro getBBox]
+    lappend zones [list [$macro getName] [expr {[$outline xMin] - $reach}] [expr {[$outline yMin] - $reach}] \
+      [expr {[$outline xMax] + $reach}] [expr {[$outline yMax] + $reach}]]
+  }
+  set intruders {}
+  foreach row [$block getRows] {
+    set outline [$row getBBox]
+    set a0 [$outline xMin]
+    set b0 [$outline yMin]
+    set a1 [$outline xMax]
+    set b1 [$outline yMax]
+    foreach zone $zones {
+      lassign $zone name x0 y0 x1 y1
       if {$a0 < $x1 && $x0 < $a1 && $b0 < $y1 && $y0 < $b1} {
-        lappend intruders "row [$row getName] in the halo of [$macro getName]"
+        lappend intruders "row [$row getName] in the halo of $name"
       }
     }
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      lassign [box $inst] a0 b0 a1 b1
+  }
+
+  # halos by 20 um column, so that each cell meets only the halos near it
+  set column [expr {20 * $units}]
+  set columns {}
+  foreach zone $zones {
+    lassign $zone name x0 y0 x1 y1
+    for {set index [expr {$x0 / $column}]} {$index <= $x1 / $column} {incr index} {
+      dict lappend columns $index $zone
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    set a0 [$outline xMin]
+    set b0 [$outline yMin]
+    set a1 [$outline xMax]
+    set b1 [$outline yMax]
+    set near {}
+    for {set index [expr {$a0 / $column}]} {$index <= $a1 / $column} {incr index} {
+      if {[dict exists $columns $index]} {
+        lappend near {*}[dict get $columns $index]
+      }
+    }
+    foreach zone [lsort -unique $near] {
+      lassign $zone name x0 y0 x1 y1
       if {$a0 < $x1 && $x0 < $a1 && $b0 < $y1 && $y0 < $b1} {
-        lappend intruders "[$inst getName] in the halo of [$macro getName]"
+        lappend intruders "[$inst getName] in the halo of $name"
       }
     }
   }
@@ -250,7 +291,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {![llength $high]}] "signal pins at or below $top_routing_layer ([llength $high] above)"
-verdict [expr {[dict keys $supply_layers] eq [list $limit_supply]}] "supply pins on [join [dict keys $supply_layers] {, }] (limit $limit_supply)"
+verdict [expr {[dict keys $supply_layers] eq [list $limit_supply]}] \
+  "supply pins on [expr {[dict size $supply_layers] ? [join [dict keys $supply_layers] {, }] : {no layer}}] (limit $limit_supply)"
 verdict [expr {$supply_pin_layer eq $limit_supply}] "flow's supply pin layer $supply_pin_layer"
 
 # scan chains, once stitched

@@ -71,6 +71,7 @@ signoff_step signoff_scupper_fcb signoff run signoff/scupper_fcb.toml -j "$threa
   for level in fcb_port scupper_fcb; do
     step "clock_checks_$level" make clock_checks LEVEL=$level NUM_THREADS="$side_threads"
     step "cell_checks_$level" make cell_checks LEVEL=$level NUM_THREADS="$side_threads"
+    step "floorplan_$level" make check_floorplan LEVEL=$level DB=build/$level/6_final.odb NUM_THREADS="$side_threads"
   done
   step reset_xprop bash scripts/reset_xprop.sh
   step handoff make handoff NUM_THREADS="$side_threads"

@@ -84,7 +84,7 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | pass (18 pins over at SS after the second round) | `signoff run` electrical |
 | static IR drop | 1% partition, 2% top | 0.23% | passes | `signoff run` ir |
 | cells (estimate) | 22,000 / 15,000 | 29,146 at synthesis, 34,406 routed | 30,298 own at synthesis, 61,517 at the end | synthesis, `make cell_checks` |
-| utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.0% routed | floorplan, `make cell_checks` |
+| utilization | 58% / 53% | 57.6% at synthesis, 64.3% routed | 53.0% at synthesis, 55.0% routed | `make check_floorplan`, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 21 chains of 93 to 240, all shift through (4,823 flops) | 48 chains of 234 to 235; all 216 chains of both levels shift through (49,818 scan flops) | `make scan_shift`, `make check_floorplan` |
 | core_clk insertion | <= 600 ps from the corner | 196.3 ps from its pin (mean 184.3 ps) | 809.4 ps (flop mean 698.0 ps; 753.1 ps after the second round) | `make clock_checks` |
@@ -214,13 +214,14 @@ on the command's checks names only the items that failed in its last full run):
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command on
 both levels for the lock, the design description, the testbench, coverage and the
 mutants, the flow of `fcb_port` through detailed placement, the early constraint
-checks of both levels, the floorplan and scan check, and the four-state reset
-simulation, in three lanes side by side. It takes about 11 minutes on 15 cores (13 to 15 under other load) and
+checks of both levels, the floorplan and scan check of the placed partition, and the
+four-state reset simulation, in three lanes side by side. It takes about 11 minutes on 15 cores (13 to 15 under other load) and
 closes with a line `ci: N passed, N failed`.
 
-`make signoff` closes with a line `signoff: N passed, N open, N failed`. A sign-off run
-counts as passed only on `SIGNOFF PASS`. Its line shows `OPEN`, `PARTIAL`, `FAIL` or
-`ERROR` otherwise, and a log without a verdict line fails.
+`make signoff` runs the floorplan and scan check on the final database of each level and
+closes with a line `signoff: N passed, N open, N failed`. A sign-off run counts as passed
+only on `SIGNOFF PASS`. Its line shows `OPEN`, `PARTIAL`, `FAIL` or `ERROR` otherwise, and
+a log without a verdict line fails.
 
 | command | what it does |
 |---|---|
@@ -232,7 +233,7 @@ counts as passed only on `SIGNOFF PASS`. Its line shows `OPEN`, `PARTIAL`, `FAIL
 | `make clock_checks LEVEL=...` | insertion, skew and the useful-skew schedule |
 | `make cell_checks LEVEL=...` | hold-buffer and SLVT shares, final utilization |
 | `make flat_timing` | both levels timed flat in both modes at SS and FF |
-| `make check_floorplan LEVEL=...` | floorplan and scan targets on the placed database |
+| `make check_floorplan LEVEL=...` | floorplan and scan targets, utilization and aspect against the specification's figures, on the placed database or `DB=` |
 | `make handoff` | GDS, abstract, netlists, timing views, SPEF, constraints, skew schedule and manifest for chip integration, in `build/handoff/LEVEL` |
 | `make skew_schedule LEVEL=...` | the useful-skew schedule at SS and FF from the routed netlists |
 | `make model` | the two Murphi models (outside CI) |
