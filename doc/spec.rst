@@ -578,7 +578,7 @@ functional mode. Scan outputs are gated by ``test_mode`` and stay 0 in
 functional mode. The shift-mode constraints define ``scan_clk`` alone. The RTL
 declares the chains and ties their outputs to 0, and the flow stitches them.
 
-Every partition has 21 chains. The receive FIFO's storage is written straight
+Every partition has 23 chains. The receive FIFO's storage is written straight
 from the ``mac_rx`` pins in the ``fc_rx_clk`` domain, and the transmit FIFO's
 storage is on ``core_clk``.
 
@@ -599,9 +599,9 @@ storage is on ``core_clk``.
      - 1
      - 1
    * - core
-     - everything else, at most 4,500 at depth 6 and 4,250 at depth 8
-     - 18
-     - 17
+     - everything else, at most 5,000 at depth 6 and 4,750 at depth 8
+     - 20
+     - 19
 
 The top has 48 chains of its own, so its own flops must stay at or below
 12,000. The built top has 11,237, of which 11,234 are on its chains and three
