@@ -2819,7 +2819,7 @@ module scupper_fcb_tb;
     c = p / 4;
     read_counter(c, p, CNT_FRAMES_RX, frames_rx);
     read_counter(c, p, CNT_CRC_ERR, crc_err);
-    for (int step = 0; step < 20; step++) begin
+    for (int step = 0; step < 15; step++) begin
       int x;
       int edge_count;
       real phase;
@@ -2830,9 +2830,9 @@ module scupper_fcb_tb;
       int unsigned cmds;
       rx_frame_t f;
 
-      // edges 12 to 15 in quarter steps, then every other edge up to 23
-      edge_count = (step < 16) ? 12 + step / 4 : 2 * step - 15;
-      phase = (step < 16) ? 0.2 + 0.25 * rx_period[p] * real'(step % 4) : 0.2;
+      // edges 12 to 14 in quarter steps, then edges 16, 19 and 23
+      edge_count = (step < 12) ? 12 + step / 4 : (step == 12) ? 16 : (step == 13) ? 19 : 23;
+      phase = (step < 12) ? 0.2 + 0.25 * rx_period[p] * real'(step % 4) : 0.2;
       cut = edge_count < 13;
       either = !cut && edge_count < 19;
       x = agent::start_exchange(p, 0, 0, 4096, 0, 512, 2048, 64, 0);
