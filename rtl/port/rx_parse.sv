@@ -151,6 +151,7 @@ module rx_parse
   logic [RECORDS-1:0][2:0] record_slot;
   logic [1:0] capture_kind;
   logic [7:0] capture_words;
+  logic [OFFSET_WIDTH-1:0] capture_param;
   record_t head;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
@@ -331,7 +332,7 @@ module rx_parse
 
   // frame records
   always_comb begin
-    head.check = record_check[read_pointer];
+    head.check = check_t'(record_check[read_pointer]);
     head.kind = record_kind[read_pointer];
     head.login = record_login[read_pointer];
     head.ox_id = record_ox_id[read_pointer];
@@ -345,6 +346,7 @@ module rx_parse
 
   assign capture_kind = record_kind[capture_pointer];
   assign capture_words = record_words[capture_pointer];
+  assign capture_param = record_param[capture_pointer];
 
   // the head is done once it is neither in capture nor waiting for its crc
   assign head_waiting = (capture_valid && (capture_pointer == read_pointer))
@@ -431,7 +433,7 @@ module rx_parse
           record_words[capture_pointer] <= capture_words + 8'(payload_words);
           if (capture_kind == KIND_CMD) begin
             if (capture_words == 8'd0) begin
-              record_param[capture_pointer][0] <= fw_data[48];
+              record_param[capture_pointer] <= {capture_param[OFFSET_WIDTH-1:1], fw_data[48]};
             end
             if (capture_words == 8'd2) begin
               record_seq[capture_pointer] <= fw_data[47:32];
