@@ -98,8 +98,8 @@ structure of the design gets the same review.
      - serious
      - The die height is derived from the tag table (289.7 um with
        partitions of 56.4 x 107.1 um), and the width from 53% (552 um). Built
-       on the synthesized partition of 64.368 x 120.960 um, the die is
-       312.120 um tall and 607.392 um wide.
+       on the synthesized partition of 67.824 x 126.360 um, the die is
+       317.520 um tall and 634.608 um wide.
      - ``scripts/check_floorplan.tcl``
    * - R10
      - The partition units summed to 22,600 cells at depth 8, and one depth

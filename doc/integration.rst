@@ -3,26 +3,23 @@ Scupper-FCB integration notes
 =============================
 
 Scupper-FCB is delivered to the chip as one hard block, ``scupper_fcb``, of
-607.392 x 312.120 um in ASAP7. It holds eight placed copies of the hard
-partition ``fcb_port``, each 64.368 x 120.960 um, in a row along its north
+634.608 x 317.520 um in ASAP7. It holds eight placed copies of the hard
+partition ``fcb_port``, each 67.824 x 126.360 um, in a row along its north
 edge, and the 17 SRAM macros below them. The block sits between the SerDes and
 port MACs on its north side and the PCIe controller on its south side. Its
 ports, formats and reset behaviour are given in the Scupper-FCB interface, and
 its structure, floorplan and budgets in the Scupper-FCB specification.
 
-The partition is signed off. The top level is not, and its clock tree and
-hold closure are still being worked on, so every figure of the top in these
-notes is that of its current layout of record and will change. That layout is
-the top's sixth rebuild after its third ECO round (flow of commit ``b62558a``),
-judged by the sign-off command's full run and the project's own checks (run
-record "Top: synthesis to global routing", section "The sixth rebuild's third
-ECO round: one detailed route, shift hold one corner a session"). The
-partition's figures are those of its layout of record, with its own clock tree,
-built by ``make fcb_port NUM_THREADS=12`` from an empty build folder at commit
-``e2ec237`` and again at ``e8f462a`` with the same figures (run record
-"fcb_port: clock tree, routing, GDS and sign-off", sections "Sixth pass: the
-partition's own tree" and "Sixth pass again, from an empty build folder on
-another machine"). Timing is given at the slow
+The top level is not signed off and has no layout of the current RTL. The
+block's outline, pins and supply straps below are those of its floorplan stage in
+the build of commit ``5aa830b``, and the top's figures of timing, clocks and
+scan in these notes are those of its last layout, the sixth rebuild after its
+third ECO round (flow of commit ``b62558a``, run record "Top: synthesis to
+global routing"), which was built on the partition before the receive path
+repair and will change. The partition's figures are those of its layout of
+commit ``5aa830b``, built by ``make signoff RELEASE=1 NUM_THREADS=12`` from an
+empty build folder (run record "fcb_port: clock tree, routing, GDS and
+sign-off", section "Ninth pass: the receive path repair"). Timing is given at the slow
 corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold, with
 5% on-chip variation and extracted parasitics, unless a table says otherwise.
 
@@ -33,7 +30,7 @@ Outline and pins
 The block's abstract obstructs M1 to M9 over the whole die, so no wire of the
 chip crosses the block, and every signal pin is reached at the die edge. Each
 pin is a 0.2 um stub on the layer given below. The partitions stand
-5.112 um below the north edge, partition ``N`` from x = 5.184 + 76.032 N um,
+5.112 um below the north edge, partition ``N`` from x = 5.184 + 79.488 N um,
 with channels of 11.664 um between them.
 
 .. list-table::
@@ -49,7 +46,7 @@ with channels of 11.664 um between them.
        ``fc_rx_clk_N``, ``fc_rx_rst_n_N``, ``fc_tx_clk_N`` and
        ``fc_tx_rst_n_N``
      - M5
-     - right above partition ``N``, x = 7.7 + 76.032 N to 67.0 + 76.032 N
+     - right above partition ``N``, x = 7.8 + 79.488 N to 70.4 + 79.488 N
        um, receive pins in the west half and transmit pins in the east half
    * - north
      - ``scan_in`` and ``scan_out`` of partition ``N``'s 23 chains (bits
@@ -64,27 +61,27 @@ with channels of 11.664 um between them.
    * - south
      - ``m_axis0_*`` and ``s_axis0_*``
      - M5 and M7
-     - x = 5.4 to 297.4 um, under ports 0 to 3
+     - x = 5.4 to 311.2 um, under ports 0 to 3
    * - south
      - ``m_axis1_*`` and ``s_axis1_*``
      - M5 and M7
-     - x = 309.6 to 601.6 um, under ports 4 to 7
+     - x = 323.4 to 629.1 um, under ports 4 to 7
    * - west
      - ``scan_clk`` (M4), ``scan_en`` (M6) and ``test_mode`` (M4)
      - M4, M6
-     - y = 18.0, 20.7 and 154.7 um
+     - y = 18.3, 21.0 and 157.4 um
    * - west
      - ``scan_in`` and ``scan_out`` of the top's chains 184 to 207
      - M4 and M6
-     - y = 23.4 to 152.0 um
+     - y = 23.8 to 154.6 um
    * - east
      - ``scan_in`` and ``scan_out`` of the top's chains 208 to 231
      - M4 and M6
-     - y = 18.0 to 154.6 um
+     - y = 18.3 to 157.3 um
    * - top
      - ``VDD`` and ``VSS``
      - M9
-     - 28 straps each over the full height (section Supplies)
+     - 29 straps for ``VDD`` and 30 for ``VSS`` over the full height (section Supplies)
 
 The stream buses alternate between M5 and M7 bit by bit. ``tlast`` and
 ``tuser`` are on M5, and ``tready`` and ``tvalid`` on M7.
@@ -189,8 +186,8 @@ taken from the layout that is finally delivered.
      - within 20 ps of the plan, the farthest 116.7 ps ahead (``u_ctx1``)
      -
    * - each partition's own tree, from its clock pin
-     - up to 195.9 ps
-     - 184.4 ps
+     - up to 186.6 ps (layout of commit ``5aa830b``)
+     - 178.3 ps
 
 The check reports 142.7 ps of skew off the useful-skew schedule, against
 100 ps, from ``u_port3/u_rx_parse.record_kind[0]`` at 666.7 ps to
@@ -254,21 +251,22 @@ requires (section The NVMe side).
 In functional mode ``test_mode`` and ``scan_en`` are held at 0, and every
 ``scan_out`` bit is 0. In shift mode both are 1, the clock muxes select
 ``scan_clk``, the clock gates are open and the synchronized resets are held
-off. The 216 chains hold 93 to 240 flops each, one clock domain per chain, and
-all 49,818 scan flops of both levels pass the scan shift simulation
-(``make scan_shift LEVEL=scupper_fcb`` on the layout of record).
+off. Each of the 232 chains holds flops of one clock domain. The partition's 23
+chains pass the scan shift simulation on its layout of commit ``5aa830b``
+(``make scan_shift LEVEL=fcb_port``); the top's chains have not been stitched
+and simulated on the current RTL.
 
 
 Supplies
 ========
 
-The block's supply pins are its M9 straps: 28 for ``VDD`` and 28 for ``VSS``,
-1.6 um wide, running north to south from y = 1.071 to 311.049 um at a pitch of
+The block's supply pins are its M9 straps: 29 for ``VDD`` and 30 for ``VSS``,
+1.6 um wide, running north to south from y = 1.071 to 316.449 um at a pitch of
 21.6 um for each net (``VSS`` from x = 5.68 um, ``VDD`` from x = 8.88 um). The
 chip's grid connects to them on M9. Inside the block, M8 straps of the same
 pitch and M7 straps of 0.544 um at a pitch of 10.8 um carry the supply down to
 the M1 and M2 rails of the top's rows and to each partition's M6 supply pins
-(22 straps a net, 0.288 um wide, at a pitch of 5.4 um). M5 straps over each
+(23 straps a net, 0.288 um wide, at a pitch of 5.4 um). M5 straps over each
 SRAM reach its M4 supply pins.
 
 The specification limits the static IR drop to 3% per rail from the block's

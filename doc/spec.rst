@@ -235,9 +235,10 @@ FIFO pointers count through a cyclic Gray code of 2 x ``FIFO_DEPTH`` states (the
 reflected code with its middle states removed), so that every step, the wrap
 included, changes one bit.
 
-The built partition, at depth 6, has 29,146 cells at synthesis (3,904 um2), of
-which 4,832 are flops, and 34,421 once placed, clocked, repaired and routed. The
-column of synthesized cells gives each unit's count from a synthesis with the
+The built partition, at depth 6, has 31,998 cells at synthesis (4,320 um2), of
+which 5,356 are flops, and «ROUTED_CELLS» once placed, clocked, repaired and routed. The
+column of synthesized cells gives each unit's count from a synthesis, before the
+receive path repair added the eight frame records to ``rx_parse``, with the
 hierarchy kept, where optimization stops at the unit boundaries, so those counts
 add up to 30,958 (run record "Cell count by unit"). The flops are fewer than the
 quarter of 22,000 that the planned floorplan assumed, and the difference from the
@@ -643,34 +644,34 @@ design. Both are given.
    * - partition cell area
      - 3,500 um2, 22,000 cells at about 0.16 um2 (a quarter of them 0.29 um2
        flops)
-     - 4,255 um2, 29,146 cells with their scan flops
+     - 4,710 um2, 31,998 cells with their scan flops
    * - partition core at 58%
      - 6,034 um2
-     - 7,390 um2 at 57.6%, 62.208 x 118.800 um
+     - 8,156 um2 at 57.8%, 65.664 x 124.200 um
    * - partition outline, about 1:1.9
      - 56.4 x 107.1 um (6,040 um2)
-     - 64.368 x 120.960 um (7,786 um2), with a 1.08 um core margin
+     - 67.824 x 126.360 um (8,570 um2), with a 1.08 um core margin
    * - row of eight with channels of about 12 um
      - 8 x 56.4 + 7 x 12 = 535.2 um
-     - 8 x 64.368 + 7 x 11.664 = 596.592 um
+     - 8 x 67.824 + 7 x 11.664 = 624.240 um
    * - die height, the north gap, the partition, the gap to the 166.6 um tag
        table, the table and the south margin (planned with a 2 um halo on
        each side of the table)
      - 5 + 107.1 + 2 + 166.6 + 2 + 7 = 289.7 um
-     - 5.112 + 120.960 + 12.008 + 166.6 + 7.440 = 312.120 um
+     - 5.112 + 126.360 + 12.008 + 166.6 + 7.440 = 317.520 um
    * - area to place (table below)
      - 84,670 um2
-     - 99,385 um2
+     - 105,659 um2
    * - die width at 53%
      - 84,670 / 0.53 / 289.7, rounded up to 552 um
-     - 99,385 / 0.53 / 309.96 um of core height, rounded up to the site
-       grid, and two 1.08 um margins, 607.392 um
+     - 105,659 / 0.53 / 315.36 um of core height, rounded up to the site
+       grid, and two 1.08 um margins, 634.608 um
    * - utilization
      - 52.9%
      - 53.0% at synthesis
    * - west and east margins of the row
      - 8.4 um each
-     - 5.184 um and 5.616 um
+     - 5.184 um each
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +682,7 @@ design. Both are given.
      - built (um2)
    * - 8 partitions
      - 48,320
-     - 62,288
+     - 68,562
    * - 8 staging banks
      - 22,344
      - 22,344
@@ -697,16 +698,18 @@ design. Both are given.
      - 5,748
    * - total
      - 84,670
-     - 99,385
+     - 105,659
 
-The die is planned at about 2:1, width to height. The built die of 607.392 x
-312.120 um is 1.95:1, and its 189,579 um2 lie within the specification's limit
-of 189,600 um2. The tag table is the
+The die is planned at about 2:1, width to height. The die of 634.608 x
+317.520 um (the floorplan stage of commit ``5aa830b``) is 2.0:1, and its
+201,500 um2 exceed the specification's limit of 189,600 um2, which was set
+from the partitions before the receive path repair. The tag table is the
 tallest macro, so its height, with the partition row above it, fixes the die
 height, and the 53% utilization then fixes the width. Partition N's west edge
-lies at 5.184 + 76.032 N um, and its north edge 5.112 um below the die edge.
-Once routed, the top's own cells take 9,046 um2 with their repair and hold
-buffers, and the core is 55.1% full.
+lies at 5.184 + 79.488 N um, and its north edge 5.112 um below the die edge.
+On the top's last layout, built before the repair, the top's own cells took
+9,046 um2 once routed with their repair and hold buffers, and the core was
+55.1% full.
 
 Each partition's staging bank stands in a column below the partition, its pin
 edge facing east into a logic strip that lies under the partition's 512 bank
@@ -898,8 +901,8 @@ so that no single gate stands near all of them. A gate's tree stays within one
 group only if its registers do, by a copy of the gate in each group or by
 placing each gate's registers in their column. The partition's own tree took
 297 ps to its last flop; with the partition's own tree steps (the mux beside its
-clock pin with a spine, an SLVT tree) the routed partition takes 195.9 ps, mean
-184.4 ps (runs/fcb_port_route.rst, sixth pass). Before delay buffers the north run's partitions
+clock pin with a spine, an SLVT tree) the routed partition takes 186.6 ps, mean
+178.3 ps (runs/fcb_port_route.rst, ninth pass). Before delay buffers the north run's partitions
 reached a mean of 733 ps and the far south group 765 ps. Once every group was
 brought to the latest as built (756 ps at the first pass), the registers came
 at 718 to 850 ps, and the spread inside the gated groups (up to 69 ps over

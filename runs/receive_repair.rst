@@ -118,22 +118,38 @@ Synthesis of the partition (``flow/synth.tcl``):
    :header-rows: 1
 
    * - figure
-     - before
-     - after
+     - ``23f7f82``, before
+     - ``2049b2f``
+     - ``5aa830b``, laid out
    * - cells
      - 29,146
-     - 31,524
+     - 31,526
+     - 31,998
    * - flops
      - 4,832
+     - 5,356
      - 5,356
    * - ``core_clk`` flops
      - 4,310
      - 4,834
+     - 4,834
    * - per ``core_clk`` chain
      - 239.4 in 18
      - 241.7 in 20
+     - 241.7 in 20
 
 At 18 chains the core domain would have held 268.6 flops a chain, over the
-specification's 250, so each partition has 23 chains and the top 232 scan ports. The
-partition's outline grows with its cells at the planned 58% (die 67.392 x 125.280 um
-against 64.368 x 120.960 um).
+specification's 250, so each partition has 23 chains and the top 232 scan ports.
+
+Icarus could not compile two lines of the repaired ``rx_parse`` for the four-state reset
+simulation (a bit written through a variable record index, and an enumerated element
+read without a cast). Commit ``5aa830b`` writes a command's dir bit with the rest of its
+record's param word instead. The logic is the same, but synthesis then builds a
+multiplexer for the whole word of each record: 31,998 cells and 4,320 um2 at synthesis
+against 31,526 and 4,267 um2 for commit ``2049b2f``. A write of the one bit under a
+constant record index would avoid that cost; it has not been made, because the layout
+below was already under way on ``5aa830b``.
+
+The partition's outline grows with its cells at the planned 58%: the layout of
+``5aa830b`` has a die of 67.824 x 126.360 um (8,570 um2) against 64.368 x 120.960 um
+before, over the locked 7,790 um2, which is listed in ``signoff/pending``.
