@@ -699,3 +699,50 @@ with the lock check passing this time (the clone stood beside the project's fold
 of wire, the seventh pass's figures. ``make scan_shift LEVEL=fcb_port`` passed all 21
 chains, and ``make build/handoff/fcb_port/manifest.txt`` wrote the partition's hand-off
 views and read each of them back (``handoff_check: every view of fcb_port read back``).
+
+Ninth pass: the receive path repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the receive path repair (``runs/receive_repair.rst``) has 31,998 cells and
+5,356 flops at synthesis against 29,146 and 4,832, and 23 scan chains. The flow differs
+from the eighth pass's in one setting: the partition's clock nets are routed on M5 and M6
+(``clock_layers``), the layers on which its tree, repair and ECO stages estimate them,
+where they had M2 to M6. ``make signoff RELEASE=1 NUM_THREADS=12`` ran from an empty
+build folder in a clean clone of commit ``5aa830b``, with a CI run beside it for its
+first 20 minutes.
+
+The floorplan keeps the planned 58% (57.8% at synthesis), so the die grows to 67.824 x
+126.360 um. The tree stage estimated core_clk at 145.1 to 190.6 ps, and global routing
+read setup +86.5 ps and hold +8.0 ps on core_clk. The detailed route took about 40
+minutes (9,759 violations after its first pass, 0 after the seventh). The ECO's sessions
+found no functional repair to make and no shift-mode hold miss (scan_clk hold +5.7 ps),
+so its detailed route and threshold swaps changed nothing. The build took 79 minutes to
+GDS and views.
+
+The own checks on the final database passed: core_clk 186.6 ps from the partition's pin
+(mean 178.3 ps over 4,834 flops, skew 19.7 ps), fc_rx_clk 126.9 ps (skew 3.5 ps),
+fc_tx_clk 101.9 ps (skew 5.1 ps), hold buffers 3.86% of the cell area (2,748), SLVT
+0.80% of the cells, 64.2% routed utilization, and the floorplan and scan check (23
+chains of 93 to 242 flops).
+
+The command's run beside the top's build (``signoff run signoff/fcb_port.toml -j 3
+--release``) failed two items that the earlier passes had met:
+
+.. code-block:: text
+
+    FAIL  electrical   11 of 13 items passed, 1956 s
+            fail slew/func/FF: 21 pins over; worst _45890_/A 0.3342 ns (at most 0.32), _45905_/A 0.3342 ns (at most 0.32)
+            fail slew/shift/FF: 21 pins over; worst _45890_/A 0.3342 ns (at most 0.32), _45905_/A 0.3342 ns (at most 0.32)
+
+and the die area against the locked 7,790 um2. The slew pins have not yet been traced to
+their driver; SS and TT pass. Setup, hold (+5.7 ps at FF in both modes), routing, LVS, IR
+drop, DRC, crossings, equivalence, grid, parasitics, power (10.40 mW at TT), gate-level
+simulation, the bench, coverage (97.98% of lines, 97.30% of branches) and mutants (28 of
+30, 19 of 20, the survivors of ``mutants.rst``) passed. Setup is +71.1 ps at SS, on a
+path from the record ring's ``read_pointer`` to ``ctx_wdata``, against +101.7 ps before
+the repair. The run ended (all its lines in ``runs/fcb_port_signoff.txt``)::
+
+    SIGNOFF FAIL fcb_port (not signed off): 25 passed; failed: electrical, goals, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its record check compared the run's figures with ``runs/signoff.csv``, which still held
+the eighth pass's; the file now holds this run's figures.

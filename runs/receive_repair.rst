@@ -79,9 +79,9 @@ first failure of its own check when it runs alone on the old RTL.
      - ``OTHER rose by 1 for two unknown ordered sets in one word between frames (expected 2)``
      - pass
 
-``signoff run --only lock,design,bench,coverage,mutants -j 3`` on commit ``0f0b33c``
-(without the last bench change, which ``eof_reset`` alone was run with) passed at both
-levels:
+``signoff run --only lock,design,bench,coverage,mutants -j 3`` on commit ``7301f0e``,
+the merge of the tests, passed at both levels (the partition's figures were repeated by
+the command's full run on the layout of ``5aa830b``, ``fcb_port_route.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -152,4 +152,12 @@ below was already under way on ``5aa830b``.
 
 The partition's outline grows with its cells at the planned 58%: the layout of
 ``5aa830b`` has a die of 67.824 x 126.360 um (8,570 um2) against 64.368 x 120.960 um
-before, over the locked 7,790 um2, which is listed in ``signoff/pending``.
+before, over the locked 7,790 um2. At the specification's 53% the top's floorplan in
+the same build then gives a die of 634.608 x 317.520 um (201,500 um2), over the locked
+189,600 um2. Both bars were set from the frozen design's cells, and both misses are
+listed in ``signoff/pending``. The floorplan and scan check on the partition's final
+database passes: 57.8% at synthesis, 1:1.86, 23 chains of 93 to 242 flops.
+
+The partition's core_clk tree, estimated on M5 at the tree stage (145.1 to 190.6 ps),
+reached its flops at 166.9 to 186.6 ps once routed on M5 and M6 and extracted (``make
+clock_checks LEVEL=fcb_port``).

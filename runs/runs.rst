@@ -363,6 +363,24 @@ standard cells and taps, without macros or partitions.
      - 1 router violation (M2 spacing at ``u_port5``)
      - 8,724
      - ``scupper_fcb_route.rst``
+   * - ``fcb_port``, ninth pass: the receive path repair, ``make signoff RELEASE=1 NUM_THREADS=12`` from an empty build folder at commit ``5aa830b``
+     - GDS and views, the command's run with the release bars (slew at FF and the die area fail)
+     - +71.1
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 5,192
+     - ``fcb_port_route.rst``, ``receive_repair.rst``
+   * - ``scupper_fcb``, ninth rebuild: the same build
+     - the repair after the clock tree (``cts_repair``) when the records were written; not finished
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``receive_repair.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -1,19 +1,19 @@
 name,figure,value
 fcb_port,bench_frame_cycles,7.49
 fcb_port,bench_line_rate_pct,100
-fcb_port,cell_area_um2,4716.9
-fcb_port,core_area_um2,7390.31
-fcb_port,die_area_um2,7785.95
+fcb_port,cell_area_um2,5192.3
+fcb_port,core_area_um2,8155.5
+fcb_port,die_area_um2,8570.2
 fcb_port,excepted_endpoints,507
 fcb_port,exceptions,17
-fcb_port,hold_slack_ns,0.003873
+fcb_port,hold_slack_ns,0.005664
 fcb_port,max_delays_ns,1.25
 fcb_port,period_ns,1.25
-fcb_port,power_mw,9.4959
-fcb_port,setup_slack_ns,0.10189
-fcb_port,synth_cells,29146
-fcb_port,timed_endpoints,20491
-fcb_port,wire_length_um,202580
+fcb_port,power_mw,10.395
+fcb_port,setup_slack_ns,0.071125
+fcb_port,synth_cells,31998
+fcb_port,timed_endpoints,22589
+fcb_port,wire_length_um,2.2215e+05
 scupper_fcb,bench_frame_cycles,7.49
 scupper_fcb,bench_line_rate_pct,100
 scupper_fcb,cell_area_um2,8993.6
