@@ -734,8 +734,9 @@ The command's run beside the top's build (``signoff run signoff/fcb_port.toml -j
             fail slew/func/FF: 21 pins over; worst _45890_/A 0.3342 ns (at most 0.32), _45905_/A 0.3342 ns (at most 0.32)
             fail slew/shift/FF: 21 pins over; worst _45890_/A 0.3342 ns (at most 0.32), _45905_/A 0.3342 ns (at most 0.32)
 
-and the die area against the locked 7,790 um2. The slew pins have not yet been traced to
-their driver; SS and TT pass. Setup, hold (+5.7 ps at FF in both modes), routing, LVS, IR
+and the die area against the locked 7,790 um2. The worst slew pins sit on one net,
+``net4736``, which the placement buffer ``place4742`` (BUFx10) drives to 71 loads (OR3x1
+inputs); the net has not yet been split. SS and TT pass. Setup, hold (+5.7 ps at FF in both modes), routing, LVS, IR
 drop, DRC, crossings, equivalence, grid, parasitics, power (10.40 mW at TT), gate-level
 simulation, the bench, coverage (97.98% of lines, 97.30% of branches) and mutants (28 of
 30, 19 of 20, the survivors of ``mutants.rst``) passed. Setup is +71.1 ps at SS, on a

@@ -24,7 +24,7 @@ nets on M5 and M6, the layers that its tree and repair stages estimate them on. 
 build took 79 minutes to GDS and its views, with a detailed route that ended without a
 violation, and the ECO's sessions found nothing to change. The partition is not signed
 off: the command's run with the release bars fails slew at FF in both modes (21 pins at
-up to 334.2 ps against 320, not yet traced) and its die area (8,570 um2 against the
+up to 334.2 ps against 320, on a net that one buffer drives to 71 loads) and its die area (8,570 um2 against the
 locked 7,790 um2, which was set from the frozen design's cells); setup, hold, routing,
 LVS, DRC, IR drop, power, crossings, equivalence, gate-level simulation, the bench,
 coverage and mutants pass. The run ends `SIGNOFF FAIL fcb_port (not signed off): 25
@@ -163,8 +163,9 @@ on the command's checks names only the items that failed in its last full run):
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
-- Slew at FF in the partition: 21 pins at up to 334.2 ps against 320 ps in both modes,
-  not yet traced to their driver (SS and TT pass).
+- Slew at FF in the partition: 21 pins at up to 334.2 ps against 320 ps in both modes
+  (SS and TT pass). The worst sit on one net, `net4736`, which a placement buffer
+  (BUFx10) drives to 71 loads; the net has not yet been split.
 - The partition's scan_clk reaches its registers about 150 ps later than core_clk,
   through an input buffer and the test_mode gate that its tree steps leave where placement
   put them.
