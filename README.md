@@ -134,8 +134,8 @@ Open (each miss that a run reported stands in `signoff/pending` with its figure,
 on the command's checks names only the items that failed in its last full run):
 - The top has no layout of the current RTL, so neither the top nor the flat design is
   signed off on it. The top's flow has not run on the repaired partition beyond the repair after its clock tree.
-- Die areas. At the specification's 58% the repaired partition needs a die of 67.392 x
-  125.280 um (8,443 um2), over the locked 7,790 um2, which is the outline of the frozen
+- Die areas. At the specification's 58% the repaired partition needs a die of 67.824 x
+  126.360 um (8,570 um2), over the locked 7,790 um2, which is the outline of the frozen
   design's cells. The top's die, derived at 53% from the larger partitions, is 634.608 x 317.520 um
   (201,500 um2) at its floorplan stage, over the locked 189,600 um2.
 - On the top's last layout (before the repair): hold at FF by 29.1 ps on 58 endpoints and
@@ -166,11 +166,11 @@ on the command's checks names only the items that failed in its last full run):
 - Slew at FF in the partition: 21 pins at up to 334.2 ps against 320 ps in both modes
   (SS and TT pass). The worst sit on one net, `net4736`, which a placement buffer
   (BUFx10) drives to 71 loads; the net has not yet been split.
-- The partition's scan_clk reaches its registers about 150 ps later than core_clk,
-  through an input buffer and the test_mode gate that its tree steps leave where placement
-  put them.
+- The partition's scan_clk reached its registers 149 ps later than core_clk on the
+  layout before the repair, through an input buffer and the test_mode gate that its tree
+  steps leave where placement puts them; not measured on the current layout.
 - `make signoff` has not run end to end: a build from an empty folder takes about seven
-  and a half hours on 15 cores (partition to GDS about 40 minutes, its sign-off run beside
+  and a half hours on 15 cores (partition to GDS 37 to 79 minutes with other work beside it, its sign-off run beside
   the top's build, the top to GDS about five hours, the top's sign-off run about 100
   minutes). Release 1.0 has not been made.
 - The repaired `rx_parse` writes a command's dir bit with the rest of its record's param
