@@ -723,7 +723,8 @@ The own checks on the final database passed: core_clk 186.6 ps from the partitio
 (mean 178.3 ps over 4,834 flops, skew 19.7 ps), fc_rx_clk 126.9 ps (skew 3.5 ps),
 fc_tx_clk 101.9 ps (skew 5.1 ps), hold buffers 3.86% of the cell area (2,748), SLVT
 0.80% of the cells, 64.2% routed utilization, and the floorplan and scan check (23
-chains of 93 to 242 flops).
+chains of 93 to 242 flops). ``make scan_shift LEVEL=fcb_port`` passed all 23 chains
+(5,347 scan flops, 133 s).
 
 The command's run beside the top's build (``signoff run signoff/fcb_port.toml -j 3
 --release``) failed two items that the earlier passes had met:

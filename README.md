@@ -73,7 +73,7 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,436 routed | 30,298 own at synthesis, 61,517 at the end | synthesis, `make cell_checks` |
 | utilization | 58% / 53% | 57.8% at synthesis, 64.2% routed | 53.0% at synthesis, 55.0% routed | `make check_floorplan`, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
-| scan chains | <= 250 flops, one domain each | 23 chains of 93 to 242 (5,347 flops)«SCANSHIFT» | 48 chains of 234 to 235; all 216 chains of both levels shifted through on the last layout | `make scan_shift`, `make check_floorplan` |
+| scan chains | <= 250 flops, one domain each | 23 chains of 93 to 242, all shift through (5,347 flops) | 48 chains of 234 to 235; all 216 chains of both levels shifted through on the last layout | `make scan_shift`, `make check_floorplan` |
 | core_clk insertion | <= 600 ps from the corner | 186.6 ps from its pin (mean 178.3 ps) | 809.4 ps (flop mean 698.0 ps) | `make clock_checks` |
 | FC clock insertion | <= 350 ps | 126.9 / 101.9 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
 | core_clk skew off the schedule | <= 100 ps | 19.7 ps | 142.7 ps | `make clock_checks` |
