@@ -236,7 +236,7 @@ reflected code with its middle states removed), so that every step, the wrap
 included, changes one bit.
 
 The built partition, at depth 6, has 31,998 cells at synthesis (4,320 um2), of
-which 5,356 are flops, and «ROUTED_CELLS» once placed, clocked, repaired and routed. The
+which 5,356 are flops, and 37,436 once placed, clocked, repaired and routed. The
 column of synthesized cells gives each unit's count from a synthesis, before the
 receive path repair added the eight frame records to ``rx_parse``, with the
 hierarchy kept, where optimization stops at the unit boundaries, so those counts
