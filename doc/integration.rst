@@ -284,8 +284,9 @@ of it.
      - run
    * - ``fcb_port``, from its M6 pins
      - 1%
-     - 0.23%
-     - layout of record, ``signoff run signoff/fcb_port.toml``
+     - under the 1% share; the run gives no figure for a passed item, and 0.23%
+       is the last one printed, on the layout before the receive path repair
+     - layout of commit ``5aa830b``, ``signoff run signoff/fcb_port.toml``
    * - ``scupper_fcb``, from its M9 pins
      - 2%
      - under the 2% share on both rails; the run's summary gives no figure for a
@@ -299,7 +300,8 @@ of it.
      -
 
 Both drops are taken at the power of the workload run at the typical corner,
-9.50 mW for the partition and 217.1 mW for the block. At the top the SRAMs
+10.40 mW for the partition (layout of commit ``5aa830b``) and 217.1 mW for
+the block (its last layout). At the top the SRAMs
 count at the specification's powers (8 mW for each staging bank, 3 mW for each
 context SRAM and 5 mW for the tag table, 93 mW in all), which are estimates, so
 the block's power, the top's drop and the sum of the two are estimates too.
