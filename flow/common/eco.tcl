@@ -65,13 +65,14 @@ proc eco_changed_list {} {
   return [lsearch -all -inline -not -exact $names ""]
 }
 
-# One session. `route` makes it the last, which repairs slew and routes again in detail; a session that
-# changes nothing passes the database on.
+# One session. `route` makes it the last, which repairs slew at every corner that it is given and routes
+# again in detail; it runs at every level, since sign-off judges slew at each corner and the tree and global
+# routing stages repair it at SS alone. A session that changes nothing passes the database on.
 proc eco_round {mode corners in_db out_db {route 0}} {
   global out level platform_dir dont_use eco_modes eco_hold_margin eco_slew_margin eco_setup
   lassign [eco_files] extracted changed_file cells_file
   set earlier [eco_changed_list]
-  if {$route ? ![llength $earlier] : $mode ni $eco_modes} {
+  if {!$route && $mode ni $eco_modes} {
     puts "eco: no $mode-mode session at [join $corners { and }] here, the database goes on unchanged"
     file copy -force $out/$in_db $out/$out_db
     puts "saved $out/$out_db"
@@ -140,9 +141,13 @@ proc eco_round {mode corners in_db out_db {route 0}} {
   set estimated [estimate_nets [concat $earlier $clock_nets]]
   puts "eco: $estimated nets changed since the extraction estimated from their placement"
 
-  # Slew at SS in functional mode, in the first session and again in the last: the shift sessions' hold
-  # buffers load nets that the first had mended. The limits are the same in both modes.
-  if {$mode eq "func" && "func" in $eco_modes} {
+  # Slew in functional mode, in the first session where the level asks for it and in the last at SS and FF:
+  # the shift sessions' hold buffers load nets that the first had mended, and a wire-bound net can be slower
+  # at FF, where the loads' pins are larger. On the partition's routed database of the ninth pass, a
+  # placement buffer (BUFx10) drove 71 loads over 43 um of wire at 14 ps, and the far loads saw 334 ps at FF
+  # against the 320 ps limit and under it at SS (runs/fcb_port_route.rst). The limits are the same in both
+  # modes.
+  if {$mode eq "func" && ($route || "func" in $eco_modes)} {
     repair_design -slew_margin $eco_slew_margin
   }
   # Setup where the level asks for it, in the functional session, before hold: the top's routed database
@@ -208,6 +213,13 @@ proc eco_round {mode corners in_db out_db {route 0}} {
   if {!$route} {
     global_route -end_incremental
     save_stage $out/$out_db
+    return
+  }
+  if {![llength [eco_changed_list]]} {
+    global_route -end_incremental
+    puts "eco: the last session changed nothing and no session before it did, the database goes on unchanged"
+    file copy -force $out/$in_db $out/$out_db
+    puts "saved $out/$out_db"
     return
   }
 
