@@ -748,3 +748,56 @@ the repair. The run ended (all its lines in ``runs/fcb_port_signoff.txt``)::
 
 Its record check compared the run's figures with ``runs/signoff.csv``, which still held
 the eighth pass's; the file now holds this run's figures.
+
+The ninth pass's slew repair at FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. In the ninth pass's routed database the net ``net4736`` runs from the placement
+buffer ``place4742`` (BUFx10) to 71 OR3x1 inputs over 43 um of the west edge (the
+``u_rxid_alloc`` allocation decode). The buffer switches in 14 ps; the wire sets the
+slew, 21.6 fF against 28.7 fF of pins at SS and 48.6 fF at FF, where the inputs are
+larger. OpenSTA on the final netlist and parasitics read the far loads at up to 290 ps
+at SS and 334.2 ps at FF, against the 320 ps limit. The flow repaired slew at SS alone:
+after the tree and at global routing, and in the ECO's last session, which also ran only
+when an earlier session had changed a net, and at this level none had.
+
+Fix (commit ``d0982a1``). The ECO's last session (``flow/eco_route.tcl``,
+``flow/common/eco.tcl``) loads SS and FF and repairs slew at both, and runs at every
+level whether or not an earlier session changed anything; a session that changes nothing
+passes the database on. ``repair_design`` with both corners loaded found the one net
+(a probe on the final database read 21 pins over at FF before and none after, on its
+wire-load estimate of the new net).
+
+Run. The ninth pass's build folder, copied, with the checkout of ``d0982a1``: ``make
+fcb_port NUM_THREADS=12`` redid the ECO stages only, since their sources' content alone
+had changed. The functional session had nothing to do at this level, the shift session at
+FF found no hold miss, and the last session added one buffer (``wire8523``) on
+``net4736`` (2 nets changed, 1 lost its wires). Its detailed route on the kept wires
+stopped in its first pass on ``DRT-1231 Pin u_tx_frame.pair[15]$_DFFE_PP_/SE does not
+have access point``; that pin's net lost its wire too and the second start routed clean
+(58, 16, 15, then 0 violations, 18 minutes). No threshold swap was needed. The ECO stages,
+final stage, GDS and views took 55 minutes beside the top's build. The views differ from
+the ninth pass's by at most 0.47 in any figure (ps or fF), and the abstract is unchanged.
+
+The command's run with the release bars (``signoff run signoff/fcb_port.toml -j 4
+--release``, configuration and pending list of ``427a79b``; all its lines in
+``runs/fcb_port_signoff.txt``) passed 27 groups, slew among them at every corner and
+mode; a first run with the pending list of ``d0982a1`` had failed electrical only on the
+two slew rows that no longer had a miss under them. Setup +70.8 ps at SS, hold +5.2 ps at
+FF (``u_login_table.counter[41]`` to a scan input of ``u_rx_parse.record_ox_id[100]``),
+power 10.40 mW at TT, coverage 97.98% of lines and 97.30% of branches, mutants 28 of 30
+and 19 of 20, the bench 39.8 s of CPU. It ends::
+
+    SIGNOFF FAIL fcb_port (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The one failure is the die area over the locked bar (8,570.2 um2 against 7,790), listed
+as pending; with ``--release`` a pending item still fails. The own checks on the final
+database passed: core_clk 186.5 ps from the pin (mean 178.2 ps, skew 19.3 ps), fc_rx_clk
+127.3 ps (skew 3.5 ps), fc_tx_clk 101.6 ps (skew 4.8 ps); hold buffers 3.86% (2,748),
+SLVT 0.80% (301 of 37,437 cells), routed utilization 64.2%; the floorplan and scan check;
+``make scan_shift LEVEL=fcb_port`` on the final netlist, 23 chains of 93 to 242 flops,
+5,347 scan flops, 123 s.
+
+The top's build of the same session (``scupper_fcb``, ninth rebuild) runs on the ninth
+pass's partition, before this repair, since a new partition database makes the top's
+stages start again from its scan stage.

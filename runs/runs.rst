@@ -381,6 +381,15 @@ standard cells and taps, without macros or partitions.
      - 
      - 
      - ``receive_repair.rst``
+   * - ``fcb_port``, ninth pass with the slew repair at FF: the ECO stages of commit ``d0982a1`` on the ninth pass's routed database (``make fcb_port NUM_THREADS=12``)
+     - GDS and views, the own checks, the command's run with the release bars (only the die area fails, pending)
+     - +70.8
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 5,193
+     - ``fcb_port_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

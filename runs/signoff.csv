@@ -1,16 +1,16 @@
 name,figure,value
 fcb_port,bench_frame_cycles,7.49
 fcb_port,bench_line_rate_pct,100
-fcb_port,cell_area_um2,5192.3
+fcb_port,cell_area_um2,5192.6
 fcb_port,core_area_um2,8155.5
 fcb_port,die_area_um2,8570.2
 fcb_port,excepted_endpoints,507
 fcb_port,exceptions,17
-fcb_port,hold_slack_ns,0.005664
+fcb_port,hold_slack_ns,0.005226
 fcb_port,max_delays_ns,1.25
 fcb_port,period_ns,1.25
 fcb_port,power_mw,10.395
-fcb_port,setup_slack_ns,0.071125
+fcb_port,setup_slack_ns,0.070814
 fcb_port,synth_cells,31998
 fcb_port,timed_endpoints,22589
 fcb_port,wire_length_um,2.2215e+05

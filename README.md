@@ -20,18 +20,15 @@ scan ports.
 
 The port partition `fcb_port` is laid out on that RTL by `make signoff RELEASE=1
 NUM_THREADS=12` from an empty build folder at commit `5aa830b` (15 cores), with its clock
-nets on M5 and M6, the layers that its tree and repair stages estimate them on. The
-build took 79 minutes to GDS and its views, with a detailed route that ended without a
-violation, and the ECO's sessions found nothing to change. The partition is not signed
-off: the command's run with the release bars fails slew at FF in both modes (21 pins at
-up to 334.2 ps against 320, on a net that one buffer drives to 71 loads) and its die area (8,570 um2 against the
-locked 7,790 um2, which was set from the frozen design's cells); setup, hold, routing,
-LVS, DRC, IR drop, power, crossings, equivalence, gate-level simulation, the bench,
-coverage and mutants pass. The run ends `SIGNOFF FAIL fcb_port (not signed off): 25
-passed; failed: electrical, goals, record` (`runs/fcb_port_signoff.txt`). Its record check
-compared the figures with those of the layout before the repair; `runs/signoff.csv` now
-holds this run's, and no run has yet read it. The own clock, cell and floorplan checks
-pass on the layout.
+nets on M5 and M6, the layers that its tree and repair stages estimate them on (the ninth
+pass, `runs/fcb_port_route.rst`), and its ECO stages ran again at commit `d0982a1`, whose
+last session repairs slew at SS and FF, on that routed database: one buffer on a wire of
+71 loads and a clean route after it. On the result the command's run with the
+release bars passes every group but goals, whose one item is the die area: 8,570 um2
+against the locked 7,790 um2, which was set from the frozen design's cells and is listed
+as pending, so the partition is not signed off. The run ends `SIGNOFF FAIL fcb_port (not
+signed off): 27 passed; failed: goals` (`runs/fcb_port_signoff.txt`, configuration of
+commit `427a79b`), and the own clock, cell, floorplan and scan shift checks pass on it.
 
 The top level is not laid out on the current RTL and is not signed off. Its build in the
 same run, started once the partition was built, had reached the repair after its clock
@@ -48,8 +45,10 @@ skew (142.7 ps against 100); `signoff/pending` lists each with its cause.
 ## Targets and measured results
 
 The `fcb_port` column is the partition's layout of commit `5aa830b`, built by `make signoff
-RELEASE=1 NUM_THREADS=12` from an empty build folder, with the command's run `-j 3
---release` and the own checks on it (`runs/fcb_port_route.rst`, ninth pass). In the
+RELEASE=1 NUM_THREADS=12` from an empty build folder, after the ECO stages of commit
+`d0982a1` (`make fcb_port NUM_THREADS=12` on its routed database), with the command's run
+`-j 4 --release` and the own checks on it (`runs/fcb_port_route.rst`, the ninth pass's
+slew repair at FF). In the
 `scupper_fcb` column the rows of the bench, coverage and mutants come from `signoff run
 --only lock,design,bench,coverage,mutants` on commit `7301f0e` (`runs/receive_repair.rst`),
 whose RTL differs from that of `5aa830b` only in the two lines that `5aa830b` rewrote for
@@ -63,21 +62,21 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +71.1 ps (func SS) | +3.4 ps (func SS); flat in the row below | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | +5.7 ps (FF, both modes) | -29.1 ps at FF (58 endpoints) and -14.9 ps at TT (7), both modes; +4.4 ps at SS | `signoff run` slack |
+| setup, every mode and corner | slack >= 0 | +70.8 ps (func SS) | +3.4 ps (func SS); flat in the row below | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +5.2 ps (func FF) | -29.1 ps at FF (58 endpoints) and -14.9 ps at TT (7), both modes; +4.4 ps at SS | `signoff run` slack |
 | routing | no violation, no open or short | 0 router violations | 0 router violations; the routing check passes | router, `signoff run` routing |
 | DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean / clean | `signoff run` drc, lvs |
-| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | fails at FF: 21 pins up to 334.2 ps, both modes | pass | `signoff run` electrical |
+| slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | pass | `signoff run` electrical |
 | static IR drop | 1% partition, 2% top | passes | passes | `signoff run` ir |
 | die area | locked bars 7,790 / 189,600 um2 | 8,570 um2 | 189,579 um2; 201,500 um2 at the floorplan of the current RTL | `signoff run` goals, floorplan |
-| cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,436 routed | 30,298 own at synthesis, 61,517 at the end | synthesis, `make cell_checks` |
+| cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,437 routed | 30,298 own at synthesis, 61,517 at the end | synthesis, `make cell_checks` |
 | utilization | 58% / 53% | 57.8% at synthesis, 64.2% routed | 53.0% at synthesis, 55.0% routed | `make check_floorplan`, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 23 chains of 93 to 242, all shift through (5,347 flops) | 48 chains of 234 to 235; all 216 chains of both levels shifted through on the last layout | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 186.6 ps from its pin (mean 178.3 ps) | 809.4 ps (flop mean 698.0 ps) | `make clock_checks` |
-| FC clock insertion | <= 350 ps | 126.9 / 101.9 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 19.7 ps | 142.7 ps | `make clock_checks` |
-| FC clock skew | <= 80 ps | 3.5 / 5.1 ps | 6.1 / 8.9 ps | `make clock_checks` |
+| core_clk insertion | <= 600 ps from the corner | 186.5 ps from its pin (mean 178.2 ps) | 809.4 ps (flop mean 698.0 ps) | `make clock_checks` |
+| FC clock insertion | <= 350 ps | 127.3 / 101.6 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 19.3 ps | 142.7 ps | `make clock_checks` |
+| FC clock skew | <= 80 ps | 3.5 / 4.8 ps | 6.1 / 8.9 ps | `make clock_checks` |
 | useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, farthest -116.7 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
 | hold buffers | < 8% / < 10% of cell area | 3.86% (2,748) | 8.86% (10,933) | `make cell_checks` |
 | SLVT share | <= 28% of cells | 0.80% | 0.92% | `make cell_checks` |
@@ -155,20 +154,22 @@ on the command's checks names only the items that failed in its last full run):
   changed nets lay all over the die, each pass took as long as a full route's (29
   minutes), and a pin without access beside a new cell restarted it (133 minutes in all).
   The flow now also takes off the wires of the cells that abut a new, moved or resized
-  cell before that route (`53e0ab4`); the partition's ECO in the current layout changed no
-  cell, so this step has not yet run.
+  cell before that route (`53e0ab4`). On the partition's slew repair it found no such
+  cell beside the one new buffer, and the route still restarted once on a pin without
+  access elsewhere; the step has not run at the top.
 - One routing violation at the top in the last build from an empty folder, after the
   detailed route and both of the ECO's routes: an M2 spacing between the top's
   `cfg_rdata[167]` and `u_port5`'s abstract, not yet traced to its cause.
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
-- Slew at FF in the partition: 21 pins at up to 334.2 ps against 320 ps in both modes
-  (SS and TT pass). The worst sit on one net, `net4736`, which a placement buffer
-  (BUFx10) drives to 71 loads; the net has not yet been split.
-- The partition's scan_clk reached its registers 149 ps later than core_clk on the
-  layout before the repair, through an input buffer and the test_mode gate that its tree
-  steps leave where placement puts them; not measured on the current layout.
+- The partition's scan_clk reaches its registers 147 ps later than core_clk (mean
+  327.1 ps against 180.0 ps behind the pins at SS on the ninth pass's routed partition,
+  `build/fcb_port/clock_latency.tcl`), through an input buffer and the test_mode gate
+  that its tree steps leave where placement puts them. The top's tree balances each
+  partition's clock pins to these figures.
+- The partition's hold margin is +5.2 ps at FF; flat timing has read hold inside a
+  partition a few ps worse than the partition's own run.
 - `make signoff` has not run end to end: a build from an empty folder takes about seven
   and a half hours on 15 cores (partition to GDS 37 to 79 minutes with other work beside it, its sign-off run beside
   the top's build, the top to GDS about five hours, the top's sign-off run about 100
