@@ -67,7 +67,9 @@ sources_scan = flow/scan.tcl flow/common/scan.tcl $(call common,$(1))
 sources_floorplan = flow/floorplan.tcl flow/common/floorplan.tcl $(call common,$(1))
 sources_tap = flow/tap.tcl $(call common,$(1))
 sources_pdn = flow/pdn.tcl $(call common,$(1))
-sources_place = flow/place.tcl constraints/$(1).func.sdc $(call common,$(1))
+# the top's placement steps beside its partition row
+top_place = $(if $(filter $(TOP),$(1)),flow/common/top_place.tcl)
+sources_place = flow/place.tcl $(call top_place,$(1)) constraints/$(1).func.sdc $(call common,$(1))
 sources_place_dp = flow/place_dp.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 # the partition's register latency behind its clock pins, which the top's tree stages balance to
 top_latency = $(if $(filter $(TOP),$(1)),build/$(PARTITION)/clock_latency.tcl)

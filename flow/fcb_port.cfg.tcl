@@ -70,14 +70,12 @@ set scan_input_hold_margin 60
 # missed hold in shift mode at FF after routing by up to 11.7 ps, with a 20 ps margin as with 8.
 set shift_hold_at_grt 1
 # The routed database's last misses, repaired on its extracted parasitics by mode (flow/common/eco.tcl): at
-# global routing the shift-mode hold of ten functional inputs read 8 ps, and sign-off -7.5 ps at FF. The
-# last session repairs slew at SS and FF at every level, and routes again where any session changed a net.
+# global routing the shift-mode hold of ten functional inputs read 8 ps, and sign-off -7.5 ps at FF.
 set eco_modes {shift}
 set eco_hold_margin 5
 set eco_slew_margin 0
 set repair_hold 1
-# Slew repair after the tree and at global routing, at SS, with no margin. The ninth pass's routed database
-# then had one net over the limit at FF alone, a wire of 71 loads, which the ECO's last session buffered.
+# slew repair after the tree with no margin: the routed partition met the slew limit at every corner
 set slew_margin 0
 
 # routing

@@ -27,6 +27,12 @@ if {[info exists pin_band]} {
   puts "place: $side band of $depth um at [expr {round(100 * $density)}]% density"
 }
 
+# the top's steps beside its partition row (flow/common/top_place.tcl)
+if {[info exists partition]} {
+  source flow/common/top_place.tcl
+  keep_partition_gaps_free $partition
+}
+
 global_placement -density $place_density {*}$place_modes -pad_left 1 -pad_right 1
 
 # chains by location, then their gates into the supply

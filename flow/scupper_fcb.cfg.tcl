@@ -75,7 +75,7 @@ set hold_margin 8
 set scan_input_hold_margin 60
 # The routed database's last misses, repaired on its extracted parasitics (flow/common/eco.tcl): in
 # functional mode the clocks balanced again, then slew, setup and hold at SS and FF; then hold in shift mode
-# at SS and at FF, one corner a session; then slew once more at SS and FF, and one detailed route of the whole level,
+# at SS and at FF, one corner a session; then slew once more, and one detailed route of the whole level,
 # about an hour on 14 threads. The shift sessions are needed since sign-off's run at this level times the
 # partitions by their functional views in both modes: flat timing after the functional round alone read
 # -25.9 ps at SS and -37.2 ps at FF in shift mode, on the partitions' pins into the top (runs/flat_timing.rst).
