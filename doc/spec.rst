@@ -722,7 +722,12 @@ Macros keep R0 or MY. The tag table stands below the middle of the row, between
 the columns of ports 3 and 4, 12 um below the row, with ``tag_ctrl`` at its pin
 edge. The stream channels and the configuration
 decoder run along the south edge, channel 0 under ports 0 to 3 and channel 1
-under ports 4 to 7. Every macro has a 2 um halo.
+under ports 4 to 7. Every macro has a 2 um halo. The gaps between the
+partitions, and the margins beside the row, carry only wires: the partitions'
+abstracts block M2 to M6 and M7 runs north-south, so no horizontal layer
+crosses the row, and the top's global placement keeps its cells out of the
+gaps from the row's foot to its top (soft placement blockages, which
+legalization may still use for a cell that global placement left there).
 
 .. list-table::
    :header-rows: 1

@@ -372,15 +372,24 @@ standard cells and taps, without macros or partitions.
      - 0
      - 5,192
      - ``fcb_port_route.rst``, ``receive_repair.rst``
-   * - ``scupper_fcb``, ninth rebuild: the same build
-     - the repair after the clock tree (``cts_repair``) when the records were written; not finished
-     - not reached
+   * - ``scupper_fcb``, ninth rebuild: the same build, continued from its saved stages at commit ``31dc13d``
+     - global routing, stopped after 2 hours 50 minutes; a global route of its database with two congestion passes left 56,088 gcells over
+     - +1.4 (after the tree's repair)
+     - 0
+     - +2.6 ps
+     - 56,088
+     - not run
      - 
+     - ``scupper_fcb_route.rst``
+   * - ``scupper_fcb``, ninth rebuild's floorplan placed again with soft blockages in the gaps beside the partition row (``flow/common/top_place.tcl`` of ``096faaa``)
+     - detailed placement, then a global route of the placed database with the flow's settings
+     - +12.9 (ideal clocks)
+     - 0
      - 
+     - 0
+     - not run
      - 
-     - 
-     - 
-     - ``receive_repair.rst``
+     - ``scupper_fcb_route.rst``
    * - ``fcb_port``, ninth pass with the slew repair at FF: the ECO stages of commit ``d0982a1`` on the ninth pass's routed database (``make fcb_port NUM_THREADS=12``)
      - GDS and views, the own checks, the command's run with the release bars (only the die area fails, pending)
      - +70.8

@@ -30,9 +30,15 @@ as pending, so the partition is not signed off. The run ends `SIGNOFF FAIL fcb_p
 signed off): 27 passed; failed: goals` (`runs/fcb_port_signoff.txt`, configuration of
 commit `427a79b`), and the own clock, cell, floorplan and scan shift checks pass on it.
 
-The top level is not laid out on the current RTL and is not signed off. Its build in the
-same run, started once the partition was built, had reached the repair after its clock
-tree (`cts_repair`) when these figures were written. The last build of the top from an empty folder (commit `68fae28`)
+The top level is not laid out on the current RTL and is not signed off. Its build on the
+ninth pass's partition (flow of commit `31dc13d`) passed its tree and repair stages and
+then did not end its global route: placement had put 4,539 of its cells in the gaps
+beside the partition row, whose nets crossed partitions, over which the top has no
+horizontal layer (56,088 gcells of overflow after two congestion passes,
+`runs/scupper_fcb_route.rst`). The top's placement now lays soft blockages over those gaps
+(`flow/common/top_place.tcl`, commit `096faaa`); on the same floorplan the placed top then
+routes globally without overflow. A build from an empty folder at that commit, on the
+partition's stages of the same flow, had redone the partition from its placement on and reached its ECO route when these figures were written. The last build of the top from an empty folder (commit `68fae28`)
 took about six hours to its final stages, and with its sign-off run a whole build comes
 to about seven and a half hours (`runs/scupper_fcb_route.rst`), so no build of the top
 has yet finished within one run of the machine. Its last layout, the sixth rebuild with its third ECO round, was built on
@@ -132,7 +138,9 @@ Closed:
 Open (each miss that a run reported stands in `signoff/pending` with its figure, and a row
 on the command's checks names only the items that failed in its last full run):
 - The top has no layout of the current RTL, so neither the top nor the flat design is
-  signed off on it. The top's flow has not run on the repaired partition beyond the repair after its clock tree.
+  signed off on it. On the repaired partition its flow has run through the repair after
+  the tree (flow of `31dc13d`), and its placement with the gap blockages has been judged
+  by a global route of the placed database only (no overflow).
 - Die areas. At the specification's 58% the repaired partition needs a die of 67.824 x
   126.360 um (8,570 um2), over the locked 7,790 um2, which is the outline of the frozen
   design's cells. The top's die, derived at 53% from the larger partitions, is 634.608 x 317.520 um
@@ -216,9 +224,9 @@ predecessor. A stage is redone when the content of its sources changes. `NUM_THR
 (default 4) pins the thread count of the OpenROAD stages, whose results repeat at a fixed
 count. The partition's repair stage mirrors cells with a pass of the flow's own
 (`flow/common/mirror.tcl`, seven identical runs); detailed placement's `place_dp` stage
-still uses the tool's `optimize_mirroring`. The top's own tree and routing steps
-are in `flow/common/top.tcl`, which only the top's stages read, so that a change there
-does not make the partition's stages stale.
+still uses the tool's `optimize_mirroring`. The top's own placement, tree and routing
+steps are in `flow/common/top_place.tcl` and `flow/common/top.tcl`, which only the top's
+stages read, so that a change there does not make the partition's stages stale.
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS
 counts as signed off), OpenROAD and OpenSTA, Yosys with its built-in `read_slang`,
