@@ -801,3 +801,9 @@ SLVT 0.80% (301 of 37,437 cells), routed utilization 64.2%; the floorplan and sc
 The top's build of the same session (``scupper_fcb``, ninth rebuild) runs on the ninth
 pass's partition, before this repair, since a new partition database makes the top's
 stages start again from its scan stage.
+
+The build of commit ``096faaa`` (``make signoff RELEASE=1 NUM_THREADS=12``), whose
+``flow/place.tcl`` gained a step for the top alone, redid the partition from its
+placement on, beside the partition's earlier stages copied from the folder above; it took
+82 minutes to GDS and views, and its final netlist, report, abstract and views equal the
+ones above byte for byte (the SPEF differs in its date line only).

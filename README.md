@@ -29,6 +29,8 @@ against the locked 7,790 um2, which was set from the frozen design's cells and i
 as pending, so the partition is not signed off. The run ends `SIGNOFF FAIL fcb_port (not
 signed off): 27 passed; failed: goals` (`runs/fcb_port_signoff.txt`, configuration of
 commit `427a79b`), and the own clock, cell, floorplan and scan shift checks pass on it.
+The partition's stages again from placement at commit `096faaa` gave the same netlist,
+views and abstract, byte for byte.
 
 The top level is not laid out on the current RTL and is not signed off. Its build on the
 ninth pass's partition (flow of commit `31dc13d`) passed its tree and repair stages and
