@@ -382,10 +382,10 @@ standard cells and taps, without macros or partitions.
      - 
      - ``scupper_fcb_route.rst``
    * - ``scupper_fcb``, ninth rebuild's floorplan placed again with soft blockages in the gaps beside the partition row (``flow/common/top_place.tcl`` of ``096faaa``)
-     - detailed placement, then a global route of the placed database with the flow's settings
-     - +12.9 (ideal clocks)
+     - global routing with its repair (probe on the ninth pass's partition, 4 threads)
+     - +3.3
      - 0
-     - 
+     - +7.5 ps
      - 0
      - not run
      - 

@@ -38,9 +38,11 @@ then did not end its global route: placement had put 4,539 of its cells in the g
 beside the partition row, whose nets crossed partitions, over which the top has no
 horizontal layer (56,088 gcells of overflow after two congestion passes,
 `runs/scupper_fcb_route.rst`). The top's placement now lays soft blockages over those gaps
-(`flow/common/top_place.tcl`, commit `096faaa`); on the same floorplan the placed top then
-routes globally without overflow. A build from an empty folder at that commit, on the
-partition's stages of the same flow, had redone the partition from its placement on and reached its ECO route when these figures were written. The last build of the top from an empty folder (commit `68fae28`)
+(`flow/common/top_place.tcl`, commit `096faaa`); on the same floorplan a probe run of the
+top through its tree, repair and global routing then had no overflow (25.56%), setup
++3.3 ps and hold +7.5 ps at that stage. A build from an empty folder at that commit, on
+the partition's stages of the same flow, had reached the top's clock tree stage when
+these figures were written. The last build of the top from an empty folder (commit `68fae28`)
 took about six hours to its final stages, and with its sign-off run a whole build comes
 to about seven and a half hours (`runs/scupper_fcb_route.rst`), so no build of the top
 has yet finished within one run of the machine. Its last layout, the sixth rebuild with its third ECO round, was built on
@@ -118,8 +120,8 @@ Closed:
 - The partition's flow from synthesis to GDS, abstract and timing views (each corner in
   a session of its own), from an empty build folder: its own core_clk tree (the mux beside
   the clock pin, a spine, an SLVT tree) routed on M5 and M6, timing repair in both modes at
-  both corners, a clean detailed route, a shift-mode hold ECO on the routed database and
-  fill. Earlier layouts of it ended `SIGNOFF PASS` (commits `e2ec237` and `68fae28`,
+  both corners, a clean detailed route, a shift-mode hold ECO and a slew repair at SS and FF on the
+  routed database, and fill. Earlier layouts of it ended `SIGNOFF PASS` (commits `e2ec237` and `68fae28`,
   before the repair).
 - The top's flow from synthesis to GDS on a partition's abstract and views, run in full
   on the partition before the repair (the sixth rebuild and its third ECO round): its
@@ -142,7 +144,7 @@ on the command's checks names only the items that failed in its last full run):
 - The top has no layout of the current RTL, so neither the top nor the flat design is
   signed off on it. On the repaired partition its flow has run through the repair after
   the tree (flow of `31dc13d`), and its placement with the gap blockages has been judged
-  by a global route of the placed database only (no overflow).
+  through global routing only, by a probe run (no overflow, setup +3.3 ps).
 - Die areas. At the specification's 58% the repaired partition needs a die of 67.824 x
   126.360 um (8,570 um2), over the locked 7,790 um2, which is the outline of the frozen
   design's cells. The top's die, derived at 53% from the larger partitions, is 634.608 x 317.520 um
