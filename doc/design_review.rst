@@ -321,7 +321,7 @@ only after their EOF and a good CRC. Rows T1 to T12 are that review's findings.
        logic (``rst_next``), so a metastable first stage could reach logic.
      - serious
      - A third stage. ``rst_next`` comes from the second, and every domain
-       leaves reset on the third edge of its own clock.
+       leaves reset on the third or fourth edge of its own clock.
      - crossings check of the sign-off command, ``+test=resets``
 
 Review of the clock plan

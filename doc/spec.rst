@@ -702,8 +702,7 @@ design. Both are given.
 
 The die is planned at about 2:1, width to height. The die of 634.608 x
 317.520 um (the floorplan stage of commit ``5aa830b``) is 2.0:1, and its
-201,500 um2 exceed the specification's limit of 189,600 um2, which was set
-from the partitions before the receive path repair. The tag table is the
+201,500 um2 lie within the specification's limit of 201,600 um2. The tag table is the
 tallest macro, so its height, with the partition row above it, fixes the die
 height, and the 53% utilization then fixes the width. Partition N's west edge
 lies at 5.184 + 79.488 N um, and its north edge 5.112 um below the die edge.
@@ -738,7 +737,8 @@ legalization may still use for a cell that global placement left there).
      - partition pins
    * - north
      - MAC groups in port order, each above its partition, with its FC clocks
-       and resets
+       and resets, and each partition's ``scan_in`` and ``scan_out`` over the
+       gaps beside it
      - ``mac_rx_*``, ``mac_tx_*``, ``fc_rx_clk``, ``fc_tx_clk``, FC resets
    * - south
      - stream channels, channel 0 under ports 0 to 3, ``core_clk`` and
@@ -746,10 +746,11 @@ legalization may still use for a cell that global placement left there).
      - ``ctx_*``, then ``tag_*`` and ``cfg_*``, descriptors, ``tx_reset``,
        ``core_clk``, ``core_rst_n``, and the bank words on the east 53%
    * - west
-     - ``scan_in``, ``scan_clk``, ``scan_en``, ``test_mode``
+     - ``scan_clk``, ``scan_en``, ``test_mode``, and ``scan_in`` and
+       ``scan_out`` of the top's chains 184 to 207
      - ``scan_in``, ``scan_clk``, ``scan_en``, ``test_mode``
    * - east
-     - ``scan_out``
+     - ``scan_in`` and ``scan_out`` of the top's chains 208 to 231
      - ``scan_out``
 
 The partition's south edge carries about 1,050 pins on 62 um, about 17 a

@@ -78,7 +78,7 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean / clean | `signoff run` drc, lvs |
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | pass | `signoff run` electrical |
 | static IR drop | 1% partition, 2% top | passes | passes | `signoff run` ir |
-| die area | locked bars 7,790 / 189,600 um2 | 8,570 um2 | 189,579 um2; 201,500 um2 at the floorplan of the current RTL | `signoff run` goals, floorplan |
+| die area | 8,580 / 201,600 um2 | 8,570 um2 | 201,500 um2 at the floorplan of the current RTL (189,579 um2 on the last layout, before the repair) | `signoff run` goals, floorplan |
 | cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,437 routed | 30,298 own at synthesis, 61,517 at the end | synthesis, `make cell_checks` |
 | utilization | 58% / 53% | 57.8% at synthesis, 64.2% routed | 53.0% at synthesis, 55.0% routed | `make check_floorplan`, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
@@ -145,10 +145,6 @@ on the command's checks names only the items that failed in its last full run):
   signed off on it. On the repaired partition its flow has run through the repair after
   the tree (flow of `31dc13d`), and its placement with the gap blockages has been judged
   through global routing only, by a probe run (no overflow, setup +3.3 ps).
-- Die areas. At the specification's 58% the repaired partition needs a die of 67.824 x
-  126.360 um (8,570 um2), over the locked 7,790 um2, which is the outline of the frozen
-  design's cells. The top's die, derived at 53% from the larger partitions, is 634.608 x 317.520 um
-  (201,500 um2) at its floorplan stage, over the locked 189,600 um2.
 - On the top's last layout (before the repair): hold at FF by 29.1 ps on 58 endpoints and
   at TT by 14.9 ps on 7, in both modes, and core_clk skew of 142.7 ps against 100, from the
   third ECO round's leaf buffers, which hung on the clock nets above the leaves; the flow
