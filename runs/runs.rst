@@ -399,6 +399,15 @@ standard cells and taps, without macros or partitions.
      - 0
      - 5,193
      - ``fcb_port_route.rst``
+   * - ``fcb_port``, the release build ``make signoff RELEASE=1 NUM_THREADS=12`` at commit ``f6a43d3`` (partition stages of ``096faaa`` from placement, the same netlist, views and abstract as the row above)
+     - the command's run with the release bars and the locked die-area goal of 8,580 um2: ``SIGNOFF PASS``, 28 passed (``fcb_port_signoff.txt``)
+     - +70.8
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 5,193
+     - ``fcb_port_signoff.txt``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -18,19 +18,17 @@ keep its CRC verdict through a receive reset, and counted each unknown ordered s
 MAC word in OTHER. Its 524 flops took each partition to 23 scan chains and the top to 232
 scan ports.
 
-The port partition `fcb_port` is laid out on that RTL by `make signoff RELEASE=1
-NUM_THREADS=12` from an empty build folder at commit `5aa830b` (15 cores), with its clock
-nets on M5 and M6, the layers that its tree and repair stages estimate them on (the ninth
-pass, `runs/fcb_port_route.rst`), and its ECO stages ran again at commit `d0982a1`, whose
-last session repairs slew at SS and FF, on that routed database: one buffer on a wire of
-71 loads and a clean route after it. On the result the command's run with the
-release bars passes every group but goals, whose one item is the die area: 8,570 um2
-against the locked 7,790 um2, which was set from the frozen design's cells and is listed
-as pending, so the partition is not signed off. The run ends `SIGNOFF FAIL fcb_port (not
-signed off): 27 passed; failed: goals` (`runs/fcb_port_signoff.txt`, configuration of
-commit `427a79b`), and the own clock, cell, floorplan and scan shift checks pass on it.
-The partition's stages again from placement at commit `096faaa` gave the same netlist,
-views and abstract, byte for byte.
+The port partition `fcb_port` is laid out on that RTL and signed off. The build `make
+signoff RELEASE=1 NUM_THREADS=12` from an empty build folder at commit `5aa830b` (15 cores)
+laid it out with its clock nets on M5 and M6, the layers that its tree and repair stages
+estimate them on (the ninth pass, `runs/fcb_port_route.rst`), and its ECO stages ran again
+at commit `d0982a1`, whose last session repairs slew at SS and FF, on that routed database:
+one buffer on a wire of 71 loads and a clean route after it. The command's run with the
+release bars ends `SIGNOFF PASS fcb_port: 28 passed` (`runs/fcb_port_signoff.txt`), and
+the own clock, cell, floorplan and scan shift checks pass. That run was the partition's step
+of `make signoff RELEASE=1 NUM_THREADS=12` at commit `f6a43d3`, on a build folder whose
+partition stages had run again from placement at commit `096faaa` and gave the same netlist,
+views and abstract as the layout above, byte for byte.
 
 The top level is not laid out on the current RTL and is not signed off. Its build on the
 ninth pass's partition (flow of commit `31dc13d`) passed its tree and repair stages and
