@@ -408,6 +408,15 @@ standard cells and taps, without macros or partitions.
      - 0
      - 5,193
      - ``fcb_port_signoff.txt``
+   * - ``scupper_fcb``, tenth rebuild: the same release build, the gap blockages, on the partition of the row above
+     - the ECO's three sessions (figures at their own estimate); the ECO's detailed route had not ended
+     - +0.6 at global routing; no miss at the ECO
+     - 0 at global routing
+     - +5.0 ps core_clk, +5.1 ps scan_clk, at the ECO's estimate
+     - 0
+     - not run
+     - 
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -30,20 +30,18 @@ of `make signoff RELEASE=1 NUM_THREADS=12` at commit `f6a43d3`, on a build folde
 partition stages had run again from placement at commit `096faaa` and gave the same netlist,
 views and abstract as the layout above, byte for byte.
 
-The top level is not laid out on the current RTL and is not signed off. Its build on the
-ninth pass's partition (flow of commit `31dc13d`) passed its tree and repair stages and
-then did not end its global route: placement had put 4,539 of its cells in the gaps
-beside the partition row, whose nets crossed partitions, over which the top has no
-horizontal layer (56,088 gcells of overflow after two congestion passes,
-`runs/scupper_fcb_route.rst`). The top's placement now lays soft blockages over those gaps
-(`flow/common/top_place.tcl`, commit `096faaa`); on the same floorplan a probe run of the
-top through its tree, repair and global routing then had no overflow (25.56%), setup
-+3.3 ps and hold +7.5 ps at that stage. A build from an empty folder at that commit, on
-the partition's stages of the same flow, had reached the top's clock tree stage when
-these figures were written. The last build of the top from an empty folder (commit `68fae28`)
-took about six hours to its final stages, and with its sign-off run a whole build comes
-to about seven and a half hours (`runs/scupper_fcb_route.rst`), so no build of the top
-has yet finished within one run of the machine. Its last layout, the sixth rebuild with its third ECO round, was built on
+The top level is not yet signed off on the current RTL. Its tenth rebuild, `make signoff
+RELEASE=1 NUM_THREADS=12` from an empty build folder at commit `096faaa`, continued from
+its saved stages at commit `f6a43d3` (`runs/scupper_fcb_route.rst`), lays soft placement
+blockages over the gaps beside the partition row (`flow/common/top_place.tcl`), where the
+ninth rebuild's placement had put 4,539 cells whose nets crossed partitions and whose
+global route stalled on 56,088 gcells of overflow. It routed globally with no overflow
+(25.30%, setup +0.6 ps at SS, hold +8.0 ps) and in detail with no violation, and its ECO
+sessions ended with hold met in both modes at their own estimate (core_clk +5.0 ps,
+scan_clk +5.1 ps) and no setup miss. The ECO's detailed route on
+the kept wires stood at 4,946, 751 and 708 violations after its first three passes (50,
+54 and 10 minutes), with no pin without access, when these figures were written. No routed figure of this layout, no
+sign-off run of the top and no flat timing exist yet. Its last layout, the sixth rebuild with its third ECO round, was built on
 the partition before the repair (commit `e2ec237`, 21 scan chains and a die of 64.368 x
 120.960 um), and the `scupper_fcb` column below gives that layout's figures. Its full
 sign-off run failed hold at TT and FF (-29.1 ps at FF), one clock pin's slew and two port
@@ -54,9 +52,11 @@ skew (142.7 ps against 100); `signoff/pending` lists each with its cause.
 
 The `fcb_port` column is the partition's layout of commit `5aa830b`, built by `make signoff
 RELEASE=1 NUM_THREADS=12` from an empty build folder, after the ECO stages of commit
-`d0982a1` (`make fcb_port NUM_THREADS=12` on its routed database), with the command's run
-`-j 4 --release` and the own checks on it (`runs/fcb_port_route.rst`, the ninth pass's
-slew repair at FF). In the
+`d0982a1` (`make fcb_port NUM_THREADS=12` on its routed database), with the own checks on it
+(`runs/fcb_port_route.rst`, the ninth pass's slew repair at FF) and the command's run with
+the release bars in the build at commit `f6a43d3` (`runs/fcb_port_signoff.txt`), which
+repeated the figures of the same run on the same layout at commit `427a79b` but the die-area
+goal. In the
 `scupper_fcb` column the rows of the bench, coverage and mutants come from `signoff run
 --only lock,design,bench,coverage,mutants` on commit `7301f0e` (`runs/receive_repair.rst`),
 whose RTL differs from that of `5aa830b` only in the two lines that `5aa830b` rewrote for
@@ -139,10 +139,9 @@ Closed:
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure, and a row
 on the command's checks names only the items that failed in its last full run):
-- The top has no layout of the current RTL, so neither the top nor the flat design is
-  signed off on it. On the repaired partition its flow has run through the repair after
-  the tree (flow of `31dc13d`), and its placement with the gap blockages has been judged
-  through global routing only, by a probe run (no overflow, setup +3.3 ps).
+- The top's layout of the current RTL (the tenth rebuild) has not reached its final
+  stages, so neither the top nor the flat design is signed off on it; the figures of the
+  `scupper_fcb` column are the sixth rebuild's, on the partition before the repair.
 - On the top's last layout (before the repair): hold at FF by 29.1 ps on 58 endpoints and
   at TT by 14.9 ps on 7, in both modes, and core_clk skew of 142.7 ps against 100, from the
   third ECO round's leaf buffers, which hung on the clock nets above the leaves; the flow
@@ -156,16 +155,13 @@ on the command's checks names only the items that failed in its last full run):
 - Flat timing of that layout (`runs/flat_timing.rst`) fails hold at FF in both modes and
   at SS in shift mode, on the same leaves, and the context SRAMs' write data from the
   partitions' `ctx_wdata` pins miss at FF in shift mode (-8.8 ps), not yet traced.
-- The ECO's detailed route at the top: in the last build from an empty folder its 2,390
-  changed nets lay all over the die, each pass took as long as a full route's (29
-  minutes), and a pin without access beside a new cell restarted it (133 minutes in all).
-  The flow now also takes off the wires of the cells that abut a new, moved or resized
-  cell before that route (`53e0ab4`). On the partition's slew repair it found no such
-  cell beside the one new buffer, and the route still restarted once on a pin without
-  access elsewhere; the step has not run at the top.
-- One routing violation at the top in the last build from an empty folder, after the
-  detailed route and both of the ECO's routes: an M2 spacing between the top's
-  `cfg_rdata[167]` and `u_port5`'s abstract, not yet traced to its cause.
+- The ECO's detailed route at the top: in the eighth rebuild its 2,390 changed nets lay
+  all over the die, each pass took as long as a full route's (29 minutes), and a pin
+  without access beside a new cell restarted it (133 minutes in all). The flow now also
+  takes off the wires of the cells that abut a new, moved or resized cell before that
+  route (`53e0ab4`); in the tenth rebuild that took the wires of 452 nets beside the
+  1,150 changed ones, and the route's first three passes met no pin without access; it
+  had not ended when these figures were written.
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
@@ -176,10 +172,11 @@ on the command's checks names only the items that failed in its last full run):
   partition's clock pins to these figures.
 - The partition's hold margin is +5.2 ps at FF; flat timing has read hold inside a
   partition a few ps worse than the partition's own run.
-- `make signoff` has not run end to end: a build from an empty folder takes about seven
-  and a half hours on 15 cores (partition to GDS 37 to 79 minutes with other work beside it, its sign-off run beside
-  the top's build, the top to GDS about five hours, the top's sign-off run about 100
-  minutes). Release 1.0 has not been made.
+- `make signoff` has not run end to end within one run of the machine: the tenth
+  rebuild took the partition to GDS in 82 minutes, ran its sign-off run (63 minutes)
+  beside the top's build, and took the top from synthesis through its ECO sessions in about
+  four and a half hours on 12 threads, 2 hours 33 minutes of it in the detailed route. Release 1.0
+  has not been made.
 - The repaired `rx_parse` writes a command's dir bit with the rest of its record's param
   word, which Icarus needs and which costs 472 cells at synthesis (`runs/receive_repair.rst`).
 - Mutants that survive (`runs/mutants.rst`): three in the partition's draw and three in
