@@ -807,3 +807,12 @@ The build of commit ``096faaa`` (``make signoff RELEASE=1 NUM_THREADS=12``), who
 placement on, beside the partition's earlier stages copied from the folder above; it took
 82 minutes to GDS and views, and its final netlist, report, abstract and views equal the
 ones above byte for byte (the SPEF differs in its date line only).
+
+The same build from an empty build folder at commit ``3a9d965`` (flow, constraints and RTL
+of ``096faaa``), on another machine of the same kind, took the partition from synthesis
+to GDS and views in 56 minutes; the picture ``runs/fcb_port_layout.png`` and the path
+excerpt ``runs/fcb_port_paths.txt`` that it wrote equal the committed ones byte for byte,
+its scan shift simulation and hand-off views passed, and its sign-off run with the release
+bars ended ``SIGNOFF PASS fcb_port: 28 passed`` (42 minutes on 3 threads beside the top's
+build), each check line as in ``runs/fcb_port_signoff.txt`` but for the order in which the
+checks ended and their times.

@@ -417,6 +417,24 @@ standard cells and taps, without macros or partitions.
      - not run
      - 
      - ``scupper_fcb_route.rst``
+   * - ``fcb_port``, eleventh build: ``make signoff RELEASE=1 NUM_THREADS=12`` from an empty build folder at commit ``3a9d965`` on another machine
+     - the command's run with the release bars: ``SIGNOFF PASS``, 28 passed, every line as in ``fcb_port_signoff.txt`` but for order and times
+     - +70.8
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 5,193
+     - ``scupper_fcb_route.rst``
+   * - ``scupper_fcb``, eleventh rebuild: the same build, the tenth rebuild's flow
+     - to GDS; the own clock and cell checks on ``6_final.odb`` (insertion 769.6 ps and skew 113.5 ps miss; hold buffers 6.22%)
+     - +29.0 at the threshold-swap stage (extracted wires)
+     - 0
+     - -2.9 ps at FF at that stage, at two scan inputs under the flow's functional SDC
+     - 0
+     - 0
+     - 8,456
+     - ``scupper_fcb_route.rst``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -9,7 +9,7 @@ transfer-ready requests and responses, and each port builds and sends the FC fra
 The block is built in ASAP7 at 800 MHz as a top level, `scupper_fcb`, with eight
 copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 
-![routed top level, sixth rebuild, on the partition before the receive path repair](runs/scupper_fcb_layout_small.png)
+![routed top level, eleventh rebuild, on the repaired partition](runs/scupper_fcb_layout_small.png)
 
 The RTL last changed at commit `5aa830b`. The receive path repair (`runs/receive_repair.rst`)
 gave `rx_parse` eight frame records, one per receive slot, made an ABORT or ERROR
@@ -30,23 +30,25 @@ of `make signoff RELEASE=1 NUM_THREADS=12` at commit `f6a43d3`, on a build folde
 partition stages had run again from placement at commit `096faaa` and gave the same netlist,
 views and abstract as the layout above, byte for byte.
 
-The top level is not yet signed off on the current RTL. Its tenth rebuild, `make signoff
-RELEASE=1 NUM_THREADS=12` from an empty build folder at commit `096faaa`, continued from
-its saved stages at commit `f6a43d3` (`runs/scupper_fcb_route.rst`), lays soft placement
-blockages over the gaps beside the partition row (`flow/common/top_place.tcl`), where the
-ninth rebuild's placement had put 4,539 cells whose nets crossed partitions and whose
-global route stalled on 56,088 gcells of overflow. It routed globally with no overflow
-(25.30%, setup +0.6 ps at SS, hold +8.0 ps) and in detail with no violation, and its ECO
-sessions ended with hold met in both modes at their own estimate (core_clk +5.0 ps,
-scan_clk +5.1 ps) and no setup miss. The ECO's detailed route on
-the kept wires stood at 4,946, 751 and 708 violations after its first three passes (50,
-54 and 10 minutes), with no pin without access, when these figures were written. No routed figure of this layout, no
-sign-off run of the top and no flat timing exist yet. Its last layout, the sixth rebuild with its third ECO round, was built on
-the partition before the repair (commit `e2ec237`, 21 scan chains and a die of 64.368 x
-120.960 um), and the `scupper_fcb` column below gives that layout's figures. Its full
-sign-off run failed hold at TT and FF (-29.1 ps at FF), one clock pin's slew and two port
-registers' skew, and the own checks missed core_clk insertion (809.4 ps against 600) and
-skew (142.7 ps against 100); `signoff/pending` lists each with its cause.
+The top level is not yet signed off on the current RTL. Its eleventh rebuild, `make
+signoff RELEASE=1 NUM_THREADS=12` from an empty build folder at commit `3a9d965`, whose
+flow, constraints and RTL are those of `096faaa` (`runs/scupper_fcb_route.rst`), repeated
+the tenth rebuild's figures through the ECO's sessions on another machine and reached GDS
+in one run. It lays soft placement blockages over the gaps beside the partition row
+(`flow/common/top_place.tcl`), routes globally with no overflow (25.30%, setup +0.6 ps at
+SS, hold +8.0 ps) and in detail with no violation, and its ECO's sessions met hold in both
+modes at their own estimate; the ECO's detailed route on the kept wires then ended with no
+violation in 62 minutes, with no restart. On the extracted wires setup is +29.0 ps at SS
+and hold -2.9 ps at FF at two scan inputs under the flow's functional SDC, which leaves
+scan_en free. The own checks on its final database pass the hold-buffer share (6.22%),
+the SLVT share, the SRAM clock pins' schedule and every FC clock, and miss core_clk
+insertion (769.6 ps against 600) and core_clk skew (113.5 ps against 100). The command's
+run with the release bars, flat timing and the scan shift simulation of this layout had
+started and not ended when these figures were written, so the rows of the `scupper_fcb`
+column that come from them are still the sixth rebuild's, on the partition before the
+repair (commit `e2ec237`): its full sign-off run failed hold at TT and FF (-29.1 ps at FF),
+one clock pin's slew and two port registers' skew; `signoff/pending` lists each with its
+cause.
 
 ## Targets and measured results
 
@@ -57,13 +59,15 @@ RELEASE=1 NUM_THREADS=12` from an empty build folder, after the ECO stages of co
 the release bars in the build at commit `f6a43d3` (`runs/fcb_port_signoff.txt`), which
 repeated the figures of the same run on the same layout at commit `427a79b` but the die-area
 goal. In the
-`scupper_fcb` column the rows of the bench, coverage and mutants come from `signoff run
+`scupper_fcb` column the rows of cells, utilization, clock insertion, skew, the schedule,
+the hold-buffer and SLVT shares come from the own checks on the eleventh rebuild's final
+database (`runs/scupper_fcb_route.rst`), the rows of the bench, coverage and mutants from `signoff run
 --only lock,design,bench,coverage,mutants` on commit `7301f0e` (`runs/receive_repair.rst`),
 whose RTL differs from that of `5aa830b` only in the two lines that `5aa830b` rewrote for
-Icarus, and the other rows from the top's last
-layout, the sixth rebuild with its third ECO round, built on the partition before the
-repair with the flow of commits `6a294c7`, `21baac8` and `b62558a`, the command's full run
-(`runs/scupper_fcb_signoff.txt`) and the own checks (`runs/scupper_fcb_route.rst`).
+Icarus, and the other rows from the top's last layout with a sign-off run, the sixth
+rebuild with its third ECO round, built on the partition before the repair with the flow of
+commits `6a294c7`, `21baac8` and `b62558a`: the command's full run
+(`runs/scupper_fcb_signoff.txt`) and flat timing (`runs/flat_timing.rst`).
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for
 hold, with 5% OCV derates, the specification's uncertainties and extracted parasitics
 unless a row says otherwise. `runs/runs.rst` lists every run.
@@ -77,17 +81,17 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | pass | `signoff run` electrical |
 | static IR drop | 1% partition, 2% top | passes | passes | `signoff run` ir |
 | die area | 8,580 / 201,600 um2 | 8,570 um2 | 201,500 um2 at the floorplan of the current RTL (189,579 um2 on the last layout, before the repair) | `signoff run` goals, floorplan |
-| cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,437 routed | 30,298 own at synthesis, 61,517 at the end | synthesis, `make cell_checks` |
-| utilization | 58% / 53% | 57.8% at synthesis, 64.2% routed | 53.0% at synthesis, 55.0% routed | `make check_floorplan`, `make cell_checks` |
+| cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,437 routed | 30,323 own at synthesis, 55,561 at the end | synthesis, `make cell_checks` |
+| utilization | 58% / 53% | 57.8% at synthesis, 64.2% routed | 53.0% at synthesis, 54.7% routed | `make check_floorplan`, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
 | scan chains | <= 250 flops, one domain each | 23 chains of 93 to 242, all shift through (5,347 flops) | 48 chains of 234 to 235; all 216 chains of both levels shifted through on the last layout | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 186.5 ps from its pin (mean 178.2 ps) | 809.4 ps (flop mean 698.0 ps) | `make clock_checks` |
-| FC clock insertion | <= 350 ps | 127.3 / 101.6 ps from the pins | 136.0 / 106.3 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 19.3 ps | 142.7 ps | `make clock_checks` |
-| FC clock skew | <= 80 ps | 3.5 / 4.8 ps | 6.1 / 8.9 ps | `make clock_checks` |
-| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, farthest -116.7 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
-| hold buffers | < 8% / < 10% of cell area | 3.86% (2,748) | 8.86% (10,933) | `make cell_checks` |
-| SLVT share | <= 28% of cells | 0.80% | 0.92% | `make cell_checks` |
+| core_clk insertion | <= 600 ps from the corner | 186.5 ps from its pin (mean 178.2 ps) | 769.6 ps (flop mean 680.7 ps) | `make clock_checks` |
+| FC clock insertion | <= 350 ps | 127.3 / 101.6 ps from the pins | 128.9 / 103.5 ps from the ports | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 19.3 ps | 113.5 ps | `make clock_checks` |
+| FC clock skew | <= 80 ps | 3.5 / 4.8 ps | 3.5 / 4.8 ps | `make clock_checks` |
+| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, farthest -83.6 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
+| hold buffers | < 8% / < 10% of cell area | 3.86% (2,748) | 6.22% (7,212) | `make cell_checks` |
+| SLVT share | <= 28% of cells | 0.80% | 0.88% | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.98% / 97.30% | 98.32% / 97.06% | `signoff run` coverage |
@@ -122,7 +126,8 @@ Closed:
   routed database, and fill. Earlier layouts of it ended `SIGNOFF PASS` (commits `e2ec237` and `68fae28`,
   before the repair).
 - The top's flow from synthesis to GDS on a partition's abstract and views, run in full
-  on the partition before the repair (the sixth rebuild and its third ECO round): its
+  on the partition before the repair (the sixth rebuild and its third ECO round), and to
+  GDS on the repaired partition from an empty build folder (the eleventh rebuild): its
   trunk from the southwest corner to a tap in each column group, a local tree below each
   tap, a copy of each clock gate in every tap group with 16 or more of its registers, the
   SRAM clocks on runs of their own from the trunk, the partitions' core_clk and scan_clk
@@ -139,29 +144,35 @@ Closed:
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure, and a row
 on the command's checks names only the items that failed in its last full run):
-- The top's layout of the current RTL (the tenth rebuild) has not reached its final
-  stages, so neither the top nor the flat design is signed off on it; the figures of the
-  `scupper_fcb` column are the sixth rebuild's, on the partition before the repair.
+- The top's layout of the current RTL (the eleventh rebuild) reached GDS, but its sign-off
+  run, flat timing and scan shift simulation had not ended when these figures were
+  written, so neither the top nor the flat design is signed off on it; the rows of the
+  `scupper_fcb` column that come from those runs are the sixth rebuild's, on the
+  partition before the repair.
+- On the eleventh rebuild, core_clk skew is 113.5 ps off the schedule against 100 ps
+  (656.2 ps at `push_data[352]` to 769.6 ps at `lookup_addr[12]`), not yet traced to its
+  taps, and the threshold-swap stage left hold at -2.9 ps at FF at two scan inputs under
+  the flow's functional SDC (scan_en free), which the command's shift mode at FF will
+  judge.
 - On the top's last layout (before the repair): hold at FF by 29.1 ps on 58 endpoints and
   at TT by 14.9 ps on 7, in both modes, and core_clk skew of 142.7 ps against 100, from the
   third ECO round's leaf buffers, which hung on the clock nets above the leaves; the flow
   now hangs them on the leaf's own net (`a3d8f66`), run at the top only through the ECO's
   sessions. One clock pin over the 60 ps clock slew limit at TT (61.5 ps) and one port
   register over the 62.5 ps port skew limit at SS (63.0 ps) and FF (65.9 ps).
-- The top's core_clk insertion is 809.4 ps against 600 ps on that layout, missed by three
-  tree plans: the trunk and its balancing delay buffers take 484 to 630 ps to the taps on
-  placement parasitics, a tap's tree 91 to 236 ps, and a partition's own tree about 190 ps
-  behind its pin (`runs/scupper_fcb_cts.rst`).
+- The top's core_clk insertion is 769.6 ps against 600 ps on the eleventh rebuild (809.4
+  ps on the sixth), missed by three tree plans: on the sixth rebuild's placement
+  parasitics the trunk and its balancing delay buffers took 484 to 630 ps to the taps, a
+  tap's tree 91 to 236 ps, and a partition's own tree about 190 ps behind its pin
+  (`runs/scupper_fcb_cts.rst`).
 - Flat timing of that layout (`runs/flat_timing.rst`) fails hold at FF in both modes and
   at SS in shift mode, on the same leaves, and the context SRAMs' write data from the
   partitions' `ctx_wdata` pins miss at FF in shift mode (-8.8 ps), not yet traced.
-- The ECO's detailed route at the top: in the eighth rebuild its 2,390 changed nets lay
-  all over the die, each pass took as long as a full route's (29 minutes), and a pin
-  without access beside a new cell restarted it (133 minutes in all). The flow now also
-  takes off the wires of the cells that abut a new, moved or resized cell before that
-  route (`53e0ab4`); in the tenth rebuild that took the wires of 452 nets beside the
-  1,150 changed ones, and the route's first three passes met no pin without access; it
-  had not ended when these figures were written.
+- The ECO's detailed route at the top takes about an hour: in the eleventh rebuild, after
+  the flow took the wires of the 1,150 changed nets and of 452 nets beside new, moved or
+  resized cells (`53e0ab4`), it ended with no violation after seven passes in 62 minutes
+  with no pin without access, where the eighth rebuild's had restarted once (133 minutes
+  in all).
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
@@ -172,11 +183,11 @@ on the command's checks names only the items that failed in its last full run):
   partition's clock pins to these figures.
 - The partition's hold margin is +5.2 ps at FF; flat timing has read hold inside a
   partition a few ps worse than the partition's own run.
-- `make signoff` has not run end to end within one run of the machine: the tenth
-  rebuild took the partition to GDS in 82 minutes, ran its sign-off run (63 minutes)
-  beside the top's build, and took the top from synthesis through its ECO sessions in about
-  four and a half hours on 12 threads, 2 hours 33 minutes of it in the detailed route. Release 1.0
-  has not been made.
+- `make signoff` has not run end to end within one run of the machine. In the eleventh
+  rebuild, on 12 threads, the partition took 56 minutes to GDS and views and its sign-off
+  run 42 minutes beside the top's build, and the top 4 hours 13 minutes from synthesis to
+  its views (detailed route 83 minutes, the ECO's route 62); the top's sign-off run, flat
+  timing and the own checks come after that. Release 1.0 has not been made.
 - The repaired `rx_parse` writes a command's dir bit with the rest of its record's param
   word, which Icarus needs and which costs 472 cells at synthesis (`runs/receive_repair.rst`).
 - Mutants that survive (`runs/mutants.rst`): three in the partition's draw and three in
