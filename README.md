@@ -42,9 +42,10 @@ violation in 62 minutes, with no restart. On the extracted wires setup is +29.0 
 and hold -2.9 ps at FF at two scan inputs under the flow's functional SDC, which leaves
 scan_en free. The own checks on its final database pass the hold-buffer share (6.22%),
 the SLVT share, the SRAM clock pins' schedule and every FC clock, and miss core_clk
-insertion (769.6 ps against 600) and core_clk skew (113.5 ps against 100). The command's
-run with the release bars, flat timing and the scan shift simulation of this layout had
-started and not ended when these figures were written, so the rows of the `scupper_fcb`
+insertion (769.6 ps against 600) and core_clk skew (113.5 ps against 100). Its scan shift
+simulation passes (232 chains, 54,010 scan flops). The command's run with the release
+bars and flat timing of this layout had started and not ended when these figures were
+written, so the rows of the `scupper_fcb`
 column that come from them are still the sixth rebuild's, on the partition before the
 repair (commit `e2ec237`): its full sign-off run failed hold at TT and FF (-29.1 ps at FF),
 one clock pin's slew and two port registers' skew; `signoff/pending` lists each with its
@@ -60,7 +61,7 @@ the release bars in the build at commit `f6a43d3` (`runs/fcb_port_signoff.txt`),
 repeated the figures of the same run on the same layout at commit `427a79b` but the die-area
 goal. In the
 `scupper_fcb` column the rows of cells, utilization, clock insertion, skew, the schedule,
-the hold-buffer and SLVT shares come from the own checks on the eleventh rebuild's final
+the hold-buffer and SLVT shares and the scan chains come from the own checks on the eleventh rebuild's final
 database (`runs/scupper_fcb_route.rst`), the rows of the bench, coverage and mutants from `signoff run
 --only lock,design,bench,coverage,mutants` on commit `7301f0e` (`runs/receive_repair.rst`),
 whose RTL differs from that of `5aa830b` only in the two lines that `5aa830b` rewrote for
@@ -84,7 +85,7 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,437 routed | 30,323 own at synthesis, 55,561 at the end | synthesis, `make cell_checks` |
 | utilization | 58% / 53% | 57.8% at synthesis, 64.2% routed | 53.0% at synthesis, 54.7% routed | `make check_floorplan`, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
-| scan chains | <= 250 flops, one domain each | 23 chains of 93 to 242, all shift through (5,347 flops) | 48 chains of 234 to 235; all 216 chains of both levels shifted through on the last layout | `make scan_shift`, `make check_floorplan` |
+| scan chains | <= 250 flops, one domain each | 23 chains of 93 to 242, all shift through (5,347 flops) | 48 chains of 234 to 235; all 232 chains of both levels (54,010 scan flops) shift through on the eleventh rebuild | `make scan_shift`, `make check_floorplan` |
 | core_clk insertion | <= 600 ps from the corner | 186.5 ps from its pin (mean 178.2 ps) | 769.6 ps (flop mean 680.7 ps) | `make clock_checks` |
 | FC clock insertion | <= 350 ps | 127.3 / 101.6 ps from the pins | 128.9 / 103.5 ps from the ports | `make clock_checks` |
 | core_clk skew off the schedule | <= 100 ps | 19.3 ps | 113.5 ps | `make clock_checks` |
@@ -145,13 +146,14 @@ Closed:
 Open (each miss that a run reported stands in `signoff/pending` with its figure, and a row
 on the command's checks names only the items that failed in its last full run):
 - The top's layout of the current RTL (the eleventh rebuild) reached GDS, but its sign-off
-  run, flat timing and scan shift simulation had not ended when these figures were
-  written, so neither the top nor the flat design is signed off on it; the rows of the
+  run and flat timing had not ended when these figures were written, so neither the top nor the flat design is signed off on it; the rows of the
   `scupper_fcb` column that come from those runs are the sixth rebuild's, on the
   partition before the repair.
 - On the eleventh rebuild, core_clk skew is 113.5 ps off the schedule against 100 ps
-  (656.2 ps at `push_data[352]` to 769.6 ps at `lookup_addr[12]`), not yet traced to its
-  taps, and the threshold-swap stage left hold at -2.9 ps at FF at two scan inputs under
+  (656.2 ps at `push_data[352]` to 769.6 ps at `lookup_addr[12]`): every register later
+  than 740 ps hangs on one of the ECO's slew leaf buffers, whose own delay puts it 60 to
+  89 ps behind the flop mean (the 1st to 99th percentiles lie within 665.5 to 699.1 ps);
+  and the threshold-swap stage left hold at -2.9 ps at FF at two scan inputs under
   the flow's functional SDC (scan_en free), which the command's shift mode at FF will
   judge.
 - On the top's last layout (before the repair): hold at FF by 29.1 ps on 58 endpoints and
