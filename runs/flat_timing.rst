@@ -349,3 +349,28 @@ The context SRAMs' write data still miss at FF in shift mode (worst -8.8 ps at
 its repair: the corners' shared session was not the cause of that difference, which is
 still not traced. Setup passes with +0.1 ps at SS (``u_port1/tag_req`` into
 ``tag_entry[8]``).
+
+The top's eleventh rebuild
+--------------------------
+
+``make flat_timing NUM_THREADS=2``, the step of ``make signoff RELEASE=1
+NUM_THREADS=12`` at commit ``3a9d965`` (``scupper_fcb_route.rst``, eleventh rebuild), on
+the final netlists and SPEF of the repaired partition and of the top, beside the top's
+sign-off run (15 minutes)::
+
+    func slow: result: func slow, setup WNS 29.0 ps, hold WNS 3.5 ps, 519 s
+    func fast: result: func fast, setup WNS 262.0 ps, hold WNS -2.9 ps, 554 s
+    shift slow: result: shift slow, setup WNS 312.2 ps, hold WNS -8.2 ps, 322 s
+    shift fast: result: shift fast, setup WNS 684.8 ps, hold WNS -2.3 ps, 327 s
+
+Setup passes in both modes (+29.0 ps at SS, ``lookup_addr[19]`` into
+``u_cfg_decode.malformed_count[15]``). Hold fails on four endpoints, against 62, 76 and 2
+on the sixth rebuild: at FF in functional mode by 2.9 ps on 2, the scan inputs
+``push_data[286]/SI`` (from ``txb_rdata[1313]``) and ``u_bank_ctrl1.word_data[75]/SI``
+that the threshold-swap stage had left (the project's functional SDC leaves scan_en free,
+so scan inputs are timed on core_clk); in shift mode at SS by 8.2 ps on 1, from the input
+port ``s_axis0_tvalid`` into ``s_axis0_tready``; and in shift mode at FF by 2.3 ps on 1,
+from ``u_port6/ctx_addr[1]`` into ``u_ctx6.u_macro/addr_in[1]``. No endpoint inside a partition
+fails; across the partitions' pins the one miss is ``u_port6``'s above, and the next least
+margin +2.1 ps at FF in shift mode (``u_port4/ctx_wdata[0]``); the context SRAMs' write
+data, which missed on the sixth rebuild, pass. None of the four has been mended yet.

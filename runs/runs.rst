@@ -427,7 +427,7 @@ standard cells and taps, without macros or partitions.
      - 5,193
      - ``scupper_fcb_route.rst``
    * - ``scupper_fcb``, eleventh rebuild: the same build, the tenth rebuild's flow
-     - to GDS; the own clock and cell checks on ``6_final.odb`` (insertion 769.6 ps and skew 113.5 ps miss; hold buffers 6.22%)
+     - to GDS; the own clock and cell checks on ``6_final.odb`` (insertion 769.6 ps and skew 113.5 ps miss; hold buffers 6.22%), scan shift and the floorplan check pass, flat timing fails hold on 4 endpoints by 2.3 to 8.2 ps (``flat_timing.rst``); the command's run had not ended
      - +29.0 at the threshold-swap stage (extracted wires)
      - 0
      - -2.9 ps at FF at that stage, at two scan inputs under the flow's functional SDC

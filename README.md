@@ -43,10 +43,12 @@ and hold -2.9 ps at FF at two scan inputs under the flow's functional SDC, which
 scan_en free. The own checks on its final database pass the hold-buffer share (6.22%),
 the SLVT share, the SRAM clock pins' schedule and every FC clock, and miss core_clk
 insertion (769.6 ps against 600) and core_clk skew (113.5 ps against 100). Its scan shift
-simulation passes (232 chains, 54,010 scan flops). The command's run with the release
-bars and flat timing of this layout had started and not ended when these figures were
-written, so the rows of the `scupper_fcb`
-column that come from them are still the sixth rebuild's, on the partition before the
+simulation passes (232 chains, 54,010 scan flops). Flat timing fails hold on four
+endpoints by 2.3 to 8.2 ps and passes setup (+29.0 ps). The command's run with the
+release bars had not ended when these figures were written (it had passed the bench,
+gate-level simulation, coverage, mutants, equivalence, crossings, placement, grid and
+power, and had not reported timing, clocks, electrical, routing, DRC or LVS), so the rows
+of the `scupper_fcb` column that come from it are still the sixth rebuild's, on the partition before the
 repair (commit `e2ec237`): its full sign-off run failed hold at TT and FF (-29.1 ps at FF),
 one clock pin's slew and two port registers' skew; `signoff/pending` lists each with its
 cause.
@@ -61,14 +63,14 @@ the release bars in the build at commit `f6a43d3` (`runs/fcb_port_signoff.txt`),
 repeated the figures of the same run on the same layout at commit `427a79b` but the die-area
 goal. In the
 `scupper_fcb` column the rows of cells, utilization, clock insertion, skew, the schedule,
-the hold-buffer and SLVT shares and the scan chains come from the own checks on the eleventh rebuild's final
+the hold-buffer and SLVT shares, the scan chains and flat timing come from the own checks on the eleventh rebuild's final
 database (`runs/scupper_fcb_route.rst`), the rows of the bench, coverage and mutants from `signoff run
 --only lock,design,bench,coverage,mutants` on commit `7301f0e` (`runs/receive_repair.rst`),
 whose RTL differs from that of `5aa830b` only in the two lines that `5aa830b` rewrote for
 Icarus, and the other rows from the top's last layout with a sign-off run, the sixth
 rebuild with its third ECO round, built on the partition before the repair with the flow of
 commits `6a294c7`, `21baac8` and `b62558a`: the command's full run
-(`runs/scupper_fcb_signoff.txt`) and flat timing (`runs/flat_timing.rst`).
+(`runs/scupper_fcb_signoff.txt`).
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for
 hold, with 5% OCV derates, the specification's uncertainties and extracted parasitics
 unless a row says otherwise. `runs/runs.rst` lists every run.
@@ -98,7 +100,7 @@ unless a row says otherwise. `runs/runs.rst` lists every run.
 | coverage, lines / branches | >= 90% | 97.98% / 97.30% | 98.32% / 97.06% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 28 / 19 | 29 / 18 | `signoff run` mutants |
 | power, workload at TT | - | 10.40 mW | 217.1 mW | `signoff run` power |
-| flat timing, both modes, SS and FF | slack >= 0 | - | setup +0.1 ps (func SS); hold +4.4 ps (func SS), -29.1 ps (func FF, 62 endpoints), -7.8 ps (shift SS, 2), -25.6 ps (shift FF, 76) | `make flat_timing` |
+| flat timing, both modes, SS and FF | slack >= 0 | - | eleventh rebuild: setup +29.0 ps (func SS); hold +3.5 ps (func SS), -2.9 ps (func FF, 2 scan inputs), -8.2 ps (shift SS, 1), -2.3 ps (shift FF, 1) | `make flat_timing` |
 
 Areas from synthesis and the floorplan of commit `5aa830b`: each partition's outline is
 67.824 x 126.360 um (8,570 um2), eight of them 68,562 um2; the 17 macros take 31,349 um2
@@ -146,7 +148,7 @@ Closed:
 Open (each miss that a run reported stands in `signoff/pending` with its figure, and a row
 on the command's checks names only the items that failed in its last full run):
 - The top's layout of the current RTL (the eleventh rebuild) reached GDS, but its sign-off
-  run and flat timing had not ended when these figures were written, so neither the top nor the flat design is signed off on it; the rows of the
+  run had not ended when these figures were written, so neither the top nor the flat design is signed off on it; the rows of the
   `scupper_fcb` column that come from those runs are the sixth rebuild's, on the
   partition before the repair.
 - On the eleventh rebuild, core_clk skew is 113.5 ps off the schedule against 100 ps
@@ -167,9 +169,12 @@ on the command's checks names only the items that failed in its last full run):
   parasitics the trunk and its balancing delay buffers took 484 to 630 ps to the taps, a
   tap's tree 91 to 236 ps, and a partition's own tree about 190 ps behind its pin
   (`runs/scupper_fcb_cts.rst`).
-- Flat timing of that layout (`runs/flat_timing.rst`) fails hold at FF in both modes and
-  at SS in shift mode, on the same leaves, and the context SRAMs' write data from the
-  partitions' `ctx_wdata` pins miss at FF in shift mode (-8.8 ps), not yet traced.
+- Flat timing of the eleventh rebuild (`runs/flat_timing.rst`) fails hold on four
+  endpoints: at FF in functional mode by 2.9 ps at two scan inputs that the threshold-swap
+  stage left, in shift mode at SS by 8.2 ps from the input `s_axis0_tvalid` into
+  `s_axis0_tready`, and in shift mode at FF by 2.3 ps from `u_port6/ctx_addr[1]` into its
+  context SRAM. Setup passes (+29.0 ps). On the sixth rebuild it failed hold on 62, 76 and
+  2 endpoints.
 - The ECO's detailed route at the top takes about an hour: in the eleventh rebuild, after
   the flow took the wires of the 1,150 changed nets and of 452 nets beside new, moved or
   resized cells (`53e0ab4`), it ended with no violation after seven passes in 62 minutes
