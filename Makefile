@@ -28,10 +28,10 @@ define run_stage
 	@echo "$(1): $(2)"
 	@LEVEL=$(1) $(OPENROAD) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; }
-	@grep -E '^(floorplan|pins|scan|macros|supplies|constraints|clock|saved|wrote|route|picture|eco_vt):' build/$(1)/logs/$(2).log || true
+	@grep -E '^(floorplan|pins|scan|macros|supplies|constraints|clock|saved|wrote|route|picture|eco_vt|eco_late):' build/$(1)/logs/$(2).log || true
 endef
 
-.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt grt_shift route eco eco_shift eco_route eco_vt final gds views report check_floorplan clean_level
+.PHONY: all ci $(PARTITION) $(TOP) synth scan floorplan tap pdn place place_dp cts cts_repair shift_hold grt grt_shift route eco eco_shift eco_route eco_vt eco_late final gds views report check_floorplan clean_level
 all: $(PARTITION) $(TOP)
 
 $(PARTITION): build/$(PARTITION)/6_final.gds $$(call level_views_all,$(PARTITION)) runs/$(PARTITION)_layout.png
@@ -55,6 +55,7 @@ eco: build/$(LEVEL)/5_2_eco_func.odb
 eco_shift: build/$(LEVEL)/5_2_eco_shift.odb
 eco_route: build/$(LEVEL)/5_2_eco.odb
 eco_vt: build/$(LEVEL)/5_3_eco.odb
+eco_late: build/$(LEVEL)/5_4_eco.odb
 final: build/$(LEVEL)/6_final.odb
 gds: build/$(LEVEL)/6_final.gds
 views: build/$(LEVEL)/views/$(LEVEL).lef
@@ -83,6 +84,8 @@ sources_eco = flow/eco.tcl flow/common/eco.tcl flow/common/report.tcl $(call top
 sources_eco_shift = flow/eco_shift.tcl flow/common/eco.tcl flow/common/report.tcl constraints/$(1).shift.sdc $(call common,$(1))
 sources_eco_route = flow/eco_route.tcl flow/common/eco.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_eco_vt = flow/eco_vt.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
+sources_eco_late = flow/eco_late.tcl flow/common/eco.tcl flow/common/report.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+  $(call common,$(1))
 sources_final = flow/final.tcl flow/common/report.tcl constraints/$(1).func.sdc $(call common,$(1))
 sources_gds = flow/gds.sh $(call common,$(1))
 sources_report = flow/report.tcl flow/common/report.tcl $(call common,$(1))
@@ -151,7 +154,10 @@ build/%/5_2_eco.odb: build/%/5_2_eco_shift.odb build/%/stamps/eco_route.sum
 build/%/5_3_eco.odb: build/%/5_2_eco.odb build/%/stamps/eco_vt.sum
 	$(call run_stage,$*,eco_vt)
 
-build/%/6_final.odb: build/%/5_3_eco.odb build/%/stamps/final.sum
+build/%/5_4_eco.odb: build/%/5_3_eco.odb build/%/stamps/eco_late.sum
+	$(call run_stage,$*,eco_late)
+
+build/%/6_final.odb: build/%/5_4_eco.odb build/%/stamps/final.sum
 	$(call run_stage,$*,final)
 
 # the final stage writes its netlist and parasitics with the database
@@ -195,7 +201,14 @@ $(foreach level,$(PARTITION) $(TOP),$(eval $(call level_views,$(level))))
 level_views_all = build/$(1)/views/$(1).lef $(foreach corner,tt ff,build/$(1)/views/$(1)_func_$(corner).lib) \
   $(foreach corner,ss ff,build/$(1)/views/$(1)_shift_$(corner).lib)
 
-build/$(TOP)/1_synth.odb: build/$(PARTITION)/views/$(PARTITION).lef build/$(PARTITION)/views/$(PARTITION)_func_ss.lib
+# The top reads the partition's views from its scan stage on, through a stamp of their content, so that views
+# written again the same (after a change to a stage that the partition shares but does not use) leave the top
+# as it is.
+partition_views = build/$(PARTITION)/views/$(PARTITION).lef build/$(PARTITION)/views/$(PARTITION)_func_ss.lib \
+  $(call level_views_all,$(PARTITION))
+sources_partition = $(sort $(partition_views))
+build/$(TOP)/stamps/partition.sum: $(partition_views)
+build/$(TOP)/1_synth.odb: build/$(TOP)/stamps/partition.sum
 
 # The partition's mean core_clk register latency behind its core_clk pin (functional mode) and its scan_clk pin
 # (shift mode), from the routed partition at SS, as settings for the top's tree stages.

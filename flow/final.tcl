@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 
-open_corners $out/5_3_eco.odb {slow fast}
+open_corners $out/5_4_eco.odb {slow fast}
 
 # Fillers only, of every flavour since a row takes the flavour of the cells beside it. Decaps carry M1 shapes
 # that a cell added after routing can bring too close to the wires.
