@@ -286,13 +286,11 @@ set rounds {
   {shift {slow} 5_4_eco_shift1.odb 5_4_eco_unrouted.odb 1}
 }
 
-if {![info exists ::env(ECO_LATE_STEP)]} {
-  if {![info exists partition]} {
-    puts "eco_late: no late round at a level without partitions, the database goes on unchanged"
-    file copy -force $out/5_3_eco.odb $out/${late_stem}.odb
-    puts "saved $out/${late_stem}.odb"
-    return
-  }
+if {![info exists partition]} {
+  puts "eco_late: no late round at a level without partitions, the database goes on unchanged"
+  file copy -force $out/5_3_eco.odb $out/${late_stem}.odb
+  puts "saved $out/${late_stem}.odb"
+} elseif {![info exists ::env(ECO_LATE_STEP)]} {
   file delete {*}[lrange [late_files] 1 end] $out/${late_stem}_unrouted.odb
   # the routed wires extracted in a session of their own, since extraction rewrites its session's wires
   exec env LEVEL=$level ECO_LATE_STEP=extract [info nameofexecutable] -no_init -no_splash -exit flow/eco_late.tcl \
