@@ -374,3 +374,30 @@ from ``u_port6/ctx_addr[1]`` into ``u_ctx6.u_macro/addr_in[1]``. No endpoint ins
 fails; across the partitions' pins the one miss is ``u_port6``'s above, and the next least
 margin +2.1 ps at FF in shift mode (``u_port4/ctx_wdata[0]``); the context SRAMs' write
 data, which missed on the sixth rebuild, pass. None of the four has been mended yet.
+
+The late ECO round
+------------------
+
+``make flat_timing NUM_THREADS=2``, the step of ``make signoff RELEASE=1 NUM_THREADS=12``
+at commit ``18e33df`` (``scupper_fcb_route.rst``, the eleventh rebuild with its late ECO
+round), on the same partition's netlist and SPEF and the top's new ones, beside the top's
+sign-off run (15 minutes)::
+
+    func slow: result: func slow, setup WNS 29.8 ps, hold WNS 5.4 ps, 589 s
+    func fast: result: func fast, setup WNS 261.0 ps, hold WNS 2.2 ps, 618 s
+    shift slow: result: shift slow, setup WNS 312.2 ps, hold WNS -8.2 ps, 295 s
+    shift fast: result: shift fast, setup WNS 684.8 ps, hold WNS 1.0 ps, 304 s
+
+Setup passes (+29.8 ps at SS, ``u_port4/tx_reset`` into
+``u_cfg_decode.malformed_count[15]``). The round mended three of the four hold misses: the
+two scan inputs at FF in functional mode and ``u_port6/ctx_addr[1]`` into its context SRAM
+at FF in shift mode. Across the partitions' pins the least margin is now +1.0 ps at FF in
+shift mode (``u_ctx6.u_macro/addr_in[4]``). One endpoint still fails, unchanged at -8.2 ps
+at SS in shift mode: the input ``s_axis0_tvalid`` through ``wire5124``, ``_38616_`` and
+``_38617_`` into ``s_axis0_tready``, whose clock arrives at 776.7 ps. The cause lies in the
+input's budget. The shift SDC gives every functional input a minimum delay of 0 at the
+clock arrival of the register nearest the mean (``at_mean_arrival``). Flat, that register
+is inside a partition (``u_port6/u_login_table.login_nport[668]``, 649.2 ps). At the top,
+which sees the partitions as views, the register is chosen among those that the top's
+session sees. The round's shift session at SS read no hold miss (+5.0 ps at worst), where
+flat timing reads -8.2 ps, as it did before the round. The path is not mended yet.

@@ -435,6 +435,24 @@ standard cells and taps, without macros or partitions.
      - 0
      - 8,456
      - ``scupper_fcb_route.rst``
+   * - ``fcb_port``, the same layout: ``make signoff RELEASE=1 NUM_THREADS=12`` at commit ``18e33df`` on a copy of the eleventh build's folder
+     - the late round passed its database on, and the final database, netlist and views came out the same byte for byte; the command's run with the release bars: ``SIGNOFF PASS``, 28 passed
+     - +70.8
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 5,193
+     - ``scupper_fcb_route.rst``
+   * - ``scupper_fcb``, eleventh rebuild with its late ECO round: the same build
+     - the round moved 45 split leaf buffers halfway toward their leaf buffers and added 18 cells for slew and hold, then a detailed route without a violation; the command's run with the release bars: ``SIGNOFF FAIL``, 27 passed, clock slew at TT (9 pins, up to 65.8 ps), two groups of stale pending rows and the record fail; own checks: skew 90.9 ps passes, insertion 747.2 ps misses; flat timing fails hold on one endpoint by 8.2 ps (``flat_timing.rst``)
+     - +32.4
+     - 0
+     - +0.7 ps at FF in shift mode
+     - 0
+     - 0
+     - 8,458
+     - ``scupper_fcb_route.rst``, ``scupper_fcb_signoff.txt``
 
 A build of both levels from an empty ``build/`` at commit ``5742ec9`` (``make all
 NUM_THREADS=6``) repeated the last partition and top rows to the picosecond: +25.7 ps

@@ -9,7 +9,7 @@ transfer-ready requests and responses, and each port builds and sends the FC fra
 The block is built in ASAP7 at 800 MHz as a top level, `scupper_fcb`, with eight
 copies of one hardened port partition, `fcb_port`, and 17 SRAM macros.
 
-![routed top level, eleventh rebuild, on the repaired partition](runs/scupper_fcb_layout_small.png)
+![routed top level, eleventh rebuild with its late ECO round, on the repaired partition](runs/scupper_fcb_layout_small.png)
 
 The RTL last changed at commit `5aa830b`. The receive path repair (`runs/receive_repair.rst`)
 gave `rx_parse` eight frame records, one per receive slot, made an ABORT or ERROR
@@ -28,30 +28,32 @@ release bars ends `SIGNOFF PASS fcb_port: 28 passed` (`runs/fcb_port_signoff.txt
 the own clock, cell, floorplan and scan shift checks pass. That run was the partition's step
 of `make signoff RELEASE=1 NUM_THREADS=12` at commit `f6a43d3`, on a build folder whose
 partition stages had run again from placement at commit `096faaa` and gave the same netlist,
-views and abstract as the layout above, byte for byte.
+views and abstract as the layout above, byte for byte. The build of the top's late ECO round at commit `18e33df`
+passed the partition's database on, gave the same final database and views byte for byte,
+and its partition step again ended `SIGNOFF PASS fcb_port: 28 passed`.
 
-The top level is not yet signed off on the current RTL. Its eleventh rebuild, `make
-signoff RELEASE=1 NUM_THREADS=12` from an empty build folder at commit `3a9d965`, whose
-flow, constraints and RTL are those of `096faaa` (`runs/scupper_fcb_route.rst`), repeated
-the tenth rebuild's figures through the ECO's sessions on another machine and reached GDS
-in one run. It lays soft placement blockages over the gaps beside the partition row
-(`flow/common/top_place.tcl`), routes globally with no overflow (25.30%, setup +0.6 ps at
-SS, hold +8.0 ps) and in detail with no violation, and its ECO's sessions met hold in both
-modes at their own estimate; the ECO's detailed route on the kept wires then ended with no
-violation in 62 minutes, with no restart. On the extracted wires setup is +29.0 ps at SS
-and hold -2.9 ps at FF at two scan inputs under the flow's functional SDC, which leaves
-scan_en free. The own checks on its final database pass the hold-buffer share (6.22%),
-the SLVT share, the SRAM clock pins' schedule and every FC clock, and miss core_clk
-insertion (769.6 ps against 600) and core_clk skew (113.5 ps against 100). Its scan shift
-simulation passes (232 chains, 54,010 scan flops). Flat timing fails hold on four
-endpoints by 2.3 to 8.2 ps and passes setup (+29.0 ps). The command's run with the
-release bars had not ended when these figures were written (it had passed the bench,
-gate-level simulation, coverage, mutants, equivalence, crossings, placement, grid and
-power, and had not reported timing, clocks, electrical, routing, DRC or LVS), so the rows
-of the `scupper_fcb` column that come from it are still the sixth rebuild's, on the partition before the
-repair (commit `e2ec237`): its full sign-off run failed hold at TT and FF (-29.1 ps at FF),
-one clock pin's slew and two port registers' skew; `signoff/pending` lists each with its
-cause.
+The top level is not yet signed off on the current RTL. Its layout is the eleventh
+rebuild (`make signoff RELEASE=1 NUM_THREADS=12` from an empty build folder at commit
+`3a9d965`, the flow of `096faaa`) with the late ECO round of commit `18e33df`
+(`flow/eco_late.tcl`), run by the same command in a clean clone of `18e33df` on a copy of
+that build folder (`runs/scupper_fcb_route.rst`). The eleventh rebuild lays soft placement
+blockages over the gaps beside the partition row (`flow/common/top_place.tcl`), routes
+globally with no overflow (25.30%) and in detail with no violation, and its ECO's
+sessions and detailed route end with no violation. The late round moves the 45 split leaf
+buffers whose registers came more than 45 ps after the flop mean halfway toward their
+leaf buffers and mends hold in both modes on the extracted wires, and its detailed route
+ends with no violation. The command's run with the release bars on that layout
+(`runs/scupper_fcb_signoff.txt`) passes setup and hold in both modes at every corner,
+electrical, DRC, LVS, IR drop, power, the bench, gate-level simulation, coverage, mutants,
+equivalence and crossings. It fails the clock slew limit at TT: 9 of 11,237 clock pins
+are over 60 ps, the worst `u_bank_ctrl7.write_hold[1]` at 65.8 ps, none of them behind a
+split leaf buffer. Its other failing items are pending rows of the sixth rebuild that no longer fail.
+The own checks pass core_clk skew (90.9 ps against 100), the SRAM clock schedule, every FC
+clock, the hold-buffer (6.23%) and SLVT shares, the floorplan and scan check, the scan
+shift simulation (232 chains, 54,010 scan flops) and the reset simulation. They miss
+core_clk insertion (747.2 ps against 600). Flat timing passes setup (+29.8 ps) and
+fails hold on one endpoint, by 8.2 ps at SS in shift mode from the input `s_axis0_tvalid`,
+whose budget flat timing takes from a register inside a partition.
 
 ## Targets and measured results
 
@@ -61,46 +63,44 @@ RELEASE=1 NUM_THREADS=12` from an empty build folder, after the ECO stages of co
 (`runs/fcb_port_route.rst`, the ninth pass's slew repair at FF) and the command's run with
 the release bars in the build at commit `f6a43d3` (`runs/fcb_port_signoff.txt`), which
 repeated the figures of the same run on the same layout at commit `427a79b` but the die-area
-goal. In the
-`scupper_fcb` column the rows of cells, utilization, clock insertion, skew, the schedule,
-the hold-buffer and SLVT shares, the scan chains and flat timing come from the own checks on the eleventh rebuild's final
-database (`runs/scupper_fcb_route.rst`), the rows of the bench, coverage and mutants from `signoff run
---only lock,design,bench,coverage,mutants` on commit `7301f0e` (`runs/receive_repair.rst`),
-whose RTL differs from that of `5aa830b` only in the two lines that `5aa830b` rewrote for
-Icarus, and the other rows from the top's last layout with a sign-off run, the sixth
-rebuild with its third ECO round, built on the partition before the repair with the flow of
-commits `6a294c7`, `21baac8` and `b62558a`: the command's full run
-(`runs/scupper_fcb_signoff.txt`).
+goal. The
+`scupper_fcb` column is the eleventh rebuild with its late ECO round: the own checks and
+flat timing on its final database, and the command's run with the release bars on it
+(`runs/scupper_fcb_signoff.txt`), but the rows of the bench, coverage and mutants, which
+come from `signoff run --only lock,design,bench,coverage,mutants` on commit `7301f0e`
+(`runs/receive_repair.rst`), whose RTL differs from that of `5aa830b` only in the two
+lines that `5aa830b` rewrote for Icarus.
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for
 hold, with 5% OCV derates, the specification's uncertainties and extracted parasitics
 unless a row says otherwise. `runs/runs.rst` lists every run.
 
 | target | specification | fcb_port | scupper_fcb | source |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +70.8 ps (func SS) | +3.4 ps (func SS); flat in the row below | `signoff run` slack |
-| hold, every mode and corner | slack >= 0 | +5.2 ps (func FF) | -29.1 ps at FF (58 endpoints) and -14.9 ps at TT (7), both modes; +4.4 ps at SS | `signoff run` slack |
+| setup, every mode and corner | slack >= 0 | +70.8 ps (func SS) | +32.4 ps (func SS); flat in the row below | `signoff run` slack |
+| hold, every mode and corner | slack >= 0 | +5.2 ps (func FF) | +0.7 ps (shift FF, input `s_axis1_tdata[90]`), +4.3 ps (func FF) | `signoff run` slack |
 | routing | no violation, no open or short | 0 router violations | 0 router violations; the routing check passes | router, `signoff run` routing |
 | DRC / LVS | kit deck clean beyond stock classes | clean / clean | clean / clean | `signoff run` drc, lvs |
 | slew, capacitance, fanout | Liberty's and the SDC's limits (320 ps slew) | pass | pass | `signoff run` electrical |
-| static IR drop | 1% partition, 2% top | passes | passes | `signoff run` ir |
-| die area | 8,580 / 201,600 um2 | 8,570 um2 | 201,500 um2 at the floorplan of the current RTL (189,579 um2 on the last layout, before the repair) | `signoff run` goals, floorplan |
-| cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,437 routed | 30,323 own at synthesis, 55,561 at the end | synthesis, `make cell_checks` |
+| clock slew | the command's bar, 60 ps at TT | pass | 65.8 ps, 9 of 11,237 clock pins over | `signoff run` clocks |
+| static IR drop | 1% partition, 2% top | passes | 1.02% (VDD) | `signoff run` ir |
+| die area | 8,580 / 201,600 um2 | 8,570 um2 | 201,500 um2 | `signoff run` goals, floorplan |
+| cells (estimate) | 22,000 / 15,000 | 31,998 at synthesis, 37,437 routed | 30,323 own at synthesis, 55,579 at the end | synthesis, `make cell_checks` |
 | utilization | 58% / 53% | 57.8% at synthesis, 64.2% routed | 53.0% at synthesis, 54.7% routed | `make check_floorplan`, `make cell_checks` |
 | channels between partitions | <= 12 um | - | 11.7 um | `make check_floorplan` |
-| scan chains | <= 250 flops, one domain each | 23 chains of 93 to 242, all shift through (5,347 flops) | 48 chains of 234 to 235; all 232 chains of both levels (54,010 scan flops) shift through on the eleventh rebuild | `make scan_shift`, `make check_floorplan` |
-| core_clk insertion | <= 600 ps from the corner | 186.5 ps from its pin (mean 178.2 ps) | 769.6 ps (flop mean 680.7 ps) | `make clock_checks` |
+| scan chains | <= 250 flops, one domain each | 23 chains of 93 to 242, all shift through (5,347 flops) | 48 chains of 234 to 235; all 232 chains of both levels (54,010 scan flops) shift through | `make scan_shift`, `make check_floorplan` |
+| core_clk insertion | <= 600 ps from the corner | 186.5 ps from its pin (mean 178.2 ps) | 747.2 ps (flop mean 680.7 ps) | `make clock_checks` |
 | FC clock insertion | <= 350 ps | 127.3 / 101.6 ps from the pins | 128.9 / 103.5 ps from the ports | `make clock_checks` |
-| core_clk skew off the schedule | <= 100 ps | 19.3 ps | 113.5 ps | `make clock_checks` |
+| core_clk skew off the schedule | <= 100 ps | 19.3 ps | 90.9 ps | `make clock_checks` |
 | FC clock skew | <= 80 ps | 3.5 / 4.8 ps | 3.5 / 4.8 ps | `make clock_checks` |
-| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, farthest -83.6 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
-| hold buffers | < 8% / < 10% of cell area | 3.86% (2,748) | 6.22% (7,212) | `make cell_checks` |
+| useful-skew schedule | offsets <= 150 ps, routed within 20 ps of plan | no offset pin | all 17 SRAM pins within 20 ps of the planned -100 ps, farthest -83.5 ps (`runs/scupper_fcb_skew_schedule.txt`) | `make clock_checks` |
+| hold buffers | < 8% / < 10% of cell area | 3.86% (2,748) | 6.23% (7,226) | `make cell_checks` |
 | SLVT share | <= 28% of cells | 0.80% | 0.88% | `make cell_checks` |
 | sustained line rate, all ports both directions | 100% | 100.00% | 100.00% | bench `+test=workload` |
 | core cycles per accepted frame | <= 8 | 7.49 | 7.49 | bench `+test=overdrive` |
 | coverage, lines / branches | >= 90% | 97.98% / 97.30% | 98.32% / 97.06% | `signoff run` coverage |
 | mutants caught, all / control | >= 85% of 30 / >= 70% of 20 | 28 / 19 | 29 / 18 | `signoff run` mutants |
-| power, workload at TT | - | 10.40 mW | 217.1 mW | `signoff run` power |
-| flat timing, both modes, SS and FF | slack >= 0 | - | eleventh rebuild: setup +29.0 ps (func SS); hold +3.5 ps (func SS), -2.9 ps (func FF, 2 scan inputs), -8.2 ps (shift SS, 1), -2.3 ps (shift FF, 1) | `make flat_timing` |
+| power, workload at TT | - | 10.40 mW | 223.9 mW | `signoff run` power |
+| flat timing, both modes, SS and FF | slack >= 0 | - | setup +29.8 ps (func SS); hold +5.4 ps (func SS), +2.2 ps (func FF), +1.0 ps (shift FF), -8.2 ps (shift SS, 1 endpoint) | `make flat_timing` |
 
 Areas from synthesis and the floorplan of commit `5aa830b`: each partition's outline is
 67.824 x 126.360 um (8,570 um2), eight of them 68,562 um2; the 17 macros take 31,349 um2
@@ -128,58 +128,50 @@ Closed:
   both corners, a clean detailed route, a shift-mode hold ECO and a slew repair at SS and FF on the
   routed database, and fill. Earlier layouts of it ended `SIGNOFF PASS` (commits `e2ec237` and `68fae28`,
   before the repair).
-- The top's flow from synthesis to GDS on a partition's abstract and views, run in full
-  on the partition before the repair (the sixth rebuild and its third ECO round), and to
-  GDS on the repaired partition from an empty build folder (the eleventh rebuild): its
-  trunk from the southwest corner to a tap in each column group, a local tree below each
-  tap, a copy of each clock gate in every tap group with 16 or more of its registers, the
-  SRAM clocks on runs of their own from the trunk, the partitions' core_clk and scan_clk
-  trunks balanced at the partition's measured latency in each mode, repair in both modes,
-  a global route without overflow, a detailed route without a violation, and an ECO on the
-  routed database in sessions of one mode that share one extraction. The command's full
-  run on that layout passed setup in both modes at every corner, electrical, routing,
-  DRC, LVS, IR drop, power, placement, grid, macros, sdc, constraints, exceptions,
-  crossings, the bench, gate-level simulation, coverage, mutants, equivalence and the
-  level check.
+- The top's flow from synthesis to GDS on a partition's abstract and views, from an
+  empty build folder (the eleventh rebuild) and with a late ECO round on its database:
+  its trunk from the southwest corner to a tap in each column group, a local tree below
+  each tap, a copy of each clock gate in every tap group with 16 or more of its registers,
+  the SRAM clocks on runs of their own from the trunk, the partitions' core_clk and
+  scan_clk trunks balanced at the partition's measured latency in each mode, repair in
+  both modes, a global route without overflow, a detailed route without a violation, an
+  ECO on the routed database in sessions of one mode that share one extraction, threshold
+  swaps, and the late round (`flow/eco_late.tcl`), which moves the split leaf buffers of
+  late registers toward their leaf buffers and mends hold on the extracted wires. The
+  command's run with the release bars on that layout passes setup and hold in both modes
+  at every corner, port skew, electrical, routing, DRC, LVS, IR drop, power, placement,
+  grid, macros, sdc, constraints, exceptions, crossings, the bench, gate-level
+  simulation, coverage, mutants, equivalence, the goals and the level check.
 - The project's own checks, each seen to fail on a bad input: the scan shift
   simulation, clock insertion, skew and schedule, hold-buffer and SLVT shares, flat
   timing and the floorplan and scan check.
 
 Open (each miss that a run reported stands in `signoff/pending` with its figure, and a row
 on the command's checks names only the items that failed in its last full run):
-- The top's layout of the current RTL (the eleventh rebuild) reached GDS, but its sign-off
-  run had not ended when these figures were written, so neither the top nor the flat design is signed off on it; the rows of the
-  `scupper_fcb` column that come from those runs are the sixth rebuild's, on the
-  partition before the repair.
-- On the eleventh rebuild, core_clk skew is 113.5 ps off the schedule against 100 ps
-  (656.2 ps at `push_data[352]` to 769.6 ps at `lookup_addr[12]`): every register later
-  than 740 ps hangs on one of the ECO's slew leaf buffers, whose own delay puts it 60 to
-  89 ps behind the flop mean (the 1st to 99th percentiles lie within 665.5 to 699.1 ps);
-  and the threshold-swap stage left hold at -2.9 ps at FF at two scan inputs under
-  the flow's functional SDC (scan_en free), which the command's shift mode at FF will
-  judge.
-- On the top's last layout (before the repair): hold at FF by 29.1 ps on 58 endpoints and
-  at TT by 14.9 ps on 7, in both modes, and core_clk skew of 142.7 ps against 100, from the
-  third ECO round's leaf buffers, which hung on the clock nets above the leaves; the flow
-  now hangs them on the leaf's own net (`a3d8f66`), run at the top only through the ECO's
-  sessions. One clock pin over the 60 ps clock slew limit at TT (61.5 ps) and one port
-  register over the 62.5 ps port skew limit at SS (63.0 ps) and FF (65.9 ps).
-- The top's core_clk insertion is 769.6 ps against 600 ps on the eleventh rebuild (809.4
-  ps on the sixth), missed by three tree plans: on the sixth rebuild's placement
+- The top is not signed off. The command's run with the release bars on the eleventh
+  rebuild with its late ECO round fails three checks. In clocks, 9 of 11,237 clock pins
+  are over the 60 ps clock slew limit at TT, the worst `u_bank_ctrl7.write_hold[1]` at
+  65.8 ps, each on a tree leaf of 7 to 15 loads and none behind a split leaf buffer
+  (18 pins up to 103.6 ps before the round, read in OpenSTA). In slack and clocks, the
+  pending rows of the sixth rebuild for hold and port skew fail because nothing under
+  them fails any more; they are now gone. The record fails because `runs/signoff.csv`
+  still holds the sixth rebuild's figures.
+- The top's core_clk insertion is 747.2 ps against 600 ps (769.6 ps before the late round,
+  809.4 ps on the sixth rebuild). Three tree plans missed it: on the sixth rebuild's placement
   parasitics the trunk and its balancing delay buffers took 484 to 630 ps to the taps, a
   tap's tree 91 to 236 ps, and a partition's own tree about 190 ps behind its pin
   (`runs/scupper_fcb_cts.rst`).
-- Flat timing of the eleventh rebuild (`runs/flat_timing.rst`) fails hold on four
-  endpoints: at FF in functional mode by 2.9 ps at two scan inputs that the threshold-swap
-  stage left, in shift mode at SS by 8.2 ps from the input `s_axis0_tvalid` into
-  `s_axis0_tready`, and in shift mode at FF by 2.3 ps from `u_port6/ctx_addr[1]` into its
-  context SRAM. Setup passes (+29.0 ps). On the sixth rebuild it failed hold on 62, 76 and
-  2 endpoints.
+- Flat timing (`runs/flat_timing.rst`, the late ECO round) fails hold on one endpoint, by
+  8.2 ps at SS in shift mode from the input `s_axis0_tvalid` into `s_axis0_tready`. The
+  shift SDC takes the input's budget at the register nearest the mean clock arrival
+  (`at_mean_arrival`), which flat timing finds inside a partition (649.2 ps) and the top's
+  sessions do not. The round's shift session at SS therefore read no miss. Setup passes
+  (+29.8 ps), and so does every other hold check (+1.0 ps at worst).
 - The ECO's detailed route at the top takes about an hour: in the eleventh rebuild, after
   the flow took the wires of the 1,150 changed nets and of 452 nets beside new, moved or
   resized cells (`53e0ab4`), it ended with no violation after seven passes in 62 minutes
-  with no pin without access, where the eighth rebuild's had restarted once (133 minutes
-  in all).
+  with no pin without access. The late round's route of 146 nets took 58 minutes, 52 of them in
+  the router's first two passes.
 - The sign-off command times each partition by its functional views in both modes (one
   Liberty view a corner), so the partitions' pins in shift mode are judged only by the
   project's flat timing.
@@ -194,7 +186,9 @@ on the command's checks names only the items that failed in its last full run):
   rebuild, on 12 threads, the partition took 56 minutes to GDS and views and its sign-off
   run 42 minutes beside the top's build, and the top 4 hours 13 minutes from synthesis to
   its views (detailed route 83 minutes, the ECO's route 62); the top's sign-off run, flat
-  timing and the own checks come after that. Release 1.0 has not been made.
+  timing and the own checks come after that. The late round then took the top 88 minutes
+  from `eco_late` to its views, and the top's sign-off run with the release bars 104
+  minutes, the routing check ending last. Release 1.0 has not been made.
 - The repaired `rx_parse` writes a command's dir bit with the rest of its record's param
   word, which Icarus needs and which costs 472 cells at synthesis (`runs/receive_repair.rst`).
 - Mutants that survive (`runs/mutants.rst`): three in the partition's draw and three in
@@ -231,9 +225,11 @@ a log without a verdict line fails.
 | `make model` | the two Murphi models (outside CI) |
 
 Each stage (`synth`, `scan`, `floorplan`, `tap`, `pdn`, `place`, `place_dp`, `cts`,
-`cts_repair`, `shift_hold`, `grt`, `grt_shift`, `route`, `eco`, `eco_shift`, `eco_route`, `eco_vt`, `final`, `gds`) saves its database
+`cts_repair`, `shift_hold`, `grt`, `grt_shift`, `route`, `eco`, `eco_shift`, `eco_route`, `eco_vt`, `eco_late`, `final`, `gds`) saves its database
 under `build/LEVEL/`, and `make do-STAGE LEVEL=...` runs one again from its
-predecessor. A stage is redone when the content of its sources changes. `NUM_THREADS`
+predecessor. A stage is redone when the content of its sources changes, and the top reads
+the partition's views through a stamp of their content, so that views written again the
+same leave the top's stages as they are. `NUM_THREADS`
 (default 4) pins the thread count of the OpenROAD stages, whose results repeat at a fixed
 count. The partition's repair stage mirrors cells with a pass of the flow's own
 (`flow/common/mirror.tcl`, seven identical runs); detailed placement's `place_dp` stage
