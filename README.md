@@ -152,7 +152,9 @@ on the command's checks names only the items that failed in its last full run):
   rebuild with its late ECO round fails three checks. In clocks, 9 of 11,237 clock pins
   are over the 60 ps clock slew limit at TT, the worst `u_bank_ctrl7.write_hold[1]` at
   65.8 ps, each on a tree leaf of 7 to 15 loads and none behind a split leaf buffer
-  (18 pins up to 103.6 ps before the round, read in OpenSTA). In slack and clocks, the
+  (18 pins up to 103.6 ps before the round, read in OpenSTA). The wire sets these slews:
+  the leaf buffers switch at 14 to 28 ps and their loads 30 to 67 um away see 43 to 79 ps
+  (`runs/scupper_fcb_route.rst`). In slack and clocks, the
   pending rows of the sixth rebuild for hold and port skew fail because nothing under
   them fails any more; they are now gone. The record fails because `runs/signoff.csv`
   still holds the sixth rebuild's figures.
