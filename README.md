@@ -156,8 +156,10 @@ on the command's checks names only the items that failed in its last full run):
   the leaf buffers switch at 14 to 28 ps and their loads 30 to 67 um away see 43 to 79 ps
   (`runs/scupper_fcb_route.rst`). In slack and clocks, the
   pending rows of the sixth rebuild for hold and port skew fail because nothing under
-  them fails any more; they are now gone. The record fails because `runs/signoff.csv`
-  still holds the sixth rebuild's figures.
+  them fails any more; they are now gone. The record failed because `runs/signoff.csv`
+  held the sixth rebuild's figures; a run with `--only size,placement,slack,power,routing,goals
+  --record` on the same layout has since written this layout's nine figures to it (its goals
+  check could not run without the bench's figures, which `--only` left out).
 - The top's core_clk insertion is 747.2 ps against 600 ps (769.6 ps before the late round,
   809.4 ps on the sixth rebuild). Three tree plans missed it: on the sixth rebuild's placement
   parasitics the trunk and its balancing delay buffers took 484 to 630 ps to the taps, a
